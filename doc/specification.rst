@@ -125,11 +125,11 @@ Edge   Register loaded                                            Level
 =====  =========================================================  ============
 0      capture register (acceptance)                              ``tue_top``
 1      normalizer input register (issue)                          ``tue_norm``
-2      power SRAM read                                            ``tue_norm``
-3      power read register, with forwarding                       ``tue_norm``
-4      reciprocal and step                                        ``tue_norm``
-5      error products                                             ``tue_norm``
-6      rounded, saturated scaled error (output register)          ``tue_norm``
+2      power SRAM read; mode powers                               ``tue_norm``
+3      power read register, with forwarding; bin power            ``tue_norm``
+4      leading zeros and reciprocal; power write-back             ``tue_norm``
+5      step and shift                                             ``tue_norm``
+6      error products, rounded and saturated (output register)    ``tue_norm``
 7      forward register in the crossbar half                      ``tue_top``
 8      bank input register                                        ``tue_bank``
 9      tap SRAM read, half 0; products of half 0                  ``tue_bank``
