@@ -490,7 +490,8 @@ edge is the east edge, and the mirrored east banks turn it towards the middle.
 ``fwd_in`` takes the south part of the inner edge, and ``ret_out`` and
 ``pass_out`` the north part, so the returns turn north into the tap registers.
 ``fwd_out`` and ``pass_in`` stand on the outer edge at the same heights as
-``fwd_in`` and ``pass_out``, so the wires across a channel are straight.
+``fwd_in`` and ``ret_out``, so that each faces the pins of the neighbouring
+bank that it is wired to, and the wires across a channel are straight.
 
 Each bank's four SRAMs (8.36 x 33.6 um, signal pins on one long edge on M4)
 stand with their pins facing the read-modify-write logic, flush with a
