@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# common.mk : layout settings shared by every hardening level
+# ----------------------------------------------------------------------------
+
+FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export PROJECT_ROOT    ?= $(abspath $(FLOW_CONFIG_DIR)/..)
+export LEVEL_BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN_NAME)
+export CONSTRAINTS_DIR ?= $(PROJECT_ROOT)/constraints
+export FLOW_SCRIPTS    := $(FLOW_CONFIG_DIR)/scripts
+
+# ============================================================================
+# Platform
+# ============================================================================
+export PLATFORM     = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export SRAM_MASTER  = fakeregfile_128x64
+export SRAM_LEF     = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export SRAM_LIB     = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+
+# The register files have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Corners
+# ============================================================================
+# The register file has a typical view only, so it is read at both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+export SDC_FILE            = $(CONSTRAINTS_DIR)/$(DESIGN_NAME).sdc
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD_DIR)/synth/synth.v
+
+# The platform assigns DONT_USE_CELLS after this file is read, so the list is
+# forced here. DFFHQx4 and DFFLQx4 have a Q output and no scan twin, and the
+# scan cells go in only after the floorplan.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+export PLACE_SITE        = asap7sc7p5t
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Hold repair at the register file pins needs about five buffers an input,
+# some 130 um2 along a column of two. A strip of this width from each pin
+# edge, row halo included, is kept free of the first placement for them.
+export SRAM_HOLD_STRIP = 5.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+# Flops become scan flops after the floorplan and are stitched by location
+# after the first global placement.
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY = 0.60
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# tue_norm.mk : layout settings of the step normalizer partition
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME = tue_norm
+
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+# ============================================================================
+# Macros
+# ============================================================================
+export ADDITIONAL_LEFS      += $(SRAM_LEF)
+export ADDITIONAL_LIBS      += $(SRAM_LIB)
+export ADDITIONAL_SLOW_LIBS += $(SRAM_LIB)
+export ADDITIONAL_FAST_LIBS += $(SRAM_LIB)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# 53% utilization of 80 x 63.2 um, core 1.08 um inside each edge.
+export DIE_AREA  = 0 0 80 63.2
+export CORE_AREA = 1.08 1.08 78.92 62.12
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_norm.tcl
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_norm.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MAX_ROUTING_LAYER = M6

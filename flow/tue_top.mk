@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# tue_top.mk : layout settings of the top level
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME = tue_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+# ============================================================================
+# Partitions
+# ============================================================================
+# Each partition comes in as its abstract: LEF and one Liberty view a corner.
+export PARTITIONS      = tue_bank tue_norm
+export PARTITION_BUILD = $(abspath $(LEVEL_BUILD_DIR)/..)
+
+export ADDITIONAL_LEFS      += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block).lef)
+export ADDITIONAL_LIBS      += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_slow.lib)
+export ADDITIONAL_SLOW_LIBS += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_slow.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_fast.lib)
+export ADDITIONAL_GDS       += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/results/6_final.gds)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# A 5:1 strip. From west to east: the port strip, bank 0, a channel, bank 1,
+# the west crossbar, the middle column with the normalizer, the east
+# crossbar, then banks 2 and 3 mirrored. A service channel runs along the
+# north edge. The core reaches the east edge, where bank 3 stands and no
+# pin is placed.
+export DIE_AREA  = 0 0 460 92
+export CORE_AREA = 1.08 1.08 460 90.92
+
+# Widths in um; the crossbar width is an upper bound, the crossbars take what
+# the banks and the middle column leave.
+export TOP_WEST_STRIP      = 10.0
+export TOP_BANK_CHANNEL    = 4.0
+export TOP_CROSSBAR        = 12.0
+export TOP_MIDDLE_COLUMN   = 80.0
+export TOP_SERVICE_CHANNEL = 6.0
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_top.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# ============================================================================
+# Routing and reports
+# ============================================================================
+# M8 and M9 carry power only.
+export MAX_ROUTING_LAYER   = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl
