@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# checks.mk : layout checks of the placed levels
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build
+LEVELS    := tue_bank tue_norm tue_top
+
+# The checks run in the tool that the flow runs as OpenROAD.
+OPENROAD_EXE := $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(PNR_TOOL_VARS)))
+
+settings_names := DESIGN_NAME CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER
+
+level_dir = $(abspath $(BUILD_DIR))/$(1)
+
+# $(call run_check,LEVEL,CHECK,ENVIRONMENT), expanded twice inside level_rules
+define run_check
+	@mkdir -p $(call level_dir,$(1))/checks
+	@log=$(call level_dir,$(1))/checks/$(2).log; \
+	$(3) $(OPENROAD_EXE) -exit -no_init scripts/checks/$(2).tcl > $$$$log 2>&1; \
+	status=$$$$?; grep -E '^(PASS|FAIL|ERROR) |^$(2):' $$$$log || tail -n 20 $$$$log; exit $$$$status
+endef
+
+.PHONY: selftest $(addprefix check-,$(LEVELS))
+
+selftest:
+	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_HOME=$(FLOW_HOME) \
+	SELFTEST_DIR=$(abspath $(BUILD_DIR))/checks/selftest scripts/checks/selftest.sh
+
+define level_rules
+.PHONY: check-floorplan-$(1) check-vt-$(1)
+check-$(1): check-floorplan-$(1) check-vt-$(1)
+
+# The settings are printed by the flow itself, with the platform's defaults.
+check-floorplan-$(1):
+	@mkdir -p $(call level_dir,$(1))/checks
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk PROJECT_ROOT=$(CURDIR) \
+	  $(addprefix print-,$(settings_names)) > $(call level_dir,$(1))/checks/settings.txt
+	$(call run_check,$(1),floorplan,\
+	  DESIGN_ODB=$(call level_dir,$(1))/results/3_place.odb \
+	  FLOW_SETTINGS=$(call level_dir,$(1))/checks/settings.txt \
+	  SCAN_CHAINS=$(call level_dir,$(1))/scan/chains.txt)
+
+check-vt-$(1):
+	$(call run_check,$(1),vt_share,DESIGN_ODB=$(call level_dir,$(1))/results/3_place.odb)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
