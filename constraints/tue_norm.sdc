@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# tue_norm.sdc : step normalizer partition timing constraints
+# ----------------------------------------------------------------------------
+
+# == Mode ====================================================================
+
+# Sign-off sets SIGNOFF_MODE. The layout flow sets none and gets the functional
+# clock with scan_en left free, so that shift paths get hold repair too.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode layout
+}
+if {$mode ni {func shift layout}} {
+    error "tue_norm.sdc: unknown mode '$mode'"
+}
+
+set_units -time ps -capacitance fF
+
+# == Clock ===================================================================
+
+set period            [expr {$mode eq "shift" ? 10000 : 941}]
+set setup_uncertainty 28
+set hold_uncertainty  8
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks clk]
+
+# == Test mode ===============================================================
+
+# scan_mode drives nothing inside the normalizer, so only scan_en is held.
+if {$mode eq "func"} {
+    # Functional: scan cells take D
+    set_case_analysis 0 [get_ports scan_en]
+}
+# In shift mode scan_en stays free, so that it is timed at the shift clock.
+
+# == Drivers, loads and derates ==============================================
+
+# Timing views are written with TIMING_VIEW set and no input drivers, because
+# the model would count the driver into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register file has a typical view only, so its arcs take 10%.
+set register_files [get_cells -hierarchical -filter {ref_name == fakeregfile_128x64} *]
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late  1.10 -cell_delay $register_files
+
+# == Port budgets ============================================================
+
+# Budgets count from the mean clock arrival at the normalizer's registers.
+source /opt/signoff/sdc.tcl
+set registers [at_mean_arrival clk]
+
+set pair_in      580
+set pair_out     560
+set reset_in     470
+
+set pair_inputs  [get_ports {in_valid in_k in_x in_err in_mu in_tag}]
+set pair_outputs [get_ports {out_valid out_k out_x out_err out_tag}]
+
+# -- Issue stage -------------------------------------------------------------
+
+set_input_delay  {*}$registers -max $pair_in $pair_inputs
+set_input_delay  {*}$registers -min 0        $pair_inputs
+
+# -- Crossbar halves ---------------------------------------------------------
+
+set_output_delay {*}$registers -max $pair_out $pair_outputs
+set_output_delay {*}$registers -min 0         $pair_outputs
+
+# -- Reset -------------------------------------------------------------------
+
+set_input_delay  {*}$registers -max $reset_in [get_ports rst]
+set_input_delay  {*}$registers -min 0         [get_ports rst]
+
+# -- Scan --------------------------------------------------------------------
+
+# The top's own scan budget, plus 470 ps from the scan pins across the strip
+set scan_budget [expr {($mode eq "shift" ? 0.30 : 0.10) * $period + 470}]
+
+set_input_delay  {*}$registers -max $scan_budget [get_ports {scan_en scan_mode scan_in}]
+set_input_delay  {*}$registers -min 0            [get_ports {scan_en scan_mode scan_in}]
+set_output_delay {*}$registers -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$registers -min 0            [get_ports scan_out]

@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# tue_norm.toml : sign-off configuration of the step normalizer partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/tue_norm.limits.toml"
+design  = "designs/tue_norm.json"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tue_norm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tue_norm.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Derived from the top's floorplan in the partition timing budgets document.
+
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.580]
+
+[[timing.port]]
+name      = ["rst"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_ns   = [0.0, 0.564]
+output_ns  = [0.0, 0.564]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_ns   = [0.0, 3.470]
+output_ns  = [0.0, 3.470]
+
+[[timing.port]]
+name       = ["*"]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties them off"
