@@ -193,9 +193,9 @@ values, and a change of MU, LEAK or CTRL in mid-update takes effect from the
 next update. After a core reset UPDATE is 15 and the sampled step size and
 leak shift are 0, so pairs before the first pair with k = 0 change no tap.
 
-The taps leak in the updates whose UPDATE is 15, that is in the first update
-after a core reset and in every sixteenth one after it, and only when the
-sampled leak shift is not 0.
+The taps leak in the first update after a core reset and in every sixteenth
+update after it, that is in the updates during which UPDATE reads 0, and only
+when the sampled leak shift is not 0.
 
 6.2 Tap window
 --------------
