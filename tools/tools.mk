@@ -38,7 +38,7 @@ $(GATESYN) --run-record $(3)/run.json tools/synth.tcl \
   -libs       "$(call flow_value,$(4),SLOW_LIB_FILES)" \
   -lefs       "$(call flow_value,$(4),TECH_LEF) $(call flow_value,$(4),SC_LEF) $(call flow_value,$(4),ADDITIONAL_LEFS)" \
   -rc         "$(call flow_value,$(4),SET_RC_TCL)" \
-  -dont_use   "$(call flow_value,$(4),DONT_USE_CELLS)" \
+  -dont_use   "$(call flow_value,$(4),SYNTH_DONT_USE_CELLS)" \
   -blackboxes "$(call flow_value,$(4),SYNTH_BLACKBOXES)" \
   -sdc_dirs   "$(SDC_READ_DIRS)" \
   -leak_price $(SYNTH_LEAK_PRICE) \
@@ -69,3 +69,12 @@ equivalence = $(EQCHECK) --config $(1)
 # Versions
 # ============================================================================
 tool_versions = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+
+# ============================================================================
+# Commands for the project's own scripts
+# ============================================================================
+# The tools that the build needs, checked by make check-tools
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# $(call layout_script,SCRIPT) runs an OpenROAD Tcl script in the layout tool
+layout_script = $(LAYPNR) -exit -no_init $(1)
