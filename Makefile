@@ -87,7 +87,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(PNR_TOOL_VARS)
 
 flow_vars := SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL \
-             DONT_USE_CELLS SYNTH_BLACKBOXES
+             SYNTH_DONT_USE_CELLS SYNTH_BLACKBOXES
 
 # Hook scripts named after another level (pins_norm.tcl) or, at the top,
 # after the partitions (pdn_partition.tcl) are left out of a level's inputs.
@@ -174,3 +174,50 @@ $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 # ============================================================================
 # The simulator and equivalence commands are defined in tools/tools.mk as
 # simulate and equivalence.
+
+# ============================================================================
+# Sign-off and continuous integration
+# ============================================================================
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT  := $(BUILD_DIR)/signoff-ci
+
+.PHONY: check-tools bench mutants ci ci-layout ci-early
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "ERROR: $$tool is not installed"; exit 1; }; \
+	done
+
+# Each sign-off run gets a folder of its own, because a run empties it.
+bench:
+	$(SIGNOFF) run signoff/tue_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/bench
+
+mutants: bench
+	$(SIGNOFF) run signoff/tue_top.toml --only mutants -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/mutants
+
+# DEF of a placed level, for the checks that OpenROAD and sign-off run
+define def_rules
+$(call level_dir,$(1))/results/3_place.def: place-$(1)
+	DESIGN_ODB=$(call level_dir,$(1))/results/3_place.odb DESIGN_DEF=$$@ \
+	  $$(call layout_script,scripts/write_def.tcl) > $(call level_dir,$(1))/logs/write_def.log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call def_rules,$(level))))
+
+# Constraints and taps of every level before routing
+early-tue_bank: $(call level_dir,tue_bank)/results/3_place.def
+	$(SIGNOFF) run signoff/tue_bank.toml --early $< -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/early-tue_bank
+
+early-tue_norm: $(call level_dir,tue_norm)/results/3_place.def
+	$(SIGNOFF) run signoff/tue_norm.toml --early $< -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/early-tue_norm
+
+early-tue_top: synth-tue_top
+	$(SIGNOFF) run signoff/tue_top.toml --early $(call level_dir,tue_top)/synth/synth.v \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-tue_top
+
+ci-early: early-tue_bank early-tue_norm early-tue_top

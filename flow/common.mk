@@ -38,10 +38,12 @@ export SDC_FILE            = $(CONSTRAINTS_DIR)/$(DESIGN_NAME).sdc
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD_DIR)/synth/synth.v
 
 # The platform assigns DONT_USE_CELLS after this file is read, so the list is
-# forced here. DFFHQx4 and DFFLQx4 have a Q output and no scan twin, and the
-# scan cells go in only after the floorplan.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+# forced here. DFFHQx4 and DFFLQx4 have a Q output and no scan twin. The scan
+# cells go in only after the floorplan, so synthesis alone bars them, and the
+# resizer can still size the scan flops that the swap puts in.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
                                  DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+export SYNTH_DONT_USE_CELLS    = $(DONT_USE_CELLS) SDF*
 
 # ============================================================================
 # Floorplan
