@@ -78,3 +78,4 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 
 # $(call layout_script,SCRIPT) runs an OpenROAD Tcl script in the layout tool
 layout_script = $(LAYPNR) -exit -no_init $(1)
+include tools/ci.mk
