@@ -113,3 +113,14 @@ set_input_delay  {*}$registers -max $scan_budget [get_ports {scan_en scan_mode s
 set_input_delay  {*}$registers -min 0            [get_ports {scan_en scan_mode scan_in}]
 set_output_delay {*}$registers -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$registers -min 0            [get_ports scan_out]
+
+# == Layout flow =============================================================
+
+if {$mode eq "layout"} {
+    # scan_en and the chains change only in shift, where sign-off's shift mode
+    # times them at 10 ns, and in func scan_en is held at 0. The layout flow
+    # leaves them free for hold repair, but a setup check at the functional
+    # period would ask a trunk across the strip to settle in one cycle.
+    set_false_path -setup -from [get_ports {scan_en scan_in}]
+    set_false_path -setup -to   [get_ports scan_out]
+}

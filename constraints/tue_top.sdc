@@ -162,3 +162,14 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 470 -from [get_ports aresetn]
 # The synchronizer resolves the release of aresetn, so a hold check means nothing.
 set_false_path -hold -from [get_ports aresetn]
+
+# == Layout flow =============================================================
+
+if {$mode eq "layout"} {
+    # scan_en and the chains change only in shift, where sign-off's shift mode
+    # times them at 10 ns, and in func scan_en is held at 0. The layout flow
+    # leaves them free for hold repair, but a setup check at the functional
+    # period would ask a trunk across the strip to settle in one cycle.
+    set_false_path -setup -from [get_ports {scan_en scan_in}]
+    set_false_path -setup -to   [get_ports scan_out]
+}
