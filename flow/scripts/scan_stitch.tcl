@@ -343,3 +343,6 @@ foreach entry [lsort -integer -index 0 $summary] {
 }
 close $channel
 puts "scan stitch: chain list in $path"
+
+# The port buffers came after the power connections were made
+global_connect

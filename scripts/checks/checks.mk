@@ -51,3 +51,23 @@ check-vt-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ============================================================================
+# Placed levels
+# ============================================================================
+placed_settings := DESIGN_NAME CORE_AREA SDC_FILE SLOW_LIB_FILES
+
+# The database comes from PLACED_ODB when it is given.
+define placed_rules
+.PHONY: check-placed-$(1)
+check-placed-$(1):
+	@mkdir -p $(call level_dir,$(1))/checks
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk PROJECT_ROOT=$(CURDIR) \
+	  $(addprefix print-,$(placed_settings)) > $(call level_dir,$(1))/checks/placed_settings.txt
+	$(call run_check,$(1),placed,\
+	  DESIGN_ODB=$(or $(PLACED_ODB),$(call level_dir,$(1))/results/3_place.odb) \
+	  FLOW_SETTINGS=$(call level_dir,$(1))/checks/placed_settings.txt)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))

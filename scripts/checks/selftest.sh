@@ -80,5 +80,56 @@ while read -r name check expected message; do
   fi
 done <<< "$table"
 
+# ============================================================================
+# Placed cases: name, expected exit status and the rules that must fail
+# ============================================================================
+# A case without a layout of its own takes that of placed_good. The
+# libraries and constraints are added to the case's settings at run time.
+lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+placed_libs="$lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+$lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $lib/fakeregfile_128x64.lib"
+placed_lefs="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef \
+$lef/fakeregfile_128x64.lef"
+
+placed_table="
+placed_good           0 -
+placed_sdc_name       1 sdc_match
+placed_unconstrained  1 unconstrained
+placed_macro_overlap  1 macro_overlap,placement
+placed_supply_pin     1 supply_pins
+placed_macro_core     1 macro_core
+placed_macro_placed   1 macro_placed,placement
+placed_power_grid     1 power_grid
+"
+
+while read -r name expected rules; do
+  [ -z "$name" ] && continue
+  runs=$((runs + 1))
+  folder=$cases/$name
+  layout=$folder/design.def
+  [ -f "$layout" ] || layout=$cases/placed_good/design.def
+  log=$work/$name.placed.log
+  settings=$work/$name.settings.txt
+  { cat "$folder/settings.txt"
+    echo "SDC_FILE: $folder/constraints.sdc"
+    echo "SLOW_LIB_FILES: $(echo $placed_libs)"; } > "$settings"
+
+  DESIGN_DEF=$layout LEF_FILES=$placed_lefs FLOW_SETTINGS=$settings \
+    "$OPENROAD_EXE" -exit -no_init "$root/scripts/checks/placed.tcl" > "$log" 2>&1
+  status=$?
+
+  # Exactly the listed rules fail, and the check reaches its verdict.
+  failed=$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$log" | sort -u | paste -sd, -)
+  wanted=$(echo "$rules" | tr ',' '\n' | grep -v '^-$' | sort -u | paste -sd, -)
+  closing=$(grep -c '^placed: ' "$log")
+  if [ "$status" -eq "$expected" ] && [ "$failed" = "$wanted" ] && [ "$closing" -eq 1 ]; then
+    printf 'pass  %-20s %-10s %s\n' "$name" placed "$(grep -m1 "^FAIL ${rules%%,*}:\|^placed: " "$log")"
+  else
+    printf 'MISS  %-20s %-10s exit %s, expected %s, failed "%s", expected "%s", see %s\n' \
+      "$name" placed "$status" "$expected" "$failed" "$wanted" "$log"
+    misses=$((misses + 1))
+  fi
+done <<< "$placed_table"
+
 echo "selftest: $runs runs, $misses missed"
 [ "$misses" -eq 0 ]
