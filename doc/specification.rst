@@ -479,7 +479,29 @@ service channel along the north edge                     ``tue_top``   6 high, f
 =======================================================  ============  ==========================
 
 The widths add to 10 + 2 x (84.5 + 4 + 84.5 + 12) + 80 = 460 um for a height
-of 92 um (5.0:1). The crossbar halves are the channels between the inner banks
+of 92 um (5.0:1).
+
+The first placement replaced the estimate. It gave 3,069 um2 of cells and
+SRAMs in a bank and 2,594 um2 in the normalizer, with scan flops and
+placement repair in, against 3,806 um2 and 2,681 um2 at the estimate's cell
+area. The outline below is derived from those figures at 53%, with the core
+1.08 um inside each partition edge. The bank keeps its two columns of two
+SRAMs (67.2 um) in a height of 78 um, and its width follows from the area:
+3,069 / 0.53 / 75.84 + 2.16 = 78.5 um. The strip is then
+10 + 2 x (78.5 + 4 + 78.5 + 12) + 80 = 436 um wide and 78 + 8 = 86 um high
+(5.07:1), with the service channel on top and a 2 um margin below the banks.
+
+===============  ==================  ==================  ===========================
+Region           First estimate      Derived             Basis
+===============  ==================  ==================  ===========================
+``tue_bank``     84.5 x 84 um        78.5 x 78 um        first placement, 53%
+``tue_norm``     80 x 63.2 um        80 x 65.2 um        first placement, 53%
+die              460 x 92 um         436 x 86 um         widths and heights above
+crossbar halves  12 um               11.95 um            what the banks leave
+===============  ==================  ==================  ===========================
+
+The outline is derived once more at RTL freeze from the cell areas of that
+time. The crossbar halves are the channels between the inner banks
 and the normalizer, so they are at most 12 um wide. The 786 tap pins and
 ``clk`` sit on the north edge of the middle column on M5 and M7, because M5
 alone, at two tracks apart, gives only 833 places for 787 pins.

@@ -17,10 +17,11 @@ export ADDITIONAL_FAST_LIBS += $(SRAM_LIB)
 # ============================================================================
 # Floorplan
 # ============================================================================
-# 53% utilization of 84.5 x 84 um. The core stops 1.08 um short of each edge
+# 53% utilization of 78.5 x 78 um, from the first placement's 3,069 um2 of
+# cells and register files. The core stops 1.08 um short of each edge
 # so that edge pins can change layer clear of the rows and straps.
-export DIE_AREA  = 0 0 84.5 84
-export CORE_AREA = 1.08 1.08 83.42 82.92
+export DIE_AREA  = 0 0 78.5 78
+export CORE_AREA = 1.08 1.08 77.42 76.92
 
 # Columns of register files from the west edge, a tapped channel between
 export SRAM_COLUMN_CHANNEL = 15.0

@@ -17,9 +17,10 @@ export ADDITIONAL_FAST_LIBS += $(SRAM_LIB)
 # ============================================================================
 # Floorplan
 # ============================================================================
-# 53% utilization of 80 x 63.2 um, core 1.08 um inside each edge.
-export DIE_AREA  = 0 0 80 63.2
-export CORE_AREA = 1.08 1.08 78.92 62.12
+# 53% utilization of 80 x 65.2 um, from the first placement's 2,602 um2 of
+# cells and register file, core 1.08 um inside each edge.
+export DIE_AREA  = 0 0 80 65.2
+export CORE_AREA = 1.08 1.08 78.92 64.12
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_norm.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_norm.tcl

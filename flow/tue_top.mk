@@ -27,8 +27,8 @@ export ADDITIONAL_GDS       += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/
 # crossbar, then banks 2 and 3 mirrored. A service channel runs along the
 # north edge. The core reaches the east edge, where bank 3 stands and no
 # pin is placed.
-export DIE_AREA  = 0 0 460 92
-export CORE_AREA = 1.08 1.08 460 90.92
+export DIE_AREA  = 0 0 436 86
+export CORE_AREA = 1.08 1.08 436 84.92
 
 # Widths in um; the crossbar width is an upper bound, the crossbars take what
 # the banks and the middle column leave.
