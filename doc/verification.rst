@@ -1,0 +1,230 @@
+.. ============================================================================
+.. verification.rst : testbench, reference model and test plan
+.. ============================================================================
+
+==============================
+Openbill-TUE verification plan
+==============================
+
+1 Testbench
+===========
+
+The top-level testbench ``tue_tb`` drives one instance of ``tue_top``
+(``dut``) through its ports alone. It is written from the Openbill-TUE
+interface specification and sections 4 to 7 of the Openbill-TUE design
+specification, and it never refers to a signal inside the design. Each run is
+selected by ``+test=NAME`` and prints ``BENCH PASS`` as its last line, or
+``BENCH FAIL`` with one line for each mismatch, followed by ``$error``.
+
+``clk`` is driven with the period given by ``+period_ns`` (0.941 ns when it
+is absent) and ``aclk`` with twice that period, both from one process, so
+every ``aclk`` rising edge is a ``clk`` rising edge. Capture inputs change on
+the ``clk`` edge. AXI4-Lite inputs change an eighth of a ``clk`` period after
+the ``aclk`` edge. Idle capture lanes carry random data, to show that data
+with ``cap_valid`` low is ignored.
+
+The testbench contains four parts:
+
+- a capture source, which holds each pair until it is accepted and never
+  presents a pair with k = 0 while a write of CTRL, MU or LEAK is in flight,
+- an AXI4-Lite master with one access outstanding, whose write data may lead
+  or trail the address and whose response ready may be delayed,
+- monitors on ``clk`` and ``aclk``, which check the port rules on every edge,
+- the reference model in the package ``tue_model_pkg``, used as scoreboard.
+
+Stimulus comes from a 32-bit xorshift generator of the testbench's own,
+seeded by ``+seed``. No file is read or written.
+
+2 Reference model
+=================
+
+The model is transaction level and bit exact. The normalizer part keeps the
+256 smoothed powers, the update counter and the sampled step size, leak shift
+and leak flag. It computes each bin's scaled error at the pair's acceptance
+from the register values that the master has seen answered. The tap part
+applies the conjugate products, the leakage, both saturations and the output
+rounding of the design specification, section 6.2. The register part holds
+CTRL, MU and LEAK with byte strobes, and the expected response of every
+address.
+
+The taps leak in the update started by the first pair with k = 0 after a
+core reset and in every sixteenth update after it. These are the updates in
+which UPDATE reads 15 before their first pair counts it up (Openbill-TUE
+interface specification, section 6.1).
+
+The model checks itself at time 0 against the cases below, worked by hand.
+A run that disagrees with any of them fails.
+
+==========================================  ======================================  ===================
+Case                                        Inputs                                  Expected
+==========================================  ======================================  ===================
+reciprocal table ends                       idx 0, idx 63                           R = 65,535, 33,026
+weak bin after the sweep                    P = 0, mu = 0x2000                      z = 17, S = 8,191
+scaled error of a weak bin                  c = 1, -128, 0                          127, -127, 0
+strongest bin, largest step                 P = 2^31 - 2^14, mu = 0xFFFF            z = 0, S = 65,534
+rounding half up, arithmetic shift          c = 127, -128 at sh = 17                63, -64
+mid-range power                             P = 2^30, c = 100, -100                 z = 1, 12, -12
+reciprocal index                            P = 100,000, mu = 0x2000                z = 15, idx 49,
+                                                                                    R = 37,117, S = 4,639
+instantaneous power, smoothing              x = 127 + 127j on all modes, from 0     p = 129,032,
+                                                                                    P = 132,128,768
+smoothing without input                     P = 1,600, p = 0                        P = 1,500
+conjugate product                           e' = 3 - 2j, x = 5 + 7j                 1 - 31j
+leakage                                     w = 1000 - 1000j, m = 3                 875 - 875j
+tap saturation                              w = 32767 - 32768j, p = 100 - 100j      unchanged
+output rounding                             w = 32767, -32768, 24, 23, -8, -9       2047, -2048, 2, 1,
+                                                                                    0, -1
+lane rules                                  lone lane, lane 1 bin[7] = 0,           LANE_ERR, LANE_ERR,
+                                            bin[6:0] differ, correct pair           PAIR_ERR, pair
+==========================================  ======================================  ===================
+
+3 Checks
+========
+
+The checks below are made on every edge on which the interface specification
+defines the outputs. Nothing is judged before the power-on reset has acted.
+
+=============================================  =============================================
+Check                                          Rule
+=============================================  =============================================
+``cap_ready`` bits                             always equal, never unknown
+``tap_valid`` lanes                            always equal, never unknown
+tap output                                     only for an accepted pair, in the order of
+                                               acceptance, lane 0 bin k and lane 1 bin k+128
+latency                                        15 cycles for a pair that did not wait; a pair
+                                               waits one cycle behind a pair of the same k[6]
+                                               issued in the cycle before
+tap data                                       rounded taps equal to the model, known
+core reset                                     no capture transfer and no ``tap_valid`` from
+                                               the third ``clk`` edge after ``rst_n`` falls;
+                                               ``cap_ready`` low until 132 edges after
+                                               ``rst_n`` rises and high by 140
+core reset, AXI4-Lite                          AWREADY, WREADY and ARREADY low from two edges
+                                               after the reset has acted to the end of the
+                                               sweep; an access held when it acts is answered
+                                               SLVERR, and a waiting one is taken within 141
+                                               edges after ``rst_n`` rises
+bridge reset                                   every slave VALID and READY low from the third
+                                               ``aclk`` edge after ``aresetn`` falls to the
+                                               fourth after it rises; no old response after it
+VALID held until READY                         BVALID, BRESP, RVALID, RRESP and RDATA stable
+one access at a time                           no address or data taken before the previous
+                                               response is taken
+write first                                    no read address taken ahead of a complete write
+                                               that waited at least as long
+responses and read data                        as the register map gives; read data 0 outside
+                                               the map; STATUS within its window
+=============================================  =============================================
+
+4 Orders left free
+==================
+
+A tap access may take effect at any point between its address handshake and
+its response (Openbill-TUE interface specification, section 8). For every
+bin the scoreboard therefore keeps each tap state that an allowed order can
+produce. An update of the bin is counted before an access when its taps left
+before the address handshake, and may be counted before it when the pair was
+accepted before the response. Each tap output and each read value removes the
+states that contradict it, and a mismatch is reported only when none is left.
+A write whose access was dropped by a bridge reset may act or not.
+
+STATUS is checked the same way. An error bit must read 1 when a rule-breaking
+transfer was accepted at least four edges before the read and after the last
+clear had been answered, and may read 1 when such a transfer came before the
+read's response. UPDATE may hold any count taken by a pair with k = 0 inside
+the read's window.
+
+Writes of CTRL, MU and LEAK are kept away from the pair with k = 0 by the
+capture source (section 1), so the update that each setting applies to is
+never in doubt.
+
+5 Runs
+======
+
+The table below lists the runs. Each ends within 400,000 ``clk`` cycles
+(1,200,000 for ``access``) or fails on its watchdog.
+
+=================  ===========================================================  ==============================
+Run                Coverage                                                     Source
+=================  ===========================================================  ==============================
+``workload``       34 back-to-back blocks of 128 pairs in bit-reversed order,   design specification 4,
+                   back-to-back tap writes with one read in ten, figures        review R4
+``resets``         ``rst_n`` alone in mid-traffic at 0.1, 0.35, 0.6 and 0.85    interface specification 7.1,
+                   of a period after even and odd ``clk`` edges, with a tap     review R6, R7, S1
+                   write or read outstanding and the other waiting; the
+                   waiting access taken as soon as the ready rises; a write
+                   address whose data comes after the reset; a weak-bin block
+                   after each reset; every tap read back as 0
+``aresets``        ``aresetn`` alone in mid-traffic at the same four offsets    interface specification 7.2,
+                   of an ``aclk`` period with a tap write or read outstanding;  review R8, S1
+                   the next access checked for its own response
+``access``         tap reads and writes of every bank at every position of the  design specification 7.3,
+                   block under full traffic (1,024 combinations, all reached)   review R1, S3
+``hazards``        pairs A,A and A,C and A,B,A and A,A,A; reads, writes and     interface specification 3.2
+                   write-read pairs from 8 pairs after to 31 pairs ahead of     and 8, review R5, S2
+                   their own bin, including bins 0, 127, 128 and 255 at the
+                   block boundary
+``leak``           50 updates with leak shifts 4, 7, 15 and 0 in the leaking    interface specification 6.1,
+                   updates, MU, LEAK and CTRL written in mid-update, large      review R2, S4
+                   taps written before each leaking update
+``lanes``          lone lanes, wrong bin[7] on either lane, differing           interface specification 3.2
+                   bin[6:0]; STATUS bits, byte strobes and write-1-to-clear,
+                   clears that meet new errors
+``saturation``     taps written to 32767 and -32768, inputs -128-128j on all    design specification 5.3 and
+                   modes, scaled errors at +-127, weak bins with mu = 0xFFFF    6.2, review R3, R9
+``registers``      reset values, ID, byte strobes, read-only bits, addresses    interface specification 5
+                   outside the map, tap writes with partial strobes, write      and 6
+                   data ahead of and behind its address, slow response
+                   ready, write and read waiting together
+``random``         seeds 1 and 2: gaps, repeated and skipped pairs, rule        all of the above
+                   breaks, random tap and register accesses, setting changes
+=================  ===========================================================  ==============================
+
+6 Figures
+=========
+
+Only ``workload`` prints figures, each on a line of its own, as listed below.
+
+=========================  =====================================================================
+Line                       Meaning
+=========================  =====================================================================
+``FIGURE update_cycles``   mean ``clk`` cycles between the acceptances of successive pairs with
+                           k = 0, from the third block to the last
+``FIGURE products``        gradient products per bank per cycle, 8 (``PRODUCTS``)
+``FIGURE latency_min``     smallest latency over every bin of every bank
+``FIGURE latency_max``     largest latency over every bin of every bank
+``FIGURE latency_bankN``   latency of bank N; the run fails if its bins differ
+=========================  =====================================================================
+
+A latency is counted from the acceptance edge to the edge after which
+``tap_valid`` shows the bin. The other runs make pairs wait on purpose and
+print no latency.
+
+7 Running
+=========
+
+The testbench is built with Verilator from the repository root::
+
+    verilator --binary --timing --top-module tue_tb -o tue_tb \
+        rtl/tue_pkg.sv rtl/*.sv rtl/macro/fakeregfile_128x64.sv \
+        -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+        model/tue_model_pkg.sv tb/tue_tb_pkg.sv tb/tue_tb.sv
+
+and each run is started as ``tue_tb +test=NAME [+seed=N] +period_ns=0.941``.
+The library file gives the kit's clock-gate cell. The commands of the
+simulator are kept in ``tools/``.
+
+8 Not covered
+=============
+
+The points below are not checked by this testbench:
+
+- scan shift and capture (``scan_en`` and ``scan_mode`` are held at 0),
+- a setting write that meets the pair with k = 0 in its window, because the
+  capture source avoids that case,
+- a rule-breaking pair with k = 0, whose effect on UPDATE the interface
+  specification does not give,
+- read values of an access still in flight when a core reset acts, because
+  the sweep clears every tap,
+- a STATUS error bit set and cleared in one cycle is accepted either way,
+  because the edge on which a set lands is not visible at the ports.
