@@ -124,6 +124,13 @@ module tue_bank
                             | ({16{second_half}} & entry_error[16*(pair+2) +: 16]);
   end
 
+  // Inputs of the half
+  // Gated like the errors, so that a sweep slot after power-up multiplies two
+  // known zeros and writes known zeros in a four-state simulation too.
+  logic [LANE_W-1:0] slot_sample;
+
+  assign slot_sample = {LANE_W{slot_update}} & entry_x;
+
   // ==========================================================================
   // Clear sweep
   // ==========================================================================
@@ -236,7 +243,7 @@ module tue_bank
     tue_bank_tap u_tap (
       .clk           (clk),
       .error         (slot_error[tap / MODES]),
-      .sample        (entry_x[16*(tap % MODES) +: 16]),
+      .sample        (slot_sample[16*(tap % MODES) +: 16]),
       .memory_word   (memory_row[tap % MODES][32*(tap / MODES) +: 32]),
       .write_word    (read_word),
       .select_write  (select_write[tap]),
