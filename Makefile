@@ -179,6 +179,8 @@ $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 # Sign-off and continuous integration
 # ============================================================================
 SIGNOFF      ?= signoff
+PYTHON       ?= python3
+PICTURE_WIDTH ?= 1200
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff-ci
 
@@ -200,20 +202,29 @@ mutants: bench
 
 # DEF of a placed level, for the checks that OpenROAD and sign-off run
 define def_rules
-$(call level_dir,$(1))/results/3_place.def: place-$(1)
-	DESIGN_ODB=$(call level_dir,$(1))/results/3_place.odb DESIGN_DEF=$$@ \
+.PHONY: def-$(1) picture-$(1)
+def-$(1): place-$(1)
+	DESIGN_ODB=$(call level_dir,$(1))/results/3_place.odb \
+	DESIGN_DEF=$(call level_dir,$(1))/results/3_place.def \
 	  $$(call layout_script,scripts/write_def.tcl) > $(call level_dir,$(1))/logs/write_def.log 2>&1
+
+# The picture is drawn by KLayout from the DEF and the LEF views
+picture-$(1): def-$(1)
+	DESIGN_DEF=$(call level_dir,$(1))/results/3_place.def \
+	EXTRA_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(wildcard $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef))" \
+	PICTURE_PNG=$(call level_dir,$(1))/$(1)_place.png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
+	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call def_rules,$(level))))
 
 # Constraints and taps of every level before routing
-early-tue_bank: $(call level_dir,tue_bank)/results/3_place.def
-	$(SIGNOFF) run signoff/tue_bank.toml --early $< -j $(SIGNOFF_JOBS) \
+early-tue_bank: def-tue_bank
+	$(SIGNOFF) run signoff/tue_bank.toml --early $(call level_dir,tue_bank)/results/3_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/early-tue_bank
 
-early-tue_norm: $(call level_dir,tue_norm)/results/3_place.def
-	$(SIGNOFF) run signoff/tue_norm.toml --early $< -j $(SIGNOFF_JOBS) \
+early-tue_norm: def-tue_norm
+	$(SIGNOFF) run signoff/tue_norm.toml --early $(call level_dir,tue_norm)/results/3_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/early-tue_norm
 
 early-tue_top: synth-tue_top
@@ -221,3 +232,12 @@ early-tue_top: synth-tue_top
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-tue_top
 
 ci-early: early-tue_bank early-tue_norm early-tue_top
+
+# Layout checks of the placed tap bank, the main partition
+ci-layout: place-tue_bank
+	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
+	  selftest check-tue_bank check-placed-tue_bank
+	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
+
+# The README's test command
+ci: check-tools bench mutants ci-layout ci-early
