@@ -558,3 +558,29 @@ is registered inside the partition, except the feedthroughs. The partition
 budgets are derived from the top's floorplan and written into each
 partition's constraints. SLVT cells may be at most 28% of the cells of every
 level.
+
+15 Size
+=======
+
+The table below compares the cell counts of the first synthesis and of the
+first placement on the derived outline (run P04) with the estimates. Placed
+counts include scan flops and placement buffers and leave out taps and
+fill.
+
+=============  ==========  ================  ==============  =============
+Level          Estimate    First synthesis   Placed (P04)    Placed area
+=============  ==========  ================  ==============  =============
+``tue_bank``   22,000      12,042            13,148          3,069 um2
+``tue_norm``   20,000      15,521            16,574          2,594 um2
+``tue_top``    12,000      6,632             10,797          1,800 um2
+all levels     120,000     70,321            79,963
+=============  ==========  ================  ==============  =============
+
+The banks are the largest shortfall. A bank's eight complex products per
+cycle are 32 signed 8 x 8 multiplies, and a trial synthesis of one such
+multiply with its registers gave 168 cells, 31 of them registers. The
+multiplies therefore take about 4,400 of the bank's 12,000 cells, its 2,000
+pipeline registers about as many again, and the sums, saturation, rounding
+and forwarding the rest. ``PRODUCTS`` stays at 8, which comes nearest the
+estimate: at 4 a bank would be smaller still and the update period would
+double. No function was added or cut to move the counts.
