@@ -96,6 +96,18 @@ set_input_delay  {*}$registers -min 0            [get_ports {scan_en scan_mode s
 set_output_delay {*}$registers -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$registers -min 0            [get_ports scan_out]
 
+# == Shift mode ==============================================================
+
+# In shift every port takes the shift budget, as the top's ports take 30% of
+# the shift period. The functional budgets above are replaced here.
+if {$mode eq "shift"} {
+    set shift_inputs [all_inputs -no_clocks]
+    set_input_delay  {*}$registers -max $scan_budget $shift_inputs
+    set_input_delay  {*}$registers -min 0            $shift_inputs
+    set_output_delay {*}$registers -max $scan_budget [all_outputs]
+    set_output_delay {*}$registers -min 0            [all_outputs]
+}
+
 # == Layout flow =============================================================
 
 if {$mode eq "layout"} {
