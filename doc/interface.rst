@@ -184,7 +184,8 @@ Address        Name      Access  Reset        Fields
 6.1 Updates and sampled settings
 --------------------------------
 
-An update starts with each accepted pair whose k is 0. At that pair the block
+An update starts with each accepted pair whose k is 0. A discarded pair
+(section 3.2) starts none, even when its k is 0. At that pair the block
 adds 1 to UPDATE (modulo 16) and samples its settings: the step size becomes
 MU when ENABLE is 1 and 0 otherwise, and the leak shift becomes m when ENABLE
 is 1 and 0 otherwise. These values apply to that pair and to every pair up to
