@@ -1,0 +1,95 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+=========================
+Openbill-TUE design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second reading of the plan added cases S1 to S4.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the testbench run or flow check that covers it. Run names
+are the plusargs of the top-level testbench (``+test=NAME``).
+
+1 Ordinary operation
+====================
+
+The table below lists the cases found in ordinary operation.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+R1    Lane 0 at full rate, tap access to bank 1,  serious   The slot is opened where the missing pair    ``access``
+      ``cap_ready`` dropped where the missing               belongs to the target bank, and the access
+      pair belonged to bank 0. Bank 1 loads the             issues only in a cycle in which its bank is
+      access over a bin in flight.                          free. A tap write is written at the
+                                                            write-back stage.
+R2    m written at pair 40 splits an update, or   minor     m, mu and the enable are sampled with the    ``leak``
+      the two crossbar halves see the change in             pair whose k is 0 and travel with each
+      different cycles.                                     pair.
+R3    A 64-bit normalizer row cannot hold power   minor     A row holds the two powers, 32 bits each;    ``saturation``
+      and step of two bins.                                 the step is computed after the read.
+R4    Posted tap writes take about 22 slots per   minor     A write is answered after the bank's         ``workload``
+      update against 8 spare cycles.                        write-back and a read when its data
+                                                            returns, one access outstanding.
+====  ==========================================  ========  ===========================================  ======================
+
+2 Limits, errors and mode changes
+=================================
+
+The table below lists the cases found at limits, errors and mode changes.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+R5    A pair repeated or skipped sends two bins   serious   The issue stage sends a pair only when both  ``hazards``
+      to one bank in consecutive cycles.                    its banks are free. The pair waits in the
+                                                            capture stage, and the bank forwards every
+                                                            row in flight.
+R6    ``rst_n`` falls 0.3 ns after an edge, and   serious   Every ready is gated at the port by the      ``resets``,
+      a pair is counted by the source but                   registered reset that the logic uses.        ``aresets``
+      cleared by the reset. The same for the
+      AXI4-Lite readys.
+R7    A core reset alone hangs an outstanding     serious   The bridge answers its outstanding access    ``resets``
+      AXI4-Lite access.                                     with SLVERR and keeps its readys low until
+                                                            the sweep ends.
+R8    An AXI4-Lite reset alone gives the next     serious   The core drops the response of an access     ``aresets``
+      access the old response.                              issued before the bridge's reset. The
+                                                            bridge keeps its readys low until that
+                                                            access has left the core.
+R9    A tap saturated at 32767 rounds to -2048,   serious   Saturation after every rounding: taps to     ``saturation``
+      the scaled error wraps at +127.5, and                 -2048..2047, scaled error to -127..127.
+      -128 x -128 overflows 16 bits.
+S1    The asynchronously asserted reset reaches   serious   Assertion is synchronized too: two plain     ``resets``,
+      the bridge and the port gates in mid-cycle,           flops follow the synchronizer, and all       ``aresets``
+      so the master counts an address that the              logic and port gates use the last one.
+      bridge ignores, and the bus hangs.
+S2    A masked tap write forwarded as a whole     serious   Every entry in flight keeps its tap mask,    ``hazards``
+      row gives the row's other seven taps                  and the newest source is chosen tap by tap.
+      invalid data.
+S3    A register access held for a cycle in the   serious   No access is held in the bank. The issue     ``access``
+      bank collides with the next bin, which                stage issues an access only into a free
+      cannot be stalled.                                    cycle of its bank.
+S4    mu is sampled in the crossbar, after the    serious   mu, m and the enable are sampled at the      ``leak``
+      normalizer has already scaled the first               issue stage with the pair whose k is 0, and
+      pairs of the next update with the old one.            mu travels through the normalizer.
+====  ==========================================  ========  ===========================================  ======================
+
+3 Budgets
+=========
+
+The table below lists the cases found in the budgets.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+R10   14 um crossbar halves exceed the 12 um      serious   Each half is at most 12 um wide, and the     floorplan check
+      limit on channels between partitions.                 bank's return pins take the north part of
+                                                            its inner edge.
+R11   The regions give neither 53% in the         serious   The regions are derived from 53% in a        utilization and
+      partitions nor 5:1.                                   460 x 92 um strip, and derived again from    floorplan checks
+                                                            measured areas at RTL freeze.
+R12   787 tap pins do not fit a 72 um middle on   minor     The middle column is 80 um wide and the      floorplan check
+      one layer at two tracks apart.                        pins use M5 and M7.
+====  ==========================================  ========  ===========================================  ======================
