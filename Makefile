@@ -240,4 +240,4 @@ ci-layout: place-tue_bank
 	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
 
 # The README's test command
-ci: check-tools bench mutants ci-layout ci-early
+ci: check-tools bench mutants sim-four-state ci-layout ci-early
