@@ -47,10 +47,11 @@ R5    A pair repeated or skipped sends two bins   serious   The issue stage send
       to one bank in consecutive cycles.                    its banks are free. The pair waits in the
                                                             capture stage, and the bank forwards every
                                                             row in flight.
-R6    ``rst_n`` falls 0.3 ns after an edge, and   serious   Every ready is gated at the port by the      ``resets``,
-      a pair is counted by the source but                   registered reset that the logic uses.        ``aresets``
-      cleared by the reset. The same for the
-      AXI4-Lite readys.
+R6    ``rst_n`` falls 0.3 ns after an edge, and   serious   ``cap_ready`` is gated at the port by the    ``resets``,
+      a pair is counted by the source but                   registered reset that the logic uses. The    ``aresets``
+      cleared by the reset. The same for the                bridge's readys fall with its own reset,
+      AXI4-Lite readys.                                     and at the next ``aclk`` edge after a core
+                                                            reset, whose accesses it answers SLVERR.
 R7    A core reset alone hangs an outstanding     serious   The bridge answers its outstanding access    ``resets``
       AXI4-Lite access.                                     with SLVERR and keeps its readys low until
                                                             the sweep ends.

@@ -139,9 +139,12 @@ is low.
 
 The slave follows AXI4-Lite with 16-bit addresses and 32-bit data, without
 the PROT signals. Address bits [1:0] are ignored. The slave handles one access
-at a time. It takes a write address and its data in either order. When a
-complete write (address and data) and a read address are both waiting, the
-write is performed first. A new access is accepted only after the response of
+at a time. It takes a write address and its data in either order. It
+chooses its next access at a rising edge of ``aclk`` from the VALID signals
+that it samples there. A write address or write data waiting at that edge is
+taken before a waiting read address, and a read address that waits alone at
+that edge is accepted at the next edge, ahead of a write that arrives in
+between. A new access is accepted only after the response of
 the previous one has been accepted by the master.
 
 A write's response (BVALID) is sent once the write has taken effect. For a tap
@@ -224,8 +227,10 @@ accepted again, within 140 ``clk`` cycles after ``rst_n`` rises.
 
 A core reset alone leaves the AXI4-Lite channels running. An access that the
 slave holds when the core reset takes effect, or that it has accepted and not
-yet answered, is answered with SLVERR and has no effect. While the core is in
-reset or sweeping, AWREADY, WREADY and ARREADY are low.
+yet answered, is answered with SLVERR and has no effect. AWREADY, WREADY and
+ARREADY are low from the first ``aclk`` edge after the core reset takes
+effect until the sweep ends. An access accepted at that edge is answered
+with SLVERR.
 
 7.2 AXI4-Lite reset (``aresetn``)
 ---------------------------------
@@ -256,7 +261,7 @@ update and tap access on the same bin                  The access takes effect b
                                                        after every update ordered before it. Updates
                                                        ordered after a write apply to the written value.
 two tap accesses                                       in the order of their responses (one at a time)
-write and read waiting together                        the write first
+write and read waiting at the same ``aclk`` edge        the write first
 MU, LEAK or CTRL write and a pair with k = 0           a write answered before the pair's acceptance
                                                        applies to that update; a write whose address
                                                        is accepted after the pair has left the capture

@@ -90,8 +90,10 @@ asynchronous one. Each partition receives its reset as a registered input
 
 A core reset drops every bin in flight, returns the registers to their reset
 values and starts a clear sweep that writes every SRAM row in 128 cycles (taps
-to 0, powers to 0). ``cap_ready`` and the AXI4-Lite ready outputs are gated by
-the registered core reset at the port, and stay low until the top's sweep
+to 0, powers to 0). ``cap_ready`` is gated by the registered core reset at
+the port. The AXI4-Lite ready outputs are registers of the bridge, which
+fall at the next ``aclk`` edge, because gating them with a ``clk`` register
+would leave an output path of 191 ps. Both stay low until the top's sweep
 counter has passed the last partition's sweep (132 cycles after the release,
 since the partitions' reset arrives one register later).
 

@@ -43,82 +43,115 @@ module tue_axi_bridge (
 
   logic        awready_q;
   logic        wready_q;
-  logic        read_open_q;
+  logic        arready_q;
   logic        address_held_q;
   logic        data_held_q;
+  logic        read_held_q;
   logic        poisoned_q;
-  logic        pending_q;
-  logic        request_toggle_q;
-  logic        request_write_q;
   logic [15:2] address_q;
   logic [31:0] wdata_q;
   logic [3:0]  wstrb_q;
+  logic        pending_q;
+  logic        request_toggle_q;
+  logic        request_write_q;
   logic        response_seen_q;
   logic        bvalid_q;
   logic        rvalid_q;
   logic        error_q;
   logic [31:0] rdata_q;
 
-  logic        aw_handshake;
-  logic        w_handshake;
-  logic        ar_handshake;
-  logic        read_ready;
-  logic        address_held;
-  logic        data_held;
+  logic        awready;
+  logic        wready;
+  logic        arready;
+  logic        idle;
+  logic        open_address;
+  logic        open_data;
+  logic        open_read;
+  logic [15:2] address_next;
   logic        write_complete;
   logic        poisoned;
   logic        launch_write;
   logic        refuse_write;
   logic        launch;
   logic        response_arrived;
-  logic        pending_next;
-  logic        bvalid_next;
-  logic        rvalid_next;
-  logic        write_started;
-  logic        accept;
+  logic        write_response;
+  logic        read_response;
 
-  // Handshakes
-  // The read address is taken only while no write valid is up, so a waiting
-  // write goes first and a read never joins a write in one edge.
-  assign read_ready   = read_open_q & ~s_axi_awvalid & ~s_axi_wvalid;
-  assign aw_handshake = s_axi_awvalid & awready_q;
-  assign w_handshake  = s_axi_wvalid & wready_q;
-  assign ar_handshake = s_axi_arvalid & read_ready;
+  // Ready pulses
+  // A ready rises for one cycle only in answer to a VALID seen at the last
+  // edge, so every ready is a register and no input reaches an output. A read
+  // address is offered only when no write address or data was up at that
+  // edge, which puts a waiting write first and never offers both directions.
+  assign write_complete = address_held_q & data_held_q;
+  assign idle           = core_ready & ~tap_active & ~pending_q & ~bvalid_q & ~rvalid_q
+                        & ~read_held_q & ~arready_q & ~write_complete;
+  assign open_address   = idle & ~address_held_q & ~awready_q;
+  assign open_data      = idle & ~data_held_q & ~wready_q;
+  assign open_read      = idle & ~address_held_q & ~data_held_q & ~awready_q & ~wready_q;
 
-  // Write assembly
-  // A write part held while the core enters reset is answered with SLVERR
-  // once complete, without reaching the core.
-  assign address_held   = address_held_q | aw_handshake;
-  assign data_held      = data_held_q | w_handshake;
-  assign write_complete = address_held & data_held;
-  assign poisoned       = poisoned_q | ((address_held | data_held) & ~core_ready);
-  assign launch_write   = write_complete & ~poisoned;
-  assign refuse_write   = write_complete & poisoned;
-  assign launch         = launch_write | ar_handshake;
-  assign write_started  = (address_held | data_held) & ~write_complete;
+  always_ff @(posedge aclk) begin
+    if (rst) begin
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
+      awready_q <= s_axi_awvalid & open_address;
+      wready_q  <= s_axi_wvalid & open_data;
+      arready_q <= s_axi_arvalid & ~s_axi_awvalid & ~s_axi_wvalid & open_read;
+    end
+  end
 
+  assign awready = awready_q & ~rst;
+  assign wready  = wready_q & ~rst;
+  assign arready = arready_q & ~rst;
+
+  // Handshakes taken
+  // VALID is sampled again under the pulse instead of being assumed, because
+  // a master may drop it when aresetn falls, before the bridge's reset acts.
   always_ff @(posedge aclk) begin
     if (rst) begin
       address_held_q <= 1'b0;
       data_held_q    <= 1'b0;
-      poisoned_q     <= 1'b0;
+      read_held_q    <= 1'b0;
     end else begin
-      address_held_q <= address_held & ~write_complete;
-      data_held_q    <= data_held & ~write_complete;
-      poisoned_q     <= poisoned & ~write_complete;
+      address_held_q <= awready ? s_axi_awvalid : address_held_q & ~write_complete;
+      data_held_q    <= wready ? s_axi_wvalid : data_held_q & ~write_complete;
+      read_held_q    <= arready & s_axi_arvalid;
+    end
+  end
+
+  // Port registers
+  // The two address readys never pulse together, so either address reaches
+  // the register through one AND-OR level.
+  assign address_next = ({14{awready}} & s_axi_awaddr[15:2])
+                      | ({14{arready}} & s_axi_araddr[15:2])
+                      | ({14{~awready & ~arready}} & address_q);
+
+  always_ff @(posedge aclk) begin
+    address_q <= address_next;
+    if (wready) begin
+      wdata_q <= s_axi_wdata;
+      wstrb_q <= s_axi_wstrb;
+    end
+  end
+
+  // Launch or refuse
+  // A write part held while the core enters reset is answered with SLVERR
+  // once complete, without reaching the core.
+  assign poisoned     = poisoned_q | ((address_held_q | data_held_q) & ~core_ready);
+  assign launch_write = write_complete & ~poisoned;
+  assign refuse_write = write_complete & poisoned;
+  assign launch       = launch_write | read_held_q;
+
+  always_ff @(posedge aclk) begin
+    if (rst) begin
+      poisoned_q <= 1'b0;
+    end else begin
+      poisoned_q <= poisoned & ~write_complete;
     end
   end
 
   always_ff @(posedge aclk) begin
-    if (aw_handshake) begin
-      address_q <= s_axi_awaddr[15:2];
-    end else if (ar_handshake) begin
-      address_q <= s_axi_araddr[15:2];
-    end
-    if (w_handshake) begin
-      wdata_q <= s_axi_wdata;
-      wstrb_q <= s_axi_wstrb;
-    end
     if (launch) begin
       request_write_q <= launch_write;
     end
@@ -126,7 +159,6 @@ module tue_axi_bridge (
 
   // Request and response toggles
   assign response_arrived = pending_q & (response_toggle ^ response_seen_q);
-  assign pending_next     = launch | (pending_q & ~response_arrived);
 
   always_ff @(posedge aclk) begin
     if (rst) begin
@@ -136,7 +168,7 @@ module tue_axi_bridge (
     end else begin
       request_toggle_q <= request_toggle_q ^ launch;
       response_seen_q  <= response_toggle;
-      pending_q        <= pending_next;
+      pending_q        <= launch | (pending_q & ~response_arrived);
     end
   end
 
@@ -147,16 +179,16 @@ module tue_axi_bridge (
   assign request_wstrb   = wstrb_q;
 
   // Response channels
-  assign bvalid_next = (bvalid_q & ~s_axi_bready) | refuse_write | (response_arrived & request_write_q);
-  assign rvalid_next = (rvalid_q & ~s_axi_rready) | (response_arrived & ~request_write_q);
+  assign write_response = refuse_write | (response_arrived & request_write_q);
+  assign read_response  = response_arrived & ~request_write_q;
 
   always_ff @(posedge aclk) begin
     if (rst) begin
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      bvalid_q <= bvalid_next;
-      rvalid_q <= rvalid_next;
+      bvalid_q <= bvalid_q ? ~s_axi_bready : write_response;
+      rvalid_q <= rvalid_q ? ~s_axi_rready : read_response;
     end
   end
 
@@ -169,25 +201,10 @@ module tue_axi_bridge (
     end
   end
 
-  // Ready outputs
-  assign accept = core_ready & ~tap_active & ~pending_next & ~bvalid_next & ~rvalid_next;
-
-  always_ff @(posedge aclk) begin
-    if (rst) begin
-      awready_q   <= 1'b0;
-      wready_q    <= 1'b0;
-      read_open_q <= 1'b0;
-    end else begin
-      awready_q   <= accept & ~(address_held & ~write_complete);
-      wready_q    <= accept & ~(data_held & ~write_complete);
-      read_open_q <= accept & ~write_started;
-    end
-  end
-
   // Port outputs
-  assign s_axi_awready = awready_q & ~rst;
-  assign s_axi_wready  = wready_q & ~rst;
-  assign s_axi_arready = read_ready & ~rst;
+  assign s_axi_awready = awready;
+  assign s_axi_wready  = wready;
+  assign s_axi_arready = arready;
   assign s_axi_bvalid  = bvalid_q & ~rst;
   assign s_axi_rvalid  = rvalid_q & ~rst;
   assign s_axi_bresp   = {error_q, 1'b0};
