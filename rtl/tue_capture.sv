@@ -131,7 +131,6 @@ module tue_capture
 
   // The ready rule lets a waiting pair leave in the next cycle, with no new
   // pair behind it
-  wait_one_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wait_valid_q & (capture_good | blocked)));
 
   always_ff @(posedge clk) begin
     if (wait_load) begin

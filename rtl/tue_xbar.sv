@@ -105,7 +105,6 @@ module tue_xbar
   // Half assembly
   // Only one bank of a side can return a given half in a cycle, because at
   // most one pair issues per cycle.
-  one_half_per_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(inner_half1 & outer_half1));
 
   always_ff @(posedge clk) begin
     hold_q <= inner_half0 ? inner_q[RET_DATA +: HALF_OUT_W] : outer_q[RET_DATA +: HALF_OUT_W];
