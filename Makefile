@@ -84,7 +84,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(call level_dir,$(1))/logs/flow \
   REPORTS_DIR=$(call level_dir,$(1))/reports \
   OBJECTS_DIR=$(call level_dir,$(1))/objects \
-  $(PNR_TOOL_VARS)
+  $(PNR_TOOL_VARS) $(PNR_LEVEL_VARS_$(1))
 
 flow_vars := SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL \
              SYNTH_DONT_USE_CELLS SYNTH_BLACKBOXES
@@ -96,11 +96,14 @@ level_scripts = $(filter-out \
   $(if $(filter $(PARTITIONS),$(1)),,flow/scripts/%_partition.tcl), \
   $(wildcard flow/scripts/*.tcl))
 
-config_files = flow/common.mk flow/$(1).mk tools/tools.mk
-layout_files = $(call config_files,$(1)) $(call level_scripts,$(1)) \
-               $(abspath $(CONSTRAINTS_DIR))/$(1).sdc
-
+config_files = flow/common.mk flow/$(1).mk tools/tools.mk $(PNR_LEVEL_FILES_$(1))
 abstract_files = $(foreach block,$(PARTITIONS),$(addprefix $(call level_dir,$(block))/abstract/$(block),.lef _slow.lib _fast.lib))
+partition_gds  = $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/results/6_final.gds)
+
+# The top's layout reads the partitions' views, so they count as its inputs.
+layout_files = $(call config_files,$(1)) $(call level_scripts,$(1)) \
+               $(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
+               $(if $(filter tue_top,$(1)),$(abstract_files))
 
 # ============================================================================
 # Levels
@@ -140,31 +143,77 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+# Each stage saves its database under build/LEVEL/results: 4_cts, 5_1_grt,
+# 5_2_route, then 6_final with its DEF, netlist, parasitics and GDS. Global
+# routing is a stage of its own, so that a run can be judged there before
+# detailed routing starts.
+define route_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1)
+
+cts-$(1): place-$(1)
+	$$(call stage,$(1),cts,place,\
+	  $$(call layout_files,$(1)),\
+	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $(call level_dir,$(1))/results/4_cts.odb,\
+	  $$(call flow,$(1)) do-cts)
+
+grt-$(1): cts-$(1)
+	$$(call stage,$(1),grt,cts,\
+	  $$(call layout_files,$(1)),\
+	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $(call level_dir,$(1))/results/5_1_grt.odb,\
+	  $$(call flow,$(1)) do-5_1_grt)
+
+route-$(1): grt-$(1)
+	$$(call stage,$(1),route,grt,\
+	  $$(call layout_files,$(1)),\
+	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $(call level_dir,$(1))/results/5_2_route.odb,\
+	  $$(call flow,$(1)) do-5_2_route)
+
+finish-$(1): route-$(1) $(if $(filter tue_top,$(1)),$(addprefix finish-,$(PARTITIONS)))
+	$$(call stage,$(1),finish,route,\
+	  $$(call layout_files,$(1)) $(if $(filter tue_top,$(1)),$(partition_gds)),\
+	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $(addprefix $(call level_dir,$(1))/results/6_final,.odb .def .v .spef .gds),\
+	  $$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+.PHONY: cts route finish
+cts:    $(addprefix cts-,$(LEVELS))
+route:  $(addprefix route-,$(LEVELS))
+finish: $(addprefix finish-,$(LEVELS))
+
+# ============================================================================
 # Partition abstracts
 # ============================================================================
 # The top reads each partition as a block: its LEF and one Liberty view a
-# corner, written from the placed database in a folder of their own. Each
-# view is written in a run of its own, because with both corners loaded the
-# fast view takes the slow clock-to-output times. The constraints lose their
-# set_driving_cell lines there: these name a library of the slow corner,
-# which the fast run lacks, and would add the driver's delay to every arc.
+# corner, from the routed database once the partition has been finished,
+# else from the placed one. Each view is written in a run of its own,
+# because with both corners loaded the fast view takes the slow
+# clock-to-output times. TIMING_VIEW drops the constraints' set_driving_cell
+# lines, which would add the driver's delay to every arc.
+abstract_stage = $(if $(wildcard $(call level_dir,$(1))/stamps/finish.hash),finish,place)
+abstract_stem  = $(if $(filter finish,$(call abstract_stage,$(1))),6_final,3_place)
+
 define abstract_rules
 .PHONY: abstract-$(1)
-abstract-$(1): place-$(1)
-	$$(call stage,$(1),abstract,place,\
+abstract-$(1): $(call abstract_stage,$(1))-$(1)
+	$$(call stage,$(1),abstract,$(call abstract_stage,$(1)),\
 	  $$(call layout_files,$(1)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS) 3_place,\
+	  $(FLOW_HOME) $$(PNR_SETTINGS) $(call abstract_stem,$(1)),\
 	  $(call level_dir,$(1))/abstract/$(1).lef,\
-	  work=$(call level_dir,$(1))/abstract/work && \
-	  rm -rf $$$$work && mkdir -p $$$$work && \
-	  cp $(call level_dir,$(1))/results/3_place.odb $$$$work/ && \
-	  grep -v '^set_driving_cell' $(call level_dir,$(1))/results/3_place.sdc > $$$$work/3_place.sdc && \
 	  for corner in slow fast; do \
-	    $$(call flow,$(1)) RESULTS_DIR=$$$$work ABSTRACT_SOURCE=3_place CORNERS=$$$$corner \
-	      do-generate_abstract && \
-	    cp $$$$work/$(1)_$$$$corner.lib $(call level_dir,$(1))/abstract/ || exit 1; \
-	  done && \
-	  cp $$$$work/$(1).lef $(call level_dir,$(1))/abstract/)
+	    TIMING_VIEW=1 $$(call flow,$(1)) CORNERS=$$$$corner \
+	      VIEW_SOURCE=$(call abstract_stem,$(1)) VIEW_DIR=$(call level_dir,$(1))/abstract \
+	      RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	      run || exit 1; \
+	  done)
 endef
 
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))

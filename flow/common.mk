@@ -72,7 +72,40 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
 # ============================================================================
-# Clock tree and routing
+# Clock tree
+# ============================================================================
+# Timing repair after the tree runs in POST_CTS_TCL, once the constraints
+# have been read again against the built tree. The flow unsets SDC_FILE in
+# that stage, so the path goes under a name of its own.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+
+# Hold is repaired at both corners. The margin covers the few ps that a
+# partition's hold loses when it is timed inside the top.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ============================================================================
+# Routing
 # ============================================================================
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_check.tcl
+
+# ============================================================================
+# Finishing
+# ============================================================================
+# Fillers go in after detailed routing, so no decap cell is used: their
+# metal could break spacing to the wires. A gap takes a filler of its
+# neighbours' Vt, so every Vt is listed. The platform appends its own list
+# for each Vt, decaps included, hence the override.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_post.tcl
+
+# Each stage writes its own timing report (stage_report.tcl) instead.
+export SKIP_REPORT_METRICS = 1

@@ -23,8 +23,12 @@ export ADDITIONAL_FAST_LIBS += $(SRAM_LIB)
 export DIE_AREA  = 0 0 78.5 78
 export CORE_AREA = 1.08 1.08 77.42 76.92
 
-# Columns of register files from the west edge, a tapped channel between
-export SRAM_COLUMN_CHANNEL = 15.0
+# Columns of register files from the west edge, a tapped channel between.
+# The column pitch (register file and channel) is 54 x 0.432 um, a multiple
+# of the M3 and M5 track pitches and of the site, so that the second column
+# meets the tracks as the first does. At 15.0 um its pins lay 0.032 um off
+# them, and the router could not close at their edge.
+export SRAM_COLUMN_CHANNEL = 14.968
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_bank.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_bank.tcl

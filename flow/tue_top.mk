@@ -27,8 +27,8 @@ export ADDITIONAL_GDS       += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/
 # crossbar, then banks 2 and 3 mirrored. A service channel runs along the
 # north edge. The core reaches the east edge, where bank 3 stands and no
 # pin is placed.
-export DIE_AREA  = 0 0 436 86
-export CORE_AREA = 1.08 1.08 436 84.92
+export DIE_AREA  = 0 0 440 86
+export CORE_AREA = 1.08 1.08 438.92 84.92
 
 # Widths in um; the crossbar width is an upper bound, the crossbars take what
 # the banks and the middle column leave.
@@ -37,10 +37,19 @@ export TOP_BANK_CHANNEL    = 4.0
 export TOP_CROSSBAR        = 12.0
 export TOP_MIDDLE_COLUMN   = 80.0
 export TOP_SERVICE_CHANNEL = 6.0
+export TOP_EAST_STRIP      = 4.0
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_top.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The partitions' views carry their own clock latency, and the tree builder
+# balances the top's registers against it. Their hold margin is kept inside
+# them, so the top's own paths need less.
+export HOLD_SLACK_MARGIN = 5
 
 # ============================================================================
 # Routing and reports

@@ -7,10 +7,14 @@ Runs
 ====
 
 Every layout run that decided something is listed below, with its record.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and
-placement parasitics, hold at the fast corner, as the flow reports it after
-detailed placement. Area is the placed area of cells and macros, partitions
-included at the top. Runs before routing have no overflow or DRC figure.
+Timing is at the slow corner (SS, 0.63 V, 100 C), hold at the fast corner,
+as the flow reports it at the last stage reached: up to P04 after detailed
+placement with ideal clocks, from P06 on with the built tree, from global
+routing estimates or, once finished, from extracted parasitics. Area is the
+placed area of cells and macros, partitions included at the top. Overflow
+counts the gcell edges over the global router's adjusted capacity, and DRC
+the violations that the router left. Runs before routing have no overflow
+or DRC figure.
 
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 Run    Level         Stage      WNS (ps)  TNS (ps)   Hold      Overflow  DRC  Area (um2)       Record
@@ -26,8 +30,19 @@ P03    ``tue_top``   placement  -246.29   -2,476.90  +91.46    n/a       n/a  35
 P04    ``tue_bank``  placement  +24.61    0          -8.56     n/a       n/a  3,069 (53%)      p04_derived_outline.rst
 P04    ``tue_norm``  placement  +3.01     0          +4.63     n/a       n/a  2,594 (53%)      p04_derived_outline.rst
 P04    ``tue_top``   placement  -102.37   -449.14    +55.90    n/a       n/a  31,531           p04_derived_outline.rst
+P06    ``tue_bank``  route      +9.18     0          +10.28    38        694  3,225 (56%)      p06_register_file_columns.rst
+P06    ``tue_norm``  finish     +14.82    0          +5.49     0         0    2,682 (55%)      p06_register_file_columns.rst
+P07    ``tue_bank``  finish     +17.91    0          +10.63    46        0    3,232 (56%)      p06_register_file_columns.rst
+P08    ``tue_top``   tree       +117.04   0          +5.59     failed    n/a  31,572           p08_top_east_edge.rst
+P09    ``tue_top``   tree       +152.41   0          +8.29     failed    n/a  31,587           p08_top_east_edge.rst
+P10    ``tue_top``   finish     +131.85   0          +12.41    693       0    31,695           p08_top_east_edge.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
 bank's negative hold at placement is the register files' 50 ps write-data
 hold with ideal clocks, which hold repair after the clock tree must cover.
+
+P06 left the bank at detailed routing with the router's violations, so its
+timing is that of global routing. P08 and P09 failed at global routing, and
+their timing is that of the clock tree. P09 and P10 are trials on a copy of
+the layout scripts with a 440 um die, outside the committed settings.

@@ -6,6 +6,16 @@ include = "signoff/tue_bank.limits.toml"
 design  = "designs/tue_bank.json"
 
 # ============================================================================
+# Files
+# ============================================================================
+# The layout is given as DEF, because the router's database format is its own.
+
+[files]
+synth = "build/tue_bank/synth/synth.v"
+def   = "build/tue_bank/results/6_final.def"
+gds   = "build/tue_bank/results/6_final.gds"
+
+# ============================================================================
 # Modes
 # ============================================================================
 

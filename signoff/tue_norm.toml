@@ -6,6 +6,16 @@ include = "signoff/tue_norm.limits.toml"
 design  = "designs/tue_norm.json"
 
 # ============================================================================
+# Files
+# ============================================================================
+# The layout is given as DEF, because the router's database format is its own.
+
+[files]
+synth = "build/tue_norm/synth/synth.v"
+def   = "build/tue_norm/results/6_final.def"
+gds   = "build/tue_norm/results/6_final.gds"
+
+# ============================================================================
 # Modes
 # ============================================================================
 

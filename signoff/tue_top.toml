@@ -5,6 +5,16 @@
 include = "signoff/tue_top.limits.toml"
 design  = "designs/tue_top.json"
 
+# ============================================================================
+# Files
+# ============================================================================
+# The layout is given as DEF, because the router's database format is its own.
+
+[files]
+synth = "build/tue_top/synth/synth.v"
+def   = "build/tue_top/results/6_final.def"
+gds   = "build/tue_top/results/6_final.gds"
+
 # aclk is clk divided by two from one source, rising edges aligned
 related_clocks = [["clk", "aclk"]]
 

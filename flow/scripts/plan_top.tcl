@@ -29,6 +29,7 @@ proc top_plan {} {
   set crossbar $::env(TOP_CROSSBAR)
   set middle   $::env(TOP_MIDDLE_COLUMN)
   set service  $::env(TOP_SERVICE_CHANNEL)
+  set east     $::env(TOP_EAST_STRIP)
 
   if {$channel > 12.0} {
     utl::error FLW 941 "Channels between partitions are 12 um at most."
@@ -38,13 +39,13 @@ proc top_plan {} {
   }
 
   # The west banks hang from the port strip and the east banks from the east
-  # edge, less the room that placement may take to put their pins on
-  # tracks. The crossbars share what is left beside the middle column.
-  set snap 0.1
+  # strip, which leaves the outer bank's open feedthrough pins room to be
+  # routed to their ties. The crossbars share what is left beside the middle
+  # column.
   set bank_y [expr {$die_height - $service - $bank_height}]
   set west0 $strip
   set west1 [expr {$west0 + $bank_width + $channel}]
-  set east1 [expr {$die_width - $snap - $bank_width}]
+  set east1 [expr {$die_width - $east - $bank_width}]
   set east0 [expr {$east1 - $channel - $bank_width}]
   set banks [list [list $west0 $bank_y R0] [list $west1 $bank_y R0] \
                   [list $east0 $bank_y MY] [list $east1 $bank_y MY]]
