@@ -490,16 +490,20 @@ area. The outline below is derived from those figures at 53%, with the core
 1.08 um inside each partition edge. The bank keeps its two columns of two
 SRAMs (67.2 um) in a height of 78 um, and its width follows from the area:
 3,069 / 0.53 / 75.84 + 2.16 = 78.5 um. The strip is then
-10 + 2 x (78.5 + 4 + 78.5 + 12) + 80 = 436 um wide and 78 + 8 = 86 um high
-(5.07:1), with the service channel on top and a 2 um margin below the banks.
+10 + 2 x (78.5 + 4 + 78.5 + 12) + 80 + 4 = 440 um wide and 78 + 8 = 86 um
+high (5.12:1), with the service channel on top and a 2 um margin below the
+banks. The 4 um strip east of ``u_bank3`` gives the ties of its open
+``pass_in`` pins room to be routed, which flush with the die edge they had
+not (run P08).
 
 ===============  ==================  ==================  ===========================
 Region           First estimate      Derived             Basis
 ===============  ==================  ==================  ===========================
 ``tue_bank``     84.5 x 84 um        78.5 x 78 um        first placement, 53%
 ``tue_norm``     80 x 63.2 um        80 x 65.2 um        first placement, 53%
-die              460 x 92 um         436 x 86 um         widths and heights above
-crossbar halves  12 um               11.95 um            what the banks leave
+die              460 x 92 um         440 x 86 um         widths and heights above
+crossbar halves  12 um               12 um               what the banks leave
+east strip       none                4 um                routing of the outer ties
 ===============  ==================  ==================  ===========================
 
 The outline is derived once more at RTL freeze from the cell areas of that
