@@ -5,6 +5,9 @@
 include = "signoff/tue_top.limits.toml"
 design  = "designs/tue_top.json"
 
+# aclk is clk divided by two from one source, rising edges aligned
+related_clocks = [["clk", "aclk"]]
+
 # ============================================================================
 # Files
 # ============================================================================
@@ -14,9 +17,6 @@ design  = "designs/tue_top.json"
 synth = "build/tue_top/synth/synth.v"
 def   = "build/tue_top/results/6_final.def"
 gds   = "build/tue_top/results/6_final.gds"
-
-# aclk is clk divided by two from one source, rising edges aligned
-related_clocks = [["clk", "aclk"]]
 
 # ============================================================================
 # Modes
