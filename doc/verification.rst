@@ -25,8 +25,9 @@ with ``cap_valid`` low is ignored.
 
 The testbench contains four parts:
 
-- a capture source, which holds each pair until it is accepted and never
-  presents a pair with k = 0 while a write of CTRL, MU or LEAK is in flight,
+- a capture source, which holds each pair until it is accepted and holds back
+  a pair with k = 0 while a write of CTRL, MU or LEAK is in flight, except
+  for the racing writes of the ``leak`` run (section 4),
 - an AXI4-Lite master with one access outstanding, whose write data may lead
   or trail the address and whose response ready may be delayed,
 - monitors on ``clk`` and ``aclk``, which check the port rules on every edge,
@@ -45,7 +46,9 @@ from the register values that the master has seen answered. The tap part
 applies the conjugate products, the leakage, both saturations and the output
 rounding of the design specification, section 6.2. The register part holds
 CTRL, MU and LEAK with byte strobes, and the expected response of every
-address.
+address. When a settings write may meet the pair with k = 0, the normalizer
+part samples the settings both without and with the write, and every pair of
+that update carries both sets of scaled errors until the choice is known.
 
 The taps leak in the update started by the first pair with k = 0 after a
 core reset and in every sixteenth update after it. These are the updates in
@@ -135,8 +138,14 @@ read's response. UPDATE may hold any count taken by a pair with k = 0 inside
 the read's window.
 
 Writes of CTRL, MU and LEAK are kept away from the pair with k = 0 by the
-capture source (section 1), so the update that each setting applies to is
-never in doubt.
+capture source (section 1), except for racing writes, which are posted one at
+a time with no other write until the next pair with k = 0. The scoreboard then
+keeps both outcomes of that update. The write must apply when its BVALID was
+seen at or before the pair's acceptance edge, and must not apply when its
+address was taken after the edge at which the pair issued. Between the two the
+order is free. The first tap output of the update that fits only one outcome
+fixes the choice for the rest of the update, and a choice against the rule is
+reported as a mismatch.
 
 5 Runs
 ======
@@ -150,11 +159,16 @@ Run                Coverage                                                     
 ``workload``       34 back-to-back blocks of 128 pairs in bit-reversed order,   design specification 4,
                    back-to-back tap writes with one read in ten, figures        review R4
 ``resets``         ``rst_n`` alone in mid-traffic at 0.1, 0.35, 0.6 and 0.85    interface specification 7.1,
-                   of a period after even and odd ``clk`` edges, with a tap     review R6, R7, S1
-                   write or read outstanding and the other waiting; the
+                   of a period after even and odd ``clk`` edges, with a tap     review R6, R7, S1,
+                   write or read outstanding and the other waiting; the         design specification 6.4
                    waiting access taken as soon as the ready rises; a write
                    address whose data comes after the reset; a weak-bin block
-                   after each reset; every tap read back as 0
+                   after each reset; six pulses of 0.6 of a period in
+                   mid-traffic (the shortest core reset); eight resets that
+                   act while updates of bins 0, 64, 128 and 192 (rows 0 and
+                   1, swept first) are up to three cycles from their
+                   write-back, with those 64 taps read back as 0; every tap
+                   read back as 0
 ``aresets``        ``aresetn`` alone in mid-traffic at the same four offsets    interface specification 7.2,
                    of an ``aclk`` period with a tap write or read outstanding;  review R8, S1
                    the next access checked for its own response
@@ -164,14 +178,27 @@ Run                Coverage                                                     
                    write-read pairs from 8 pairs after to 31 pairs ahead of     and 8, review R5, S2
                    their own bin, including bins 0, 127, 128 and 255 at the
                    block boundary
-``leak``           50 updates with leak shifts 4, 7, 15 and 0 in the leaking    interface specification 6.1,
-                   updates, MU, LEAK and CTRL written in mid-update, large      review R2, S4
-                   taps written before each leaking update
+``leak``           50 updates with leak shifts 4, 7, 15 and 0 in the leaking    interface specification 6.1
+                   updates, MU, LEAK and CTRL written in mid-update, large      and 8, review R2, S4
+                   taps written before each leaking update; 48 writes of MU,
+                   LEAK and CTRL racing the pair with k = 0, with the pair
+                   sent from 2 cycles before to 13 cycles after the write
+                   (LEAK in leaking updates on large taps); fails unless each
+                   register meets all three cases of the ordering table
 ``lanes``          lone lanes, wrong bin[7] on either lane, differing           interface specification 3.2
-                   bin[6:0]; STATUS bits, byte strobes and write-1-to-clear,
-                   clears that meet new errors
+                   bin[6:0]; STATUS bits, byte strobes and write-1-to-clear,    and 6.1
+                   clears that meet new errors; 21 broken pairs with k = 0 of
+                   all seven kinds in mid-update, each after a MU change and
+                   with leakage on, and UPDATE read after each
 ``saturation``     taps written to 32767 and -32768, inputs -128-128j on all    design specification 5.3 and
                    modes, scaled errors at +-127, weak bins with mu = 0xFFFF    6.2, review R3, R9
+``steps``          every leading-zero count z from 0 to 17 on both lanes: 18    design specification 5.2
+                   pairs a round with one bin per z on each lane, inputs        and 5.3
+                   whose smoothed power settles at that z, 230 rounds with mu
+                   stepped over 0x0010, 0x0100, 0x1000 and 0xFFFF, errors
+                   sized from the bin's power so that the scaled error is
+                   neither 0 nor saturated; fails when a z of either lane is
+                   met fewer than four times with a usable step
 ``registers``      reset values, ID, byte strobes, read-only bits, addresses    interface specification 5
                    outside the map, tap writes with partial strobes, write      and 6
                    data ahead of and behind its address, slow response
@@ -220,11 +247,27 @@ simulator are kept in ``tools/``.
 The points below are not checked by this testbench:
 
 - scan shift and capture (``scan_en`` and ``scan_mode`` are held at 0),
-- a setting write that meets the pair with k = 0 in its window, because the
-  capture source avoids that case,
-- a rule-breaking pair with k = 0, whose effect on UPDATE the interface
-  specification does not give,
 - read values of an access still in flight when a core reset acts, because
   the sweep clears every tap,
 - a STATUS error bit set and cleared in one cycle is accepted either way,
   because the edge on which a set lands is not visible at the ports.
+
+9 Mutants without an effect at the ports
+========================================
+
+The mutants below were left by the sign-off mutation check and cannot change
+any port. They were planted in a copy of the RTL and every run passed with
+each of them.
+
+==========================================  ===========================================================
+Mutant                                      Reason
+==========================================  ===========================================================
+``tue_bank`` older-row forward select,      The select can only pick the write-back register of a sweep
+``~sweeping`` held at 1                     slot. The reset clears the write masks, so the first sweep
+                                            row reaches the commit stage three edges after the release,
+                                            and by then the products and every source are zero. The
+                                            forwarded value is therefore the zero that the sweep writes.
+``tue_bank`` SRAM write enable held at 1    The write mask stays 0, so the macro keeps the row.
+while the mask is 0
+==========================================  ===========================================================
+
