@@ -242,7 +242,7 @@ check-tools:
 
 # Each sign-off run gets a folder of its own, because a run empties it.
 bench:
-	$(SIGNOFF) run signoff/tue_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/tue_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/bench
 
 mutants: bench
@@ -290,3 +290,26 @@ ci-layout: place-tue_bank
 
 # The README's test command
 ci: check-tools bench mutants sim-four-state ci-layout ci-early
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+# The top with its partitions, from each level's final netlist and SPEF, the
+# partitions' parasitics read at every copy, at the slow and the fast corner.
+FLAT_DIR = $(abspath $(BUILD_DIR))/flat
+
+.PHONY: flat-timing flat-timing-slow flat-timing-fast
+flat-timing: flat-timing-slow flat-timing-fast
+
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	@mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/tue_bank.mk \
+	  PROJECT_ROOT=$(CURDIR) print-$(if $(filter slow,$*),SLOW,FAST)_LIB_FILES \
+	  | sed -n 's/^[A-Z_]*: //p' > $(FLAT_DIR)/$*.libs
+	CORNER=$* LIBS="$$(cat $(FLAT_DIR)/$*.libs)" \
+	TOP_NETLIST=$(call level_dir,tue_top)/results/6_final.v TOP_SPEF=$(call level_dir,tue_top)/results/6_final.spef \
+	BANK_NETLIST=$(call level_dir,tue_bank)/results/6_final.v BANK_SPEF=$(call level_dir,tue_bank)/results/6_final.spef \
+	NORM_NETLIST=$(call level_dir,tue_norm)/results/6_final.v NORM_SPEF=$(call level_dir,tue_norm)/results/6_final.spef \
+	TOP_SDC=$(CURDIR)/constraints/tue_top.sdc \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |^flat_timing' $(FLAT_DIR)/$*.log || tail -n 20 $(FLAT_DIR)/$*.log; exit $$status

@@ -77,8 +77,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus  [at_mean_arrival aclk]
 
-# Scan ports have no functional timing. Outside shift they get 10% of the
-# period, which keeps the free scan_en of the layout flow an easy target.
+# Scan ports carry nothing outside shift, so outside shift their outside
+# delay is 0 and the chains' ends keep the whole period.
 if {$mode eq "shift"} {
     set capture_budget   [expr {0.30 * $core_period}]
     set tap_budget       [expr {0.30 * $core_period}]
@@ -89,8 +89,8 @@ if {$mode eq "shift"} {
     set capture_budget   425
     set tap_budget       470
     set bus_budget       750
-    set core_scan_budget [expr {0.10 * $core_period}]
-    set bus_scan_budget  [expr {0.10 * $bus_period}]
+    set core_scan_budget 0
+    set bus_scan_budget  0
 }
 
 # -- Capture interface -------------------------------------------------------

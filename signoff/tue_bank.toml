@@ -80,6 +80,20 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["fwd_out[1]"]
+reason = "the far valid moves into the near position on fwd_out, and no bank lies beyond the far one, so its own position is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan_mode holds the top's reset synchronizers in shift; a partition has none, and keeps the port so that every level has the same scan ports"
+
+# ============================================================================
 # Macros
 # ============================================================================
 

@@ -65,6 +65,15 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan_mode holds the top's reset synchronizers in shift; a partition has none, and keeps the port so that every level has the same scan ports"
+
+# ============================================================================
 # Macros
 # ============================================================================
 
