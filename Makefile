@@ -257,11 +257,12 @@ def-$(1): place-$(1)
 	DESIGN_DEF=$(call level_dir,$(1))/results/3_place.def \
 	  $$(call layout_script,scripts/write_def.tcl) > $(call level_dir,$(1))/logs/write_def.log 2>&1
 
-# The picture is drawn by KLayout from the DEF and the LEF views
-picture-$(1): def-$(1)
-	DESIGN_DEF=$(call level_dir,$(1))/results/3_place.def \
+# The picture is drawn by KLayout from the DEF and the LEF views, of the
+# finished layout when there is one, else of the placement
+picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def-$(1))
+	DESIGN_DEF=$$(firstword $$(wildcard $(call level_dir,$(1))/results/6_final.def) $(call level_dir,$(1))/results/3_place.def) \
 	EXTRA_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(wildcard $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef))" \
-	PICTURE_PNG=$(call level_dir,$(1))/$(1)_place.png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
+	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
 	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1
 endef
 
@@ -286,10 +287,35 @@ ci-early: early-tue_bank early-tue_norm early-tue_top
 ci-layout: place-tue_bank
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  selftest check-tue_bank check-placed-tue_bank
+	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
+	  scan-shift scan-shift-cut LEVEL=tue_bank
 	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
 
 # The README's test command
 ci: check-tools bench mutants sim-four-state ci-layout ci-early
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+# Every level to GDS, then the sign-off command on each, one run at a time,
+# partitions first, and the project's own checks of every level.
+.PHONY: signoff signoff-tue_bank signoff-tue_norm signoff-tue_top scan-shift
+
+signoff-tue_bank signoff-tue_norm: signoff-%: finish-%
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$*
+
+signoff-tue_top: finish-tue_top signoff-tue_bank signoff-tue_norm
+	$(SIGNOFF) run signoff/tue_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tue_top
+
+scan-shift: $(addprefix place-,$(LEVELS))
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
+	    scan-shift scan-shift-cut LEVEL=$$level || exit 1; \
+	done
+
+signoff: signoff-tue_top flat-timing scan-shift sim-four-state
+	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
+	  selftest $(addprefix check-,$(LEVELS)) $(addprefix check-placed-,$(LEVELS))
 
 # ============================================================================
 # Flat timing

@@ -36,6 +36,9 @@ P07    ``tue_bank``  finish     +17.91    0          +10.63    46        0    3,
 P08    ``tue_top``   tree       +117.04   0          +5.59     failed    n/a  31,572           p08_top_east_edge.rst
 P09    ``tue_top``   tree       +152.41   0          +8.29     failed    n/a  31,587           p08_top_east_edge.rst
 P10    ``tue_top``   finish     +131.85   0          +12.41    693       0    31,695           p08_top_east_edge.rst
+P11    ``tue_bank``  finish     +17.91    0          +10.63    46        0    3,232 (56%)      p11_first_signoff.rst
+P11    ``tue_norm``  finish     +14.82    0          +5.49     0         0    2,682 (55%)      p11_first_signoff.rst
+P11    ``tue_top``   finish     +125.63   0          +10.11    834       0    31,748           p11_first_signoff.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -45,4 +48,7 @@ hold with ideal clocks, which hold repair after the clock tree must cover.
 P06 left the bank at detailed routing with the router's violations, so its
 timing is that of global routing. P08 and P09 failed at global routing, and
 their timing is that of the clock tree. P09 and P10 are trials on a copy of
-the layout scripts with a 440 um die, outside the committed settings.
+the layout scripts with a 440 um die, outside the committed settings. P11 is
+the committed flow with the 440 um die, the top's crosstalk repair off and
+the register-file clock buffers renamed; the partitions' layouts did not
+change from P07 and P06.
