@@ -506,8 +506,12 @@ crossbar halves  12 um               12 um               what the banks leave
 east strip       none                4 um                routing of the outer ties
 ===============  ==================  ==================  ===========================
 
-The outline is derived once more at RTL freeze from the cell areas of that
-time. The crossbar halves are the channels between the inner banks
+At RTL freeze (commit 871ec83) the outline was derived once more from the
+placed areas of run P11. The bank held 1,998 um2 of cells and 1,124 um2 of
+SRAMs, 53.9% of its core, and the normalizer 2,313 um2 and 281 um2, 52.9%.
+At 53% exactly the bank would be 79.8 um wide instead of 78.5 um. Both lie
+within the 3 points that the floorplan check allows, so the outline above
+stands. The crossbar halves are the channels between the inner banks
 and the normalizer, so they are at most 12 um wide. The 786 tap pins and
 ``clk`` sit on the north edge of the middle column on M5 and M7, because M5
 alone, at two tracks apart, gives only 833 places for 787 pins.

@@ -52,3 +52,14 @@ the layout scripts with a 440 um die, outside the committed settings. P11 is
 the committed flow with the 440 um die, the top's crosstalk repair off and
 the register-file clock buffers renamed; the partitions' layouts did not
 change from P07 and P06.
+
+The sign-off command's whole runs are listed below, each on the layout of
+the run named.
+
+=====  ============  ======  ===========================================  ==========================
+Run    Level         Layout  Verdict                                      Record
+=====  ============  ======  ===========================================  ==========================
+S1     ``tue_bank``  P07     FAIL: final netlist unreadable, pending rows  p11_first_signoff.rst
+S2     ``tue_norm``  P11     FAIL: pending rows with nothing under them    p11_first_signoff.rst
+=====  ============  ======  ===========================================  ==========================
+
