@@ -38,6 +38,30 @@ sdc  = ["constraints/tue_top.sdc"]
 name  = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 
+# The partitions, each from its routed database and its own sign-off run
+[[macro]]
+name   = "tue_bank"
+lef    = "build/tue_bank/abstract/tue_bank.lef"
+gds    = "build/tue_bank/results/6_final.gds"
+lib    = { slow = "build/tue_bank/abstract/tue_bank_slow.lib", fast = "build/tue_bank/abstract/tue_bank_fast.lib" }
+report = "build/signoff/tue_bank/report.json"
+
+[[macro]]
+name   = "tue_norm"
+lef    = "build/tue_norm/abstract/tue_norm.lef"
+gds    = "build/tue_norm/results/6_final.gds"
+lib    = { slow = "build/tue_norm/abstract/tue_norm_slow.lib", fast = "build/tue_norm/abstract/tue_norm_fast.lib" }
+report = "build/signoff/tue_norm/report.json"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["tap_bin[7]", "tap_bin[15]"]
+reason = "lane 0 carries the bins with bin[7] = 0 and lane 1 those with bin[7] = 1, by the capture interface's rule"
+
 # ============================================================================
 # Crossings
 # ============================================================================
