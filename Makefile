@@ -216,7 +216,7 @@ abstract-$(1): $(call abstract_stage,$(1))-$(1)
 	  done)
 endef
 
-$(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
+$(foreach block,$(LEVELS),$(eval $(call abstract_rules,$(block))))
 
 # ============================================================================
 # Simulation and equivalence
@@ -339,3 +339,24 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 	TOP_SDC=$(CURDIR)/constraints/tue_top.sdc \
 	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |^flat_timing' $(FLAT_DIR)/$*.log || tail -n 20 $(FLAT_DIR)/$*.log; exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of every level, in
+# one folder a level, the LEF and Liberty from the routed abstracts.
+HANDOFF_DIR = $(abspath $(BUILD_DIR))/handoff
+
+.PHONY: handoff
+handoff: $(addprefix abstract-,$(LEVELS))
+	for level in $(LEVELS); do \
+	  out=$(HANDOFF_DIR)/$$level; level_dir=$(abspath $(BUILD_DIR))/$$level; \
+	  rm -rf $$out && mkdir -p $$out && \
+	  cp $$level_dir/results/6_final.gds $$out/$$level.gds && \
+	  cp $$level_dir/results/6_final.v $$out/$$level.v && \
+	  cp $$level_dir/results/6_final.spef $$out/$$level.spef && \
+	  cp $$level_dir/results/6_final.sdc $$out/$$level.sdc && \
+	  cp $$level_dir/abstract/$$level.lef $$level_dir/abstract/$${level}_slow.lib \
+	     $$level_dir/abstract/$${level}_fast.lib $$out/ || exit 1; \
+	done
+	@ls -l $(HANDOFF_DIR)/*

@@ -61,5 +61,7 @@ Run    Level         Layout  Verdict                                      Record
 =====  ============  ======  ===========================================  ==========================
 S1     ``tue_bank``  P07     FAIL: final netlist unreadable, pending rows  p11_first_signoff.rst
 S2     ``tue_norm``  P11     FAIL: pending rows with nothing under them    p11_first_signoff.rst
+S3     ``tue_bank``  P11     PASS                                         s03_partitions_pass.rst
+S4     ``tue_norm``  P11     PASS                                         s03_partitions_pass.rst
 =====  ============  ======  ===========================================  ==========================
 
