@@ -206,10 +206,11 @@ define abstract_rules
 abstract-$(1): $(call abstract_stage,$(1))-$(1)
 	$$(call stage,$(1),abstract,$(call abstract_stage,$(1)),\
 	  $$(call layout_files,$(1)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS) $(call abstract_stem,$(1)),\
-	  $(call level_dir,$(1))/abstract/$(1).lef,\
-	  for corner in slow fast; do \
+	  $(FLOW_HOME) $$(PNR_SETTINGS) $(call abstract_stem,$(1)) views=slow+typical+fast,\
+	  $(call level_dir,$(1))/abstract/$(1)_typical.lib,\
+	  for corner in slow typical fast; do \
 	    TIMING_VIEW=1 $$(call flow,$(1)) CORNERS=$$$$corner \
+	      TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(patsubst %_slow.lib,%_typical.lib,$$$$(ADDITIONAL_SLOW_LIBS))' \
 	      VIEW_SOURCE=$(call abstract_stem,$(1)) VIEW_DIR=$(call level_dir,$(1))/abstract \
 	      RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	      run || exit 1; \
@@ -357,6 +358,7 @@ handoff: $(addprefix abstract-,$(LEVELS))
 	  cp $$level_dir/results/6_final.spef $$out/$$level.spef && \
 	  cp $$level_dir/results/6_final.sdc $$out/$$level.sdc && \
 	  cp $$level_dir/abstract/$$level.lef $$level_dir/abstract/$${level}_slow.lib \
+	     $$level_dir/abstract/$${level}_typical.lib \
 	     $$level_dir/abstract/$${level}_fast.lib $$out/ || exit 1; \
 	done
 	@ls -l $(HANDOFF_DIR)/*

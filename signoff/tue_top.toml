@@ -43,14 +43,14 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 name   = "tue_bank"
 lef    = "build/tue_bank/abstract/tue_bank.lef"
 gds    = "build/tue_bank/results/6_final.gds"
-lib    = { slow = "build/tue_bank/abstract/tue_bank_slow.lib", fast = "build/tue_bank/abstract/tue_bank_fast.lib" }
+lib    = { slow = "build/tue_bank/abstract/tue_bank_slow.lib", typical = "build/tue_bank/abstract/tue_bank_typical.lib", fast = "build/tue_bank/abstract/tue_bank_fast.lib" }
 report = "build/signoff/tue_bank/report.json"
 
 [[macro]]
 name   = "tue_norm"
 lef    = "build/tue_norm/abstract/tue_norm.lef"
 gds    = "build/tue_norm/results/6_final.gds"
-lib    = { slow = "build/tue_norm/abstract/tue_norm_slow.lib", fast = "build/tue_norm/abstract/tue_norm_fast.lib" }
+lib    = { slow = "build/tue_norm/abstract/tue_norm_slow.lib", typical = "build/tue_norm/abstract/tue_norm_typical.lib", fast = "build/tue_norm/abstract/tue_norm_fast.lib" }
 report = "build/signoff/tue_norm/report.json"
 
 # ============================================================================
