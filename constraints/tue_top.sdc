@@ -77,8 +77,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus  [at_mean_arrival aclk]
 
-# Scan ports carry nothing outside shift, so outside shift their outside
-# delay is 0 and the chains' ends keep the whole period.
+# Scan ports carry nothing outside shift, so outside shift they take only 5%
+# of the period outside, and the chains' ends keep the rest. At 10%
+# scan_out[15] missed by 19.8 ps in flat timing of the routed top.
 if {$mode eq "shift"} {
     set capture_budget   [expr {0.30 * $core_period}]
     set tap_budget       [expr {0.30 * $core_period}]
@@ -89,8 +90,8 @@ if {$mode eq "shift"} {
     set capture_budget   425
     set tap_budget       470
     set bus_budget       750
-    set core_scan_budget 0
-    set bus_scan_budget  0
+    set core_scan_budget [expr {0.05 * $core_period}]
+    set bus_scan_budget  [expr {0.05 * $bus_period}]
 }
 
 # -- Capture interface -------------------------------------------------------

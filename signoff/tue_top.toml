@@ -31,6 +31,17 @@ name = "shift"
 sdc  = ["constraints/tue_top.sdc"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+
+# Scan ports carry nothing outside shift, where the limits give their budgets
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.047]
+output_ns = [0.0, 0.047]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
