@@ -314,7 +314,7 @@ scan-shift: $(addprefix place-,$(LEVELS))
 	    scan-shift scan-shift-cut LEVEL=$$level || exit 1; \
 	done
 
-signoff: signoff-tue_top flat-timing scan-shift sim-four-state
+signoff: signoff-tue_top flat-timing clock-tree scan-shift sim-four-state
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  selftest $(addprefix check-,$(LEVELS)) $(addprefix check-placed-,$(LEVELS))
 
@@ -362,3 +362,33 @@ handoff: $(addprefix abstract-,$(LEVELS))
 	     $$level_dir/abstract/$${level}_fast.lib $$out/ || exit 1; \
 	done
 	@ls -l $(HANDOFF_DIR)/*
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+# Insertion delay and skew at every sink of each level, the register files'
+# and, at the top, the partitions' registers included, at the slow corner.
+clock_netlists_tue_bank = $(call level_dir,tue_bank)/results/6_final.v
+clock_netlists_tue_norm = $(call level_dir,tue_norm)/results/6_final.v
+clock_netlists_tue_top  = $(clock_netlists_tue_bank) $(clock_netlists_tue_norm) \
+                          $(call level_dir,tue_top)/results/6_final.v
+clock_spefs_tue_bank    = =$(call level_dir,tue_bank)/results/6_final.spef
+clock_spefs_tue_norm    = =$(call level_dir,tue_norm)/results/6_final.spef
+clock_spefs_tue_top     = =$(call level_dir,tue_top)/results/6_final.spef \
+                          $(foreach bank,0 1 2 3,u_bank$(bank)=$(call level_dir,tue_bank)/results/6_final.spef) \
+                          u_norm=$(call level_dir,tue_norm)/results/6_final.spef
+
+.PHONY: clock-tree
+clock-tree: flat-timing-slow
+	for level in $(LEVELS); do \
+	  case $$level in \
+	    tue_bank) netlists="$(clock_netlists_tue_bank)"; spefs="$(clock_spefs_tue_bank)";; \
+	    tue_norm) netlists="$(clock_netlists_tue_norm)"; spefs="$(clock_spefs_tue_norm)";; \
+	    tue_top)  netlists="$(clock_netlists_tue_top)";  spefs="$(clock_spefs_tue_top)";; \
+	  esac; \
+	  LEVEL=$$level LIBS="$$(cat $(FLAT_DIR)/slow.libs)" NETLISTS="$$netlists" SPEFS="$$spefs" \
+	  SDC=$(CURDIR)/constraints/$$level.sdc \
+	    sta -no_init -exit scripts/clock_tree.tcl > $(FLAT_DIR)/clock_$$level.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |^clock_tree' $(FLAT_DIR)/clock_$$level.log || tail -n 20 $(FLAT_DIR)/clock_$$level.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done

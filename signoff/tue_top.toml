@@ -73,6 +73,16 @@ what   = "constant_output"
 names  = ["tap_bin[7]", "tap_bin[15]"]
 reason = "lane 0 carries the bins with bin[7] = 0 and lane 1 those with bin[7] = 1, by the capture interface's rule"
 
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, as the interface specification's response table says"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "address bits [1:0] are ignored, because every register and tap is a 32-bit word"
+
 # ============================================================================
 # Crossings
 # ============================================================================
