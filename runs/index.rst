@@ -40,6 +40,7 @@ P11    ``tue_bank``  finish     +17.91    0          +10.63    46        0    3,
 P11    ``tue_norm``  finish     +14.82    0          +5.49     0         0    2,682 (55%)      p11_first_signoff.rst
 P11    ``tue_top``   finish     +125.63   0          +10.11    834       0    31,748           p11_first_signoff.rst
 P12    ``tue_top``   finish     +152.89   0          +11.13    1,005     0    31,759           s05_top_signoff.rst
+P13    ``tue_top``   finish     +141.62   0          +11.39    850       0    31,768           s05_top_signoff.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The

@@ -1,0 +1,70 @@
+.. ============================================================================
+.. s05_top_signoff.rst : record of the top's sign-off runs
+.. ============================================================================
+
+==========================
+S5, S6: the top's sign-off
+==========================
+
+The top's first whole run (S5, on P12) stopped early in the timing checks,
+because the partitions' timing views had no typical corner, which sign-off
+times as well:
+
+.. code-block:: text
+
+   ERROR sdc          0 of 1 items passed
+         error run: a macro's lib has no entry for TT, typical or typical
+
+The partitions' abstracts now write slow, typical and fast views, each in a
+run of its own, without rerouting the partitions. The early check then asked
+for a budget above zero on every port in every mode, so the scan ports take
+5% of the period outside in func, where they carry nothing.
+
+The second run on P12 passed slack, clocks, corners, crossings and the
+equivalence checks, and failed two items:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed
+         fail constant_output: ... s_axi_bresp[0], s_axi_rresp[0]
+         fail unread_input: ... s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 7 ports meet logic with no buffer or pad between:
+         s_axi_araddr[13], s_axi_awaddr[10], s_axi_awaddr[12], ...
+
+The response bits are always 0 (OKAY or SLVERR only) and the address bits
+[1:0] are ignored by the interface specification, so both are allowed with
+those reasons. The bare ports had a buffer at placement, which timing repair
+after the clock tree took out: in ``3_place`` the net of ``s_axi_awaddr[10]``
+drove ``max_length4332`` (BUFx2), in ``4_cts`` it drove the AO332 of the
+bridge's address register directly. The top's global-route hook now puts a
+buffer back beside each bare input pin (eight ports in P13), and the top was
+routed again.
+
+The table below compares P12 and P13 in the flow's figures and in flat
+timing over both levels.
+
+===============================  ==============  ==============
+Figure                           P12             P13
+===============================  ==============  ==============
+setup WNS, SS (flow, top)        +152.89 ps      +141.62 ps
+hold WNS, FF (flow, top)         +11.13 ps       +11.39 ps
+flat setup WNS, SS               +14.52 ps       +11.41 ps
+flat hold WNS, FF                +8.74 ps        +8.74 ps
+router violations                0               0
+===============================  ==============  ==============
+
+Measured by ``scripts/clock_tree.tcl`` on P13 at SS, over every sink of each
+level (register files, and at the top the partitions' registers, included):
+
+==========  ======  ======================  ========
+Level       Clock   Insertion delay         Skew
+==========  ======  ======================  ========
+tue_bank    clk     171.8 to 233.1 ps       61.3 ps
+tue_norm    clk     150.6 to 197.5 ps       46.9 ps
+tue_top     clk     297.2 to 396.4 ps       99.3 ps
+tue_top     aclk    231.5 to 273.2 ps       41.7 ps
+==========  ======  ======================  ========
+
+The register files are clocked about 60 ps after the registers in each
+partition, and flat timing includes that skew.
