@@ -41,6 +41,7 @@ P11    ``tue_norm``  finish     +14.82    0          +5.49     0         0    2,
 P11    ``tue_top``   finish     +125.63   0          +10.11    834       0    31,748           p11_first_signoff.rst
 P12    ``tue_top``   finish     +152.89   0          +11.13    1,005     0    31,759           s05_top_signoff.rst
 P13    ``tue_top``   finish     +141.62   0          +11.39    850       0    31,768           s05_top_signoff.rst
+P14    ``tue_top``   finish     +136.18   0          +6.04     702       0    31,780           s05_top_signoff.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -65,5 +66,8 @@ S1     ``tue_bank``  P07     FAIL: final netlist unreadable, pending rows  p11_f
 S2     ``tue_norm``  P11     FAIL: pending rows with nothing under them    p11_first_signoff.rst
 S3     ``tue_bank``  P11     PASS                                         s03_partitions_pass.rst
 S4     ``tue_norm``  P11     PASS                                         s03_partitions_pass.rst
+S5     ``tue_top``   P12     FAIL: structure, port buffers; views lacked   s05_top_signoff.rst
+                             the typical corner
+S6     ``tue_top``   P13     FAIL: static IR drop 3.90% and 3.99%         s05_top_signoff.rst
 =====  ============  ======  ===========================================  ==========================
 

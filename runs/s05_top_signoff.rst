@@ -68,3 +68,39 @@ tue_top     aclk    231.5 to 273.2 ps       41.7 ps
 
 The register files are clocked about 60 ps after the registers in each
 partition, and flat timing includes that skew.
+
+S6, on P13, passed every check but the static IR drop, with 28 checks
+passed, among them slack, clocks, DRC, LVS, gate-level simulation,
+equivalence and levels (both partitions' passing runs on the same GDS):
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 614 s
+         fail drop/VDD: 3.8979 % (at most 2), 27.3 mV at u_bank0 (46.723, 43.916)
+         fail drop/VSS: 3.9936 % (at most 2), 28 mV at u_bank2 (316.852, 43.628)
+         note: static, with ideal supplies: VDD over its 21 pin shapes on M9
+   SIGNOFF FAIL tue_top (not signed off): 28 passed; failed: ir
+
+The worst points lie half-way up the banks. The partitions' M6 supply pins
+are reached by M7 straps at a 10.8 um pitch, which take their current from
+the horizontal M8 straps at a 21.6 um pitch, only four of each net across
+the 86 um height, so each M7 strap carries a bank's current for up to
+10.8 um on its own.
+
+P14 doubled both: M8 straps at a 10.8 um pitch and the partitions' M7
+straps at 5.4 um, with the widths kept. The sign-off command's IR check,
+run alone on a copy of P14 built in a folder of its own, then read 0.65%
+(4.6 mV), against 3.99% in S6. The top still routed with no violation, and
+global routing found fewer gcell edges over capacity (702 against 850),
+since M7 over the partitions carries no signal. Hold at FF fell from +11.39
+to +6.04 ps in the flow's figures.
+
+===============================  ==============  ==============
+Figure                           P13 (S6)        P14
+===============================  ==============  ==============
+M8 strap pitch                   21.6 um         10.8 um
+M7 strap pitch over partitions   10.8 um         5.4 um
+static IR drop, worst rail       3.99%           0.65%
+setup WNS, SS (flow)             +141.62 ps      +136.18 ps
+hold WNS, FF (flow)              +11.39 ps       +6.04 ps
+===============================  ==============  ==============

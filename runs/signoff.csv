@@ -39,3 +39,26 @@ tue_norm,setup_slack_ns,0.023229
 tue_norm,synth_cells,15520
 tue_norm,timed_endpoints,11432
 tue_norm,wire_length_um,74517.4
+tue_top,bench_latency_bank0,15
+tue_top,bench_latency_bank1,15
+tue_top,bench_latency_bank2,15
+tue_top,bench_latency_bank3,15
+tue_top,bench_latency_max,15
+tue_top,bench_latency_min,15
+tue_top,bench_products,8
+tue_top,bench_update_cycles,132.94
+tue_top,cell_area_um2,1986.67
+tue_top,core_area_um2,36646.5
+tue_top,die_area_um2,37840
+tue_top,excepted_endpoints,12
+tue_top,exceptions,7
+tue_top,hold_slack_ns,0.009357
+tue_top,latency_spread,0
+tue_top,max_delays_ns,0.47
+tue_top,period_ns,0.941
+tue_top,power_mw,218.681
+tue_top,setup_slack_ns,0.049166
+tue_top,synth_cells,6689
+tue_top,timed_endpoints,18386
+tue_top,update_cycles_at_8_products,132.94
+tue_top,wire_length_um,177437
