@@ -2,9 +2,9 @@
 .. design_review.rst : faults found in the plan and their fixes
 .. ============================================================================
 
-=========================
+==========================
 Openbill-TUE design review
-=========================
+==========================
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added cases S1 to S4.
@@ -63,7 +63,7 @@ R9    A tap saturated at 32767 rounds to -2048,   serious   Saturation after eve
       the scaled error wraps at +127.5, and                 -2048..2047, scaled error to -127..127.
       -128 x -128 overflows 16 bits.
 S1    The asynchronously asserted reset reaches   serious   Assertion is synchronized too: two plain     ``resets``,
-      the bridge and the port gates in mid-cycle,           flops follow the synchronizer, and all       ``aresets``
+      the bridge and the port gates mid-cycle,              flops follow the synchronizer, and all       ``aresets``
       so the master counts an address that the              logic and port gates use the last one.
       bridge ignores, and the bus hangs.
 S2    A masked tap write forwarded as a whole     serious   Every entry in flight keeps its tap mask,    ``hazards``

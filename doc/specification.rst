@@ -40,15 +40,15 @@ parameter override, so the four banks are one hardened design. A bank learns
 nothing about its position. The crossbar addresses it through the port it is
 wired to.
 
-=============  ========================  ===========================================  ==============
-Level          Instances                 Contents                                     Cell estimate
-=============  ========================  ===========================================  ==============
-``tue_top``    1                         capture and issue stage, crossbar halves,    12,000 own
-                                         tap output registers, AXI4-Lite bridge,
-                                         register block, reset synchronizers
-``tue_norm``   ``u_norm``                step normalizer, one SRAM                    20,000
-``tue_bank``   ``u_bank0`` - ``u_bank3``  tap bank, four SRAMs                         22,000 each
-=============  ========================  ===========================================  ==============
+=============  ==============================  ===========================================  ==============
+Level          Instances                       Contents                                     Cell estimate
+=============  ==============================  ===========================================  ==============
+``tue_top``    1                               capture and issue stage, crossbar halves,    12,000 own
+                                               tap output registers, AXI4-Lite bridge,
+                                               register block, reset synchronizers
+``tue_norm``   ``u_norm``                      step normalizer, one SRAM                    20,000
+``tue_bank``   ``u_bank0`` to ``u_bank3``      tap bank, four SRAMs                         22,000 each
+=============  ==============================  ===========================================  ==============
 
 The sizing parameter ``PRODUCTS`` in the package ``tue_pkg`` is the number of
 complex gradient products per bank per cycle. The RTL implements 8, the
@@ -231,7 +231,7 @@ error e'_i and the input x_j,
     pI = e'I_i x xI_j + e'Q_i x xQ_j
     pQ = e'Q_i x xI_j - e'I_i x xQ_j,
 
-eight complex products (32 real 8 x 8 multiplies) per cycle. |pI| and |pQ|
+eight complex products (32 real 8 x 8 multiplies) per cycle. The magnitudes of pI and pQ
 are at most 32,512. Each 16-bit component w of the tap becomes
 
     L     = (w >>> m) when the pair leaks and m != 0, else 0

@@ -59,15 +59,15 @@ change from P07 and P06.
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
 
-=====  ============  ======  ===========================================  ==========================
-Run    Level         Layout  Verdict                                      Record
-=====  ============  ======  ===========================================  ==========================
-S1     ``tue_bank``  P07     FAIL: final netlist unreadable, pending rows  p11_first_signoff.rst
-S2     ``tue_norm``  P11     FAIL: pending rows with nothing under them    p11_first_signoff.rst
-S3     ``tue_bank``  P11     PASS                                         s03_partitions_pass.rst
-S4     ``tue_norm``  P11     PASS                                         s03_partitions_pass.rst
-S5     ``tue_top``   P12     FAIL: structure, port buffers; views lacked   s05_top_signoff.rst
-                             the typical corner
-S6     ``tue_top``   P13     FAIL: static IR drop 3.90% and 3.99%         s05_top_signoff.rst
-=====  ============  ======  ===========================================  ==========================
+=====  ============  ======  ===============================================================  ========================
+Run    Level         Layout  Verdict                                                          Record
+=====  ============  ======  ===============================================================  ========================
+S1     ``tue_bank``  P07     FAIL: final netlist unreadable; pending rows                     p11_first_signoff.rst
+S2     ``tue_norm``  P11     FAIL: pending rows with nothing under them                       p11_first_signoff.rst
+S3     ``tue_bank``  P11     PASS                                                             s03_partitions_pass.rst
+S4     ``tue_norm``  P11     PASS                                                             s03_partitions_pass.rst
+S5     ``tue_top``   P12     FAIL: views without a typical corner; structure, port buffers    s05_top_signoff.rst
+S6     ``tue_top``   P13     FAIL: static IR drop 3.90% and 3.99%                             s05_top_signoff.rst
+S7     ``tue_top``   P14     FAIL: a pending row with nothing under it                        s05_top_signoff.rst
+=====  ============  ======  ===============================================================  ========================
 

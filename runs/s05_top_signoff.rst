@@ -95,12 +95,29 @@ global routing found fewer gcell edges over capacity (702 against 850),
 since M7 over the partitions carries no signal. Hold at FF fell from +11.39
 to +6.04 ps in the flow's figures.
 
-===============================  ==============  ==============
+===============================  ==============  ====================
 Figure                           P13 (S6)        P14
-===============================  ==============  ==============
+===============================  ==============  ====================
 M8 strap pitch                   21.6 um         10.8 um
 M7 strap pitch over partitions   10.8 um         5.4 um
-static IR drop, worst rail       3.99%           0.65%
+static IR drop, worst rail       3.99%           0.65% (check alone)
 setup WNS, SS (flow)             +141.62 ps      +136.18 ps
 hold WNS, FF (flow)              +11.39 ps       +6.04 ps
-===============================  ==============  ==============
+===============================  ==============  ====================
+
+S7, the whole run on P14, passed every check, with the top's static drop at
+1.49% (10.4 mV) on the workload's power of 218.6 mW, setup slack +91.6 ps at
+SS and hold slack +5.4 ps at FF. Its verdict was FAIL all the same, because
+the run had read the pending list while it still held the IR row of S6, and
+nothing failed under that row:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 536 s
+         fail pending/*: nothing fails under the pending row tue_top:ir:*: remove the row
+   SIGNOFF FAIL tue_top (not signed off): 28 passed; failed: ir
+
+The drop of the whole run, 1.49%, is higher than the 0.65% that the IR
+check read when run alone on the same layout. Both are estimates resting on
+the register file's typical view; the whole run's figure is the one that
+stands. S8 repeats the run on the same layout with the row removed.

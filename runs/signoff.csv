@@ -47,18 +47,18 @@ tue_top,bench_latency_max,15
 tue_top,bench_latency_min,15
 tue_top,bench_products,8
 tue_top,bench_update_cycles,132.94
-tue_top,cell_area_um2,1986.67
+tue_top,cell_area_um2,1998.52
 tue_top,core_area_um2,36646.5
 tue_top,die_area_um2,37840
 tue_top,excepted_endpoints,12
 tue_top,exceptions,7
-tue_top,hold_slack_ns,0.009357
+tue_top,hold_slack_ns,0.005364
 tue_top,latency_spread,0
 tue_top,max_delays_ns,0.47
 tue_top,period_ns,0.941
-tue_top,power_mw,218.681
-tue_top,setup_slack_ns,0.049166
+tue_top,power_mw,218.636
+tue_top,setup_slack_ns,0.091554
 tue_top,synth_cells,6689
 tue_top,timed_endpoints,18386
 tue_top,update_cycles_at_8_products,132.94
-tue_top,wire_length_um,177437
+tue_top,wire_length_um,181553
