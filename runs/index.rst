@@ -69,5 +69,6 @@ S4     ``tue_norm``  P11     PASS                                               
 S5     ``tue_top``   P12     FAIL: views without a typical corner; structure, port buffers    s05_top_signoff.rst
 S6     ``tue_top``   P13     FAIL: static IR drop 3.90% and 3.99%                             s05_top_signoff.rst
 S7     ``tue_top``   P14     FAIL: a pending row with nothing under it                        s05_top_signoff.rst
+S8     ``tue_top``   P14     PASS                                                             s05_top_signoff.rst
 =====  ============  ======  ===============================================================  ========================
 

@@ -2,9 +2,9 @@
 .. s05_top_signoff.rst : record of the top's sign-off runs
 .. ============================================================================
 
-==========================
-S5, S6: the top's sign-off
-==========================
+==============================
+S5 to S8: the top's sign-off
+==============================
 
 The top's first whole run (S5, on P12) stopped early in the timing checks,
 because the partitions' timing views had no typical corner, which sign-off
@@ -121,3 +121,12 @@ The drop of the whole run, 1.49%, is higher than the 0.65% that the IR
 check read when run alone on the same layout. Both are estimates resting on
 the register file's typical view; the whole run's figure is the one that
 stands. S8 repeats the run on the same layout with the row removed.
+
+S8, with the row removed, passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  levels       ...
+   SIGNOFF PASS tue_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
