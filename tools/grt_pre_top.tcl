@@ -6,5 +6,3 @@
 # limit asks for. At the top it put 7,156 buffers on the nets into and over
 # the partitions, and global routing then failed on them (run P09).
 set_signoff_parts -noise_cures 0
-
-source $::env(FLOW_SCRIPTS)/port_buffers_top.tcl

@@ -53,10 +53,6 @@ endef
 PNR_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 PNR_SETTINGS  = $(shell $(LAYPNR) -version 2>&1)
 
-# Settings of one level, and the files that they name
-PNR_LEVEL_VARS_tue_top  = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/grt_pre_top.tcl
-PNR_LEVEL_FILES_tue_top = tools/grt_pre_top.tcl
-
 # ============================================================================
 # Simulation
 # ============================================================================
