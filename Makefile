@@ -84,7 +84,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(call level_dir,$(1))/logs/flow \
   REPORTS_DIR=$(call level_dir,$(1))/reports \
   OBJECTS_DIR=$(call level_dir,$(1))/objects \
-  $(PNR_TOOL_VARS) $(PNR_LEVEL_VARS_$(1))
+  $(PNR_TOOL_VARS)
 
 flow_vars := SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL \
              SYNTH_DONT_USE_CELLS SYNTH_BLACKBOXES
@@ -93,10 +93,15 @@ flow_vars := SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL 
 # after the partitions (pdn_partition.tcl) are left out of a level's inputs.
 level_scripts = $(filter-out \
   $(foreach other,$(filter-out $(1),$(LEVELS)),flow/scripts/%_$(subst tue_,,$(other)).tcl) \
-  $(if $(filter $(PARTITIONS),$(1)),,flow/scripts/%_partition.tcl), \
+  $(if $(filter $(PARTITIONS),$(1)),,flow/scripts/%_partition.tcl) \
+  flow/scripts/write_views.tcl, \
   $(wildcard flow/scripts/*.tcl))
 
-config_files = flow/common.mk flow/$(1).mk tools/tools.mk $(PNR_LEVEL_FILES_$(1))
+# Hooks that a level's settings name outside flow/scripts
+level_hooks_tue_top = tools/grt_pre_top.tcl
+
+config_files = flow/common.mk flow/$(1).mk tools/tools.mk $(level_hooks_$(1))
+pnr_settings = $(FLOW_HOME) $(PNR_SETTINGS) $(PNR_TOOL_VARS)
 abstract_files = $(foreach block,$(PARTITIONS),$(addprefix $(call level_dir,$(block))/abstract/$(block),.lef _slow.lib _fast.lib))
 partition_gds  = $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/results/6_final.gds)
 
@@ -125,14 +130,14 @@ synth-$(1): $(if $(filter tue_top,$(1)),$(addprefix abstract-,$(PARTITIONS)))
 floorplan-$(1): synth-$(1)
 	$$(call stage,$(1),floorplan,,\
 	  $(call level_dir,$(1))/synth/synth.v $$(call layout_files,$(1)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $$(call pnr_settings,$(1)),\
 	  $(call level_dir,$(1))/results/2_floorplan.odb,\
 	  $$(call flow,$(1)) do-yosys do-1_synth do-floorplan)
 
 place-$(1): floorplan-$(1)
 	$$(call stage,$(1),place,floorplan,\
 	  $$(call layout_files,$(1)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $$(call pnr_settings,$(1)),\
 	  $(call level_dir,$(1))/results/3_place.odb,\
 	  $$(call flow,$(1)) do-place)
 
@@ -155,28 +160,28 @@ define route_rules
 cts-$(1): place-$(1)
 	$$(call stage,$(1),cts,place,\
 	  $$(call layout_files,$(1)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $$(call pnr_settings,$(1)),\
 	  $(call level_dir,$(1))/results/4_cts.odb,\
 	  $$(call flow,$(1)) do-cts)
 
 grt-$(1): cts-$(1)
 	$$(call stage,$(1),grt,cts,\
 	  $$(call layout_files,$(1)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $$(call pnr_settings,$(1)),\
 	  $(call level_dir,$(1))/results/5_1_grt.odb,\
 	  $$(call flow,$(1)) do-5_1_grt)
 
 route-$(1): grt-$(1)
 	$$(call stage,$(1),route,grt,\
 	  $$(call layout_files,$(1)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $$(call pnr_settings,$(1)),\
 	  $(call level_dir,$(1))/results/5_2_route.odb,\
 	  $$(call flow,$(1)) do-5_2_route)
 
 finish-$(1): route-$(1) $(if $(filter tue_top,$(1)),$(addprefix finish-,$(PARTITIONS)))
 	$$(call stage,$(1),finish,route,\
 	  $$(call layout_files,$(1)) $(if $(filter tue_top,$(1)),$(partition_gds)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS),\
+	  $$(call pnr_settings,$(1)),\
 	  $(addprefix $(call level_dir,$(1))/results/6_final,.odb .def .v .spef .gds),\
 	  $$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
@@ -193,24 +198,24 @@ finish: $(addprefix finish-,$(LEVELS))
 # Partition abstracts
 # ============================================================================
 # The top reads each partition as a block: its LEF and one Liberty view a
-# corner, from the routed database once the partition has been finished,
-# else from the placed one. Each view is written in a run of its own,
+# corner, from the routed database (ABSTRACT_FROM = finish), or from the
+# placed one for the early checks of CI (place). Each view is written in a run of its own,
 # because with both corners loaded the fast view takes the slow
 # clock-to-output times. TIMING_VIEW drops the constraints' set_driving_cell
 # lines, which would add the driver's delay to every arc.
-abstract_stage = $(if $(wildcard $(call level_dir,$(1))/stamps/finish.hash),finish,place)
-abstract_stem  = $(if $(filter finish,$(call abstract_stage,$(1))),6_final,3_place)
+ABSTRACT_FROM ?= finish
+abstract_stage = $(ABSTRACT_FROM)
+abstract_stem  = $(if $(filter finish,$(ABSTRACT_FROM)),6_final,3_place)
 
 define abstract_rules
 .PHONY: abstract-$(1)
 abstract-$(1): $(call abstract_stage,$(1))-$(1)
 	$$(call stage,$(1),abstract,$(call abstract_stage,$(1)),\
-	  $$(call layout_files,$(1)),\
-	  $(FLOW_HOME) $$(PNR_SETTINGS) $(call abstract_stem,$(1)) views=slow+typical+fast,\
+	  $$(call layout_files,$(1)) flow/scripts/write_views.tcl,\
+	  $$(call pnr_settings,$(1)) $(call abstract_stem,$(1)) views=slow+typical+fast,\
 	  $(call level_dir,$(1))/abstract/$(1)_typical.lib,\
 	  for corner in slow typical fast; do \
 	    TIMING_VIEW=1 $$(call flow,$(1)) CORNERS=$$$$corner \
-	      TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(patsubst %_slow.lib,%_typical.lib,$$$$(ADDITIONAL_SLOW_LIBS))' \
 	      VIEW_SOURCE=$(call abstract_stem,$(1)) VIEW_DIR=$(call level_dir,$(1))/abstract \
 	      RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	      run || exit 1; \
@@ -259,15 +264,40 @@ def-$(1): place-$(1)
 	  $$(call layout_script,scripts/write_def.tcl) > $(call level_dir,$(1))/logs/write_def.log 2>&1
 
 # The picture is drawn by KLayout from the DEF and the LEF views, of the
-# finished layout when there is one, else of the placement
+# finished layout when there is one, else of the placement. At the top the
+# register files are placed from the partitions' own DEF. The copy in doc/
+# is the one that the documents show.
 picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def-$(1))
-	DESIGN_DEF=$$(firstword $$(wildcard $(call level_dir,$(1))/results/6_final.def) $(call level_dir,$(1))/results/3_place.def) \
-	EXTRA_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(wildcard $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef))" \
+	@mkdir -p $(call level_dir,$(1))/logs
+	DESIGN_DEF=$$(call picture_def,$(1)) \
+	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	PARTITION_LEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef))" \
+	PARTITION_DEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(block))))" \
 	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
-	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1
+	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1 \
+	  || { grep -v 'No mapping for layer' $(call level_dir,$(1))/logs/picture.log | tail -n 5; exit 1; }
+	@tail -n 1 $(call level_dir,$(1))/logs/picture.log
+	cp $(call level_dir,$(1))/$(1).png doc/layout_$(subst tue_,,$(1)).png
 endef
 
+picture_def = $(firstword $(wildcard $(call level_dir,$(1))/results/6_final.def) $(call level_dir,$(1))/results/3_place.def)
+
 $(foreach level,$(LEVELS),$(eval $(call def_rules,$(level))))
+
+# Gcell usage of the top after global routing: a table from the layout
+# tool, then a summary by region and layer and a heat map
+CONGESTION_DIR = $(call level_dir,tue_top)/congestion
+
+.PHONY: congestion-tue_top
+congestion-tue_top:
+	@mkdir -p $(CONGESTION_DIR)
+	DESIGN_ODB=$(call level_dir,tue_top)/results/5_1_grt.odb CONGESTION_TABLE=$(CONGESTION_DIR)/gcells.csv \
+	THREADS=$(THREADS) $(call layout_script,scripts/congestion.tcl) > $(CONGESTION_DIR)/table.log 2>&1 \
+	  || { tail -n 5 $(CONGESTION_DIR)/table.log; exit 1; }
+	CONGESTION_TABLE=$(CONGESTION_DIR)/gcells.csv CONGESTION_SUMMARY=$(CONGESTION_DIR)/summary.txt \
+	CONGESTION_PNG=$(CONGESTION_DIR)/congestion_top.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(PYTHON) scripts/congestion.py
+	cp $(CONGESTION_DIR)/congestion_top.png doc/congestion_top.png
 
 # Constraints and taps of every level before routing
 early-tue_bank: def-tue_bank
@@ -282,7 +312,10 @@ early-tue_top: synth-tue_top
 	$(SIGNOFF) run signoff/tue_top.toml --early $(call level_dir,tue_top)/synth/synth.v \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-tue_top
 
-ci-early: early-tue_bank early-tue_norm early-tue_top
+# CI builds the partitions to placement only, so the top reads their placed
+# views there.
+ci-early:
+	$(MAKE) --no-print-directory ABSTRACT_FROM=place early-tue_bank early-tue_norm early-tue_top
 
 # Layout checks of the placed tap bank, the main partition
 ci-layout: place-tue_bank

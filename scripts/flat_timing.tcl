@@ -47,6 +47,32 @@ set setup_total [total_negative_slack -max]
 set hold_total  [total_negative_slack -min]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+# Worst hold by the level that owns the capturing register
+set owners {u_bank0 u_bank1 u_bank2 u_bank3 u_norm}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  set owner top
+  foreach partition $owners {
+    if {[string match "$partition/*" $name]} {
+      set owner $partition
+      break
+    }
+  }
+  lappend owned($owner) $pin
+}
+foreach owner [concat top $owners] {
+  if {![info exists owned($owner)]} {
+    fail "no register of $owner was found"
+  }
+  set path [lindex [find_timing_paths -path_delay min -to $owned($owner) -group_path_count 1] 0]
+  if {$path eq ""} {
+    fail "no hold path ends in $owner"
+  }
+  puts [format "flat_timing %s: worst hold in %-7s %8.2f ps at %s from %s" $::env(CORNER) $owner \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+    [get_full_name [get_property $path startpoint]]]
+}
+
 puts [format "flat_timing %s: setup WNS %.2f ps, TNS %.2f ps; hold WNS %.2f ps, TNS %.2f ps" \
   $::env(CORNER) $setup $setup_total $hold $hold_total]
 
