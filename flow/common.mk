@@ -27,9 +27,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # Corners
 # ============================================================================
 # The register file has a typical view only, so it is read at both corners.
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+
+# The typical corner serves only the partitions' timing views, which the
+# abstract stage writes one corner a run.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_TYPICAL_LIBS)
 
 # ============================================================================
 # Synthesis
@@ -82,10 +86,11 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC_FILE         = $(SDC_FILE)
 
-# Hold is repaired at both corners. The margin covers the few ps that a
-# partition's hold loses when it is timed inside the top.
+# Hold is repaired at both corners. A partition's hold reads 4 to 6 ps
+# worse inside the top than alone, and sign-off reads up to 4 ps less than
+# the flow's estimate, so a partition keeps 16 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 16
 
 # ============================================================================
 # Routing

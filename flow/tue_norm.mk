@@ -9,10 +9,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 # ============================================================================
 # Macros
 # ============================================================================
-export ADDITIONAL_LEFS      += $(SRAM_LEF)
-export ADDITIONAL_LIBS      += $(SRAM_LIB)
-export ADDITIONAL_SLOW_LIBS += $(SRAM_LIB)
-export ADDITIONAL_FAST_LIBS += $(SRAM_LIB)
+export ADDITIONAL_LEFS         += $(SRAM_LEF)
+export ADDITIONAL_LIBS         += $(SRAM_LIB)
+export ADDITIONAL_SLOW_LIBS    += $(SRAM_LIB)
+export ADDITIONAL_FAST_LIBS    += $(SRAM_LIB)
+export ADDITIONAL_TYPICAL_LIBS += $(SRAM_LIB)
 
 # ============================================================================
 # Floorplan

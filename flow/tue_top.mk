@@ -13,11 +13,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 export PARTITIONS      = tue_bank tue_norm
 export PARTITION_BUILD = $(abspath $(LEVEL_BUILD_DIR)/..)
 
-export ADDITIONAL_LEFS      += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block).lef)
-export ADDITIONAL_LIBS      += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_slow.lib)
-export ADDITIONAL_SLOW_LIBS += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_slow.lib)
-export ADDITIONAL_FAST_LIBS += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_fast.lib)
-export ADDITIONAL_GDS       += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/results/6_final.gds)
+export ADDITIONAL_LEFS         += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block).lef)
+export ADDITIONAL_LIBS         += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_slow.lib)
+export ADDITIONAL_SLOW_LIBS    += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_slow.lib)
+export ADDITIONAL_FAST_LIBS    += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_fast.lib)
+export ADDITIONAL_TYPICAL_LIBS += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_typical.lib)
+export ADDITIONAL_GDS          += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/results/6_final.gds)
 
 # ============================================================================
 # Floorplan
@@ -47,13 +48,23 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
 # Clock tree
 # ============================================================================
 # The partitions' views carry their own clock latency, and the tree builder
-# balances the top's registers against it. Their hold margin is kept inside
-# them, so the top's own paths need less.
+# balances the top's registers against it. The partitions keep their own
+# hold margin, so the top's own paths need less. At 12 ps, hold repair put
+# buffers on every net between neighbouring banks and their channels
+# overflowed at global routing.
 export HOLD_SLACK_MARGIN = 5
+
+# The capture inputs read 4.5 ps less hold at the chip than in the top
+# alone, since the mean clock arrival that their budget counts from takes
+# in the partitions' registers there (P14: +0.5 ps flat against +5.4 ps).
+# Their port buffers are delay cells. Their setup slack is over 200 ps.
+export PORT_DELAY_PORTS = cap_valid cap_bin* cap_x* cap_err*
+export PORT_DELAY_CELL  = HB2xp67_ASAP7_75t_R
 
 # ============================================================================
 # Routing and reports
 # ============================================================================
 # M8 and M9 carry power only.
-export MAX_ROUTING_LAYER   = M7
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/grt_pre_top.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl

@@ -169,6 +169,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 

@@ -18,7 +18,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 at half the M6 pitch: the rails beside a register file's east edge,
+# where its halo cuts the straps, were fed from 4.4 um away and dropped 0.96%
+# of the bank's 1% (S3).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
