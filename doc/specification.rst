@@ -567,7 +567,10 @@ counted from the mean clock arrival at the port registers. Each partition port
 is registered inside the partition, except the feedthroughs. The partition
 budgets are derived from the top's floorplan and written into each
 partition's constraints. SLVT cells may be at most 28% of the cells of every
-level.
+level. The Openbill-TUE integration notes give what the chip must provide
+around the block: the hand-off views, the clocks' insertion delays that the
+chip's tree must match, the reset sequence, the pin plan, the supply
+connection and the scan chains.
 
 15 Size
 =======

@@ -234,13 +234,19 @@ Ports                                              Clock  func and layout    shi
 ``cap_err``, ``cap_ready``
 ``tap_valid``, ``tap_bin``, ``tap_data``           clk    470                3,000
 ``s_axi_*``                                        aclk   750                3,000
-``scan_en``, ``scan_mode``, ``scan_in[21:0]``,     clk    94 (10%)           3,000 (30%)
+``scan_en``, ``scan_mode``, ``scan_in[21:0]``,     clk    47 (5%)            3,000 (30%)
 ``scan_out[21:0]``
-``scan_in[22]``, ``scan_out[22]``                  aclk   188 (10%)          3,000 (30%)
+``scan_in[22]``, ``scan_out[22]``                  aclk   94 (5%)            3,000 (30%)
 =================================================  =====  =================  ================
 
+The scan ports carry nothing outside shift, so there they take 5% of the
+period and the chains' ends keep the rest. At 10%, ``scan_out[15]`` missed
+by 19.8 ps in flat timing of the routed top.
+
 ``rst_n`` and ``aresetn`` are asynchronous and reach only the set pins of
-their synchronizers, which stand beside the pins in the west strip. Each is
+their synchronizers. The placer puts these where their loads are, not
+beside the pins (in P14, ``u_core_reset_sync`` stood in the service channel
+above ``u_bank0``, about 47 um from its pin). Each is
 bounded to 470 ps, half a clk period, by ``set_max_delay
 -ignore_clock_latency``, so that the assertion takes effect two or three
 edges after the pin falls. Its hold check is cut, because the synchronizer

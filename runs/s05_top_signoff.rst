@@ -90,7 +90,8 @@ the 86 um height, so each M7 strap carries a bank's current for up to
 P14 doubled both: M8 straps at a 10.8 um pitch and the partitions' M7
 straps at 5.4 um, with the widths kept. The sign-off command's IR check,
 run alone on a copy of P14 built in a folder of its own, then read 0.65%
-(4.6 mV), against 3.99% in S6. The top still routed with no violation, and
+(4.6 mV), against 3.99% in S6, a figure that left out the partitions'
+power (see below). The top still routed with no violation, and
 global routing found fewer gcell edges over capacity (702 against 850),
 since M7 over the partitions carries no signal. Hold at FF fell from +11.39
 to +6.04 ps in the flow's figures.
@@ -100,7 +101,7 @@ Figure                           P13 (S6)        P14
 ===============================  ==============  ====================
 M8 strap pitch                   21.6 um         10.8 um
 M7 strap pitch over partitions   10.8 um         5.4 um
-static IR drop, worst rail       3.99%           0.65% (check alone)
+static IR drop, worst rail       3.99%           1.49% (S7, S8)
 setup WNS, SS (flow)             +141.62 ps      +136.18 ps
 hold WNS, FF (flow)              +11.39 ps       +6.04 ps
 ===============================  ==============  ====================
@@ -118,9 +119,17 @@ nothing failed under that row:
    SIGNOFF FAIL tue_top (not signed off): 28 passed; failed: ir
 
 The drop of the whole run, 1.49%, is higher than the 0.65% that the IR
-check read when run alone on the same layout. Both are estimates resting on
-the register file's typical view; the whole run's figure is the one that
-stands. S8 repeats the run on the same layout with the row removed.
+check read when run alone on a copy of P14. The IR check run alone on the
+P14 layout in its own folder, with the partitions' reports of S3 and S4,
+reads 1.4863% (10.4 mV at ``u_bank2``), the figure of S7 and S8: activity,
+power per instance, Liberty and supply points are the same files in both.
+The copy's 0.65% came from partition reports of runs that had measured no
+power. The top's IR check then counts such a partition at 0 W, with no
+error or note; the check repeated so reads 0.65429% (4.58 mV) on 13.4 mW,
+against 218.6 mW in S8, where each bank counts with the 46.18 mW of its own
+run. 1.49% is the figure that stands, and the M8 and M7 pitches took the
+drop from 3.99% to 1.49%. Both rest on the register file's typical view and
+are estimates. S8 repeats the run on the same layout with the row removed.
 
 S8, with the row removed, passed:
 

@@ -1,0 +1,434 @@
+.. ============================================================================
+.. integration.rst : integration notes of the tap-update engine
+.. ============================================================================
+
+==============================
+Openbill-TUE integration notes
+==============================
+
+Openbill-TUE is delivered as one hard block, ``tue_top``, a strip of
+440 x 86 um (run P14) that holds four copies of the tap bank ``tue_bank``,
+the step normalizer ``tue_norm`` and 17 register files. It is placed between
+the equalizer on its north side and the FFT and capture buffer on its south
+side, with the AXI4-Lite master, the resets and the test controls reaching
+its west edge. The east edge carries no pin. Ports and their behaviour are
+given in the Openbill-TUE interface specification. These notes give what the
+chip must provide around the block and what the block was checked against.
+
+Every figure names the run that produced it. Layout runs are numbered P and
+sign-off runs S. The partitions were signed off on the layouts of P11 (S3 and
+S4) and the top on P14 (S8).
+
+1 Hand-off views
+================
+
+``make handoff`` builds the views of every level after ``make signoff`` and
+places them under ``build/handoff/LEVEL``, with a manifest that lists each
+file, its size and the commit it was built from. The views are build outputs
+and are never committed. The table below lists the views of each level.
+
+===========  ======================  ===========================  ==========================================
+View         File                    Corner or mode               Use
+===========  ======================  ===========================  ==========================================
+layout       ``LEVEL.gds``           all                          placement in the chip, DRC and LVS
+abstract     ``LEVEL.lef``           all                          floorplan and routing of the chip
+timing       ``LEVEL_slow.lib``      SS, 0.63 V, 100 C            setup
+timing       ``LEVEL_typical.lib``   TT, 0.70 V, 25 C             power and clock slew
+timing       ``LEVEL_fast.lib``      FF, 0.77 V, 0 C              hold
+netlist      ``LEVEL.v``             all                          final netlist after routing
+parasitics   ``LEVEL.spef``          all corners                  extracted from the final layout
+constraints  one SDC for each mode   ``func`` and ``shift``       block timing in each mode
+===========  ======================  ===========================  ==========================================
+
+The chip needs the views of ``tue_top`` only. Its GDS contains the layouts
+of the partitions. The partitions' views are delivered as well, because the
+top's netlist and SPEF are hierarchical, and timing of the top with real
+parasitics reads each partition's netlist and SPEF at every copy, as
+``make flat-timing`` does. One extraction serves every corner, because the
+kit gives one set of RC rules for the slow and the fast corner.
+
+Each SDC is self-contained. It creates the mode's clocks and sets the case
+analysis, drivers, loads, derates and exceptions, with every port budget
+resolved to a number of ps, so it needs no script of the project.
+
+The timing views are written without input drivers and with zero source
+latency on the clocks, so the chip's own drivers and tree apply. They are
+written from the layout mode of the constraints, which drops the setup check
+from ``scan_en`` and ``scan_in``. The views therefore carry only hold arcs on
+those pins, and shift timing of the scan inputs at chip level must use the
+netlist, the SPEF and the ``shift`` SDC.
+
+The register files are the kit's ``fakeregfile_128x64`` macro, which has a
+typical timing view only and no layout, so the GDS holds an empty cell for
+each. Their arcs are read at every corner with a 10% derate. Every figure
+that rests on them is an estimate: timing of paths through the register
+files, power and IR drop.
+
+2 Clocks
+========
+
+2.1 Phase rule
+--------------
+
+``clk`` (941 ps) and ``aclk`` (1,882 ps) must come from one source, with
+``aclk`` divided from ``clk`` by two and their rising edges aligned, so that
+every rising edge of ``aclk`` is also a rising edge of ``clk``. The block
+times every path between the two clocks as synchronous, with no false path
+and no clock group. Its timing assumes that matching edges reach the ``clk``
+and ``aclk`` pins at the same instant. Any offset that the chip's tree leaves
+between the two pins, together with the source's jitter, must fit in the
+clock uncertainty of the block's constraints, 28 ps for setup and 8 ps for
+hold. Note that the two pins are far apart. ``clk`` is in the middle of the
+north edge at x = 223.0 um on M7, and ``aclk`` at the south end of the west
+edge at y = 2.3 um on M4 (P14).
+
+2.2 Insertion delay and skew
+----------------------------
+
+The table below gives the clock figures of each level at SS. Insertion delay
+and skew are taken over every sink of the clock, the register files and, at
+the top, the partitions' registers included (``make clock-tree``). The mean
+arrival at the port registers is the reference of the port budgets and is
+taken from the sign-off run. The spread is the largest distance of a port
+register's clock from that mean. The figures change with every new layout,
+and these notes hold them in this table only.
+
+=========  =====  ================  ==========  ==================  ==========  ======  ===================
+Level      Clock  Insertion (ps)    Skew (ps)   Mean at port        Spread at   Layout  Runs
+                                                registers, SS /     SS (ps)
+                                                TT / FF (ps)
+=========  =====  ================  ==========  ==================  ==========  ======  ===================
+tue_bank   clk    171.8 to 233.1    61.3        190.2 / 131.6 /     8.3         P11     ``clock-tree``, S3
+                                                99.4
+tue_norm   clk    150.6 to 197.5    46.9        169.0 / 118.9 /     5.7         P11     ``clock-tree``, S4
+                                                91.3
+tue_top    clk    298.0 to 391.8    93.8        354.0 / 251.3 /     7.6         P14     ``clock-tree``, S8
+                                                194.2
+tue_top    aclk   204.5 to 241.1    36.6        230.6 / 165.1 /     5.9         P14     ``clock-tree``, S8
+                                                128.0
+=========  =====  ================  ==========  ==================  ==========  ======  ===================
+
+Most of the skew within a level is that of the register files, which were
+clocked about 60 ps after the registers of their partition when measured on
+P13. Flat timing includes it.
+
+2.3 What the chip's tree must match
+-----------------------------------
+
+The top's tree already balances its own registers against the partitions'
+latency, so the chip sees one clock pin per clock. The port budgets of
+section 4 count from the mean arrival at the top's port registers, given for
+``tue_top`` in the table of section 2.2. The chip's tree must clock the
+neighbouring registers at that mean, so each clock pin of the block must be
+reached earlier than the neighbours' registers by the mean arrival of its
+clock, at every corner. The timing views carry these latencies, so a
+chip-level timing run with them shows any difference. Neighbours clocked
+early eat into the capture inputs' hold margin, which is small (section 4.3).
+
+In ``shift`` mode both clocks run at 100 MHz (10 ns) from the tester, through
+the chip's clock controller.
+
+3 Resets
+========
+
+3.1 Synchronizers
+-----------------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
+pin reaches only its own synchronizer, ``u_core_reset_sync`` or
+``u_bus_reset_sync``, built from two flops that are set asynchronously and
+released synchronously, followed by two plain flops. All logic uses the last
+flop, so assertion and release both act on clock edges. The partitions take
+the core reset one register later, as a synchronous input. While
+``scan_mode`` is 1 the synchronizers ignore their pins. The table below gives
+the behaviour of each reset, from the Openbill-TUE interface specification,
+section 7.
+
+===========  ======  ========================  ================================  ================================
+Pin          Clock   Takes effect              Released                          Other domain
+===========  ======  ========================  ================================  ================================
+``rst_n``    clk     2 or 3 ``clk`` edges      4 or 5 ``clk`` edges after the    AXI4-Lite keeps running, and
+                     after the fall            rise, then a clear sweep of 128   held or accepted accesses are
+                                               cycles, ready within 140 cycles   answered SLVERR
+``aresetn``  aclk    2 or 3 ``aclk`` edges     4 or 5 ``aclk`` edges after the   the core keeps running, and a
+                     after the fall            rise                              held access gets no response
+===========  ======  ========================  ================================  ================================
+
+The asynchronous flops are placed by the placer, not fixed beside the pins.
+In P14 those of ``u_core_reset_sync`` stand at about (47, 84.5) um in the
+service channel above ``u_bank0``, against the ``rst_n`` pin at (0, 59.9) um,
+and those of ``u_bus_reset_sync`` at about (2, 84.5) um in the north-west
+corner, against the ``aresetn`` pin at (0, 2.8) um. The path from each pin to
+the set pins is bounded to 470 ps, half a ``clk`` period, and ``rst_n`` kept
+202.5 ps of recovery slack at SS (S8).
+
+3.2 Sequence
+------------
+
+The chip must give the resets as follows:
+
+- Both clocks must run while a reset is low and after it rises, because both
+  assertion and release pass through clocked flops. No other flop of the
+  block has an asynchronous reset, so the block holds random state until a
+  reset has acted.
+- ``scan_mode`` and ``scan_en`` must be 0 in functional use, since
+  ``scan_mode`` = 1 blocks both resets.
+- Each reset may fall at any time and alone. No order between the two is
+  required, on assertion or on release.
+- Each reset must be driven without glitches, because any low pulse that
+  reaches the set pins resets its domain. The testbench applies core reset
+  pulses as short as 0.6 of a ``clk`` period (Openbill-TUE verification
+  plan, section 5).
+- After ``rst_n`` rises, the source waits for ``cap_ready``, and the master
+  sees AWREADY, WREADY and ARREADY low until the sweep ends, within 140
+  ``clk`` cycles.
+
+At power-up both resets must be asserted with the clocks running, and
+released once the supplies and clocks are stable.
+
+4 Pins and port budgets
+=======================
+
+4.1 Pin plan
+------------
+
+Each interface sits on one edge, on two layers taken in turn from pin to
+pin. Buses run from bit 0 at the west or south end. The table below gives the
+pin plan of P14.
+
+=========================  ===============  ======================  =========  =====
+Interface                  Edge             Span (um)               Layers     Pins
+=========================  ===============  ======================  =========  =====
+tap outputs and ``clk``    north, middle    x = 184.0 to 261.9      M5, M7     787
+                           column
+capture                    south, middle    x = 184.1 to 261.8      M5, M7     276
+                           column
+AXI4-Lite, resets, scan    west             y = 2.3 to 83.8         M4, M6     165
+=========================  ===============  ======================  =========  =====
+
+On the north edge the order is ``tap_valid``, ``tap_bin`` and ``tap_data``,
+with ``clk`` between ``tap_data[374]`` and ``tap_data[375]``. On the south
+edge it is ``cap_valid``, ``cap_ready``, ``cap_bin``, then ``cap_x`` and
+``cap_err`` interleaved bit by bit. On the west edge, from south to north, it
+is ``aclk``, ``aresetn``, the ``s_axi_*`` ports in alphabetical order of
+their names, ``rst_n``, ``scan_en``, ``scan_mode``, then ``scan_in`` and
+``scan_out`` interleaved bit by bit. Every port meets a buffer before any
+logic (S8).
+
+4.2 Budgets
+-----------
+
+Each budget is the external delay of the port, counted from the mean clock
+arrival at the block's port registers (section 2.3). The neighbour may use
+the budget, and the block keeps the rest of the period less 28 ps of setup
+uncertainty. The table below gives the budgets of the top, from the
+Openbill-TUE design specification, section 14, and the top's constraints.
+
+====================================================  =====  ==========  ==========  ==========
+Ports                                                 Clock  ``func``    Left to     ``shift``
+                                                             (ps)        block (ps)  (ps)
+====================================================  =====  ==========  ==========  ==========
+``cap_valid``, ``cap_bin``, ``cap_x``, ``cap_err``    clk    425         488         3,000
+``cap_ready``                                         clk    425         488         3,000
+``tap_valid``, ``tap_bin``, ``tap_data``              clk    470         443         3,000
+``s_axi_*``, inputs and outputs                       aclk   750         1,104       3,000
+``scan_en``, ``scan_mode``, ``scan_in[21:0]``,        clk    47          866         3,000
+``scan_out[21:0]``
+``scan_in[22]``, ``scan_out[22]``                     aclk   94          1,760       3,000
+====================================================  =====  ==========  ==========  ==========
+
+The scan ports carry nothing in ``func``, and their small budget there only
+keeps them constrained. In ``shift`` every port takes 30% of the 10 ns
+period. ``rst_n`` and ``aresetn`` have no budget. They are bounded inside the
+block (section 3.1).
+
+4.3 Assumptions on the neighbours
+---------------------------------
+
+The budgets hold only if the neighbours keep to the following:
+
+- An input's budget covers the neighbour's clock to output and the wire to
+  the pin. An output's budget covers the wire from the pin and the setup of
+  the neighbour's register.
+- The minimum external delay is 0 on every port. Inputs must not change
+  before the mean clock arrival at the port registers, and the neighbours'
+  registers must need no hold beyond what the wire from an output gives
+  them.
+- Every input was timed as driven by ``BUFx4_ASAP7_75t_R``, and every port
+  with 5 fF of external load.
+- The tap outputs have no ready. The equalizer takes every valid cycle.
+
+Hold is the thin side at the capture inputs. ``cap_err[90]`` to its capture
+register kept 5.4 ps at FF in S8 and 0.5 ps in flat timing of P14 with every
+copy's parasitics. The chip should give the capture paths a positive minimum
+delay rather than rely on that margin.
+
+5 Power
+=======
+
+The block has one supply pair, VDD and VSS. The partitions strap up to M6 and
+present their supply pins there, and the top adds M7 over the partitions and
+M8 and M9 for power only, with no signal above M7. The table below gives the
+top's upper straps as built in P14.
+
+=====  ==========  ========  ==================================  ===========================================
+Layer  Direction   Width     Pitch of each net                   Role
+=====  ==========  ========  ==================================  ===========================================
+M9     vertical    1.6 um    21.6 um                             supply pins of the block, 21 a net
+M8     horizontal  1.6 um    10.8 um                             joins M9 to M7, 8 a net
+M7     vertical    0.544 um  10.8 um, 5.4 um over partitions     joins M8 to the core grid and to the
+                                                                 partitions' M6 pins
+=====  ==========  ========  ==================================  ===========================================
+
+The M9 pins run from y = 1.07 to 84.79 um. VSS is centred at
+x = 3.08 + 21.6 k um and VDD at x = 5.68 + 21.6 k um, for k from 0 to 20.
+The abstract obstructs M1 to M9 over the whole block, so the chip's grid must
+reach the pins from above, through V9. Every pin shape must be connected,
+because the IR analysis took both supplies as ideal at each of the 21 shapes
+of each net.
+
+The static drop limit is 3% per rail inside the block, shared as 2% for the
+top, from the M9 pins to the partitions' pins, and 1% inside each partition.
+The chip's grid down to the M9 pins must fit in what the chip's own budget
+leaves beyond these 3%. The table below gives the measured drops, on the
+workload's power at TT. They rest on the register files' typical view and 3
+mW taken for each register file, so they are estimates.
+
+=============  ===========  ======  ============================  ======
+Level          Drop         Limit   Worst point                   Run
+=============  ===========  ======  ============================  ======
+``tue_top``    1.49%        2%      VSS, 10.4 mV, in ``u_bank2``  S8
+``tue_bank``   0.96%        1%      VSS, 6.7 mV                   S3
+``tue_norm``   0.61%        1%      VDD, 4.3 mV                   S4
+=============  ===========  ======  ============================  ======
+
+The block draws 218.6 mW on the workload at TT (S8), of which each bank takes
+46.2 mW and the normalizer 20.5 mW (S3, S4). This figure is an estimate as
+well.
+
+6 Scan and test
+===============
+
+6.1 Chains
+----------
+
+Scan is mux-D full scan. Every flop is a scan flop except the eight flops of
+the two reset synchronizers. No chain crosses a partition boundary or a clock
+domain. The table below gives the chains as stitched in P11 (partitions) and
+P14 (top), with their bits on the top's ``scan_in`` and ``scan_out``.
+
+=================  ======  =================  ======  ======================  =====================
+Level              Chains  Top bits           Clock   Flops per chain         Inverting chains
+=================  ======  =================  ======  ======================  =====================
+``u_bank0`` to     4 each  bank b at          clk     501, 501, 500, 500      4b and 4b + 1
+``u_bank3``                [4b+3:4b]
+``u_norm``         4       [19:16]            clk     536 each                none
+``tue_top``        2       [21:20]            clk     1,447 each              20 and 21
+``tue_top``        1       [22]               aclk    96                      none
+=================  ======  =================  ======  ======================  =====================
+
+The ASAP7 scan flops have only an inverted output, and each link takes it to
+the next flop's scan input, so a chain inverts once per flop. A chain with an
+odd number of flops therefore delivers the complement of the bits shifted in,
+and one with an even number delivers them unchanged. The lengths set this,
+so the table must be read again after every new stitch. Between the top's
+scan pins and the partitions, P14's final netlist holds buffers only, so the
+partitions' chains invert at the top's pins as they do at their own.
+
+The shift test (``make scan-shift``) simulates each level's placed netlist
+at 10 ns, shifts 128 random bits through every chain and compares each bit
+at ``scan_out`` with the bit applied a chain length earlier, inverted when
+the length is odd. It passed on every chain of P11 and P14. Its check was
+seen to fail on a copy of each netlist with the last link of the first
+chain cut, on that chain alone.
+
+6.2 Shift and capture
+---------------------
+
+In shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
+100 MHz. ``scan_mode`` stays 1 for the whole test, shift and capture, so
+that no pattern can reset the synchronizers. The clock gates take their test
+enable from ``scan_en``, so every gated register shifts. ``scan_en`` is
+timed only at the shift clock.
+
+The block has no clock controller of its own. For at-speed capture the
+chip's on-chip clock controller issues functional pulses to the ``clk`` and
+``aclk`` pins, and capture is timed by the ``func`` constraints (Openbill-TUE
+design specification, section 3.3). Two rules follow for the chip's test
+scheme:
+
+- Since the ``func`` constraints hold ``scan_en`` at 0, ``scan_en`` must
+  settle in a slow cycle before the launch pulse. Launch-off-capture
+  patterns fit the block. Launch-off-shift patterns would need ``scan_en``
+  timed at speed, which was not done.
+- Capture pulses must keep the functional phase rule of section 2.1, or the
+  paths between ``clk`` and ``aclk`` must be masked by the patterns.
+
+The chip's test scheme itself is not given in the project's documents.
+
+7 What was run
+==============
+
+No silicon exists. Every figure comes from analysis of the layouts and from
+simulation. The table below lists what was run on the delivered layouts.
+
+===============================  ================================================  ==================
+Check                            Result                                            Run
+===============================  ================================================  ==================
+sign-off, whole run              PASS at every level                               S3, S4 on P11,
+                                                                                   S8 on P14
+setup, SS                        bank +9.1 ps, norm +23.2 ps, top +91.6 ps         S3, S4, S8
+hold, FF                         bank +10.6 ps, norm +5.9 ps, top +5.4 ps          S3, S4, S8
+flat timing, both levels         setup +16.7 ps at SS, hold +0.5 ps at FF          ``flat-timing``,
+                                                                                   P14
+DRC, kit deck                    no marker in the judged rules, on 36 of 64        S3, S4, S8
+                                 windows (bank), 36 of 56 (norm) and 80 of 396
+                                 (top)
+LVS                              no open or short, metal and vias traced to the    S3, S4, S8
+                                 cells' pins
+gate-level simulation            every bench run passes on the final netlist,      S3, S4, S8
+                                 from three random starts and from all ones
+final netlist to synthesis       proved equal                                      S3, S4, S8
+final netlist to RTL             proved at the top, proved in part and matched     S3, S4, S8
+                                 over random cycles in the partitions
+scan shift, placed netlists      every chain passes                                ``scan-shift``,
+                                                                                   P11, P14
+===============================  ================================================  ==================
+
+The following was not run, was not applicable or rests on an estimate:
+
+- **Register-file timing.** The register file has a typical view only, so
+  paths through it, power and IR drop are estimates (section 1). DRC and LVS
+  take it as a black box with its LEF pins.
+- **DRC coverage.** The kit's deck ran on a sample of windows of each die.
+  Markers in rules that stock blocks break as well (15 rules at the top) are
+  not judged.
+- **LVS.** The kit has no LVS deck. The check traced the GDS's metal and vias
+  to the cells' pins and extracted no device. At the top the partitions were
+  traced to their pins and not checked inside (S8).
+- **Equivalence.** Every comparison was made with ``scan_en`` and
+  ``scan_mode`` at 0, and ``scan_out`` was not compared. Against the RTL, 352
+  of 7,135 compare points of the bank (S3) and 287 of 6,850 of the normalizer
+  (S4) rest on 64 random runs of 20,000 cycles instead of a proof.
+- **Crosstalk.** No sign-off check analyses crosstalk, and the partitions
+  rely on the router's default repair after global routing. At the top the
+  crosstalk repair is turned off since P11, because in the P09 trial it put
+  7,156 buffers on the nets into and over the partitions and global routing
+  then failed. Coupling delay and noise on the top's nets are unchecked.
+- **Antenna.** Not applicable, because the kit has no antenna rules (S3, S4,
+  S8).
+- **Rebuilt views.** Not applicable, because no committed view is compared
+  with a fresh build. The hand-off views are built, not committed, and
+  ``make handoff`` has not yet been run on layouts P11 and P14.
+- **Planted faults.** Not applicable, because no fault was listed for
+  sign-off to plant (S3, S4, S8).
+- **Figure record.** S8 wrote the top's figures to the run record instead of
+  comparing them, so they have not been repeated by a second run. The
+  partitions' figures were compared and agreed (S3, S4).
+- **Frozen parts.** Not applicable, because the configurations freeze
+  nothing.
+- **Release bars.** S3, S4 and S8 are whole runs without the release bars.
+- **Test.** No test patterns were generated, no fault coverage is known, and
+  capture was not simulated. The shift test ran on placed netlists, and at
+  the top it covers chains 20 to 22 only. The partitions' chains were
+  shifted at their own level, not through the top's pins.
