@@ -88,9 +88,11 @@ ID    Failing case                                Severity  Fix                 
 R10   14 um crossbar halves exceed the 12 um      serious   Each half is at most 12 um wide, and the     floorplan check
       limit on channels between partitions.                 bank's return pins take the north part of
                                                             its inner edge.
-R11   The regions give neither 53% in the         serious   The regions are derived from 53% in a        utilization and
-      partitions nor 5:1.                                   460 x 92 um strip, and derived again from    floorplan checks
-                                                            measured areas at RTL freeze.
+R11   The regions give neither 53% in the         serious   The regions are derived from 53% in a        utilization check,
+      partitions nor 5:1.                                   460 x 92 um strip, then again from the       die-area goals
+                                                            first placement: bank 78.5 x 78 um,
+                                                            normalizer 80 x 65.2 um, strip 440 x 86 um
+                                                            (5.12:1). RTL freeze confirmed them (P11).
 R12   787 tap pins do not fit a 72 um middle on   minor     The middle column is 80 um wide and the      floorplan check
       one layer at two tracks apart.                        pins use M5 and M7.
 ====  ==========================================  ========  ===========================================  ======================

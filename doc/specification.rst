@@ -151,8 +151,8 @@ and lane 1 feeds banks 2 and 3 on the east side. In bit-reversed order
 consecutive pairs alternate in k[6], so each bank receives one bin every
 second cycle and every bank is busy in every cycle at full rate. Each bin
 takes two cycles in its bank, one for each half of its tap matrix. The update
-period is 128 cycles, against 136 in the requirements. Each tap access takes
-one further cycle (section 7.3).
+period is 128 cycles, against the specification's limit of 136. Each tap
+access takes one further cycle (section 7.3).
 
 5 Step normalizer
 =================
@@ -484,10 +484,10 @@ The widths add to 10 + 2 x (84.5 + 4 + 84.5 + 12) + 80 = 460 um for a height
 of 92 um (5.0:1).
 
 The first placement replaced the estimate. It gave 3,069 um2 of cells and
-SRAMs in a bank and 2,594 um2 in the normalizer, with scan flops and
-placement repair in, against 3,806 um2 and 2,681 um2 at the estimate's cell
-area. The outline below is derived from those figures at 53%, with the core
-1.08 um inside each partition edge. The bank keeps its two columns of two
+SRAMs in a bank and 2,602 um2 in the normalizer (P01 to P03), with scan flops
+and placement repair in, against 3,764 um2 and 2,681 um2 at the estimate's
+cell area. The outline below is derived from those figures at 53%, with the
+core 1.08 um inside each partition edge. The bank keeps its two columns of two
 SRAMs (67.2 um) in a height of 78 um, and its width follows from the area:
 3,069 / 0.53 / 75.84 + 2.16 = 78.5 um. The strip is then
 10 + 2 x (78.5 + 4 + 78.5 + 12) + 80 + 4 = 440 um wide and 78 + 8 = 86 um
@@ -526,9 +526,17 @@ edge is the east edge, and the mirrored east banks turn it towards the middle.
 bank that it is wired to, and the wires across a channel are straight.
 
 Each bank's four SRAMs (8.36 x 33.6 um, signal pins on one long edge on M4)
-stand with their pins facing the read-modify-write logic, flush with a
-partition edge so that no short row is left beside them. The normalizer's SRAM
-faces its power pipeline.
+are mirrored so that their pins face east, towards the read-modify-write
+logic. They stand in two columns of two from the west core edge, so that no
+short row is left beside the first column. The second column follows a
+channel of 14.968 um, which makes the column pitch 54 x 0.432 um, a multiple
+of the M3 and M5 track pitches and of the site. With a 15 um channel its pins
+lay off the tracks of the first column's pins, and the router left 694
+violations at them (P06, P07). The normalizer's SRAM stands flush with the
+north core edge in the middle of the partition, with its pins facing east
+into the power pipeline. A strip of 5 um beside the pin edge of every SRAM is
+kept free of the first placement for the hold buffers of its inputs
+(section 14).
 
 12 Power
 ========
@@ -539,6 +547,30 @@ through a macro grid on M7. The static IR-drop limit of 3% per rail is shared
 as 2% for the top, from its feed points to the partition pins, and 1% inside
 each partition, because the drops of the levels add. Each SRAM is taken at
 3 mW.
+
+The straps of each level are listed below. The pitch is that of each net.
+
+=============  ======  =====================  ==================================================
+Level          Layer   Pitch                  Role
+=============  ======  =====================  ==================================================
+partitions     M1, M2  every row              rails
+partitions     M5      2.7 um                 feeds the rails, at half the M6 pitch
+partitions     M6      5.4 um                 supply pins of the partition
+SRAMs          M5      2.16 um                crosses the SRAM's M4 supply bars and joins M6
+``tue_top``    M1, M2  every row              rails
+``tue_top``    M5, M6  5.4 um                 core grid of the top's own cells
+``tue_top``    M7      10.8 um, 5.4 um over   joins M8 to the core grid and to the partitions'
+                       the partitions         M6 pins
+``tue_top``    M8      10.8 um                joins M9 to M7
+``tue_top``    M9      21.6 um                supply pins of the block
+=============  ======  =====================  ==================================================
+
+The partitions' M5 straps stand at half the M6 pitch, because the rails beside
+an SRAM's east edge, where its halo cuts the straps, were fed from 4.4 um
+away, and the bank dropped 0.96% against its 1% share (run S3). The top's M8
+straps and its M7 straps over the partitions were brought to half their first
+pitch after the top dropped 3.99% against its 2% share (run S6). The top then
+dropped 1.49% (run S8).
 
 13 Test
 =======
@@ -563,14 +595,28 @@ Level            Chains  ``scan_in`` bits      Domain
 
 The top's port budgets are the specification's limits: capture inputs and
 ``cap_ready`` 425 ps, tap outputs 470 ps, AXI4-Lite 750 ps of external delay,
-counted from the mean clock arrival at the port registers. Each partition port
-is registered inside the partition, except the feedthroughs. The partition
-budgets are derived from the top's floorplan and written into each
-partition's constraints. SLVT cells may be at most 28% of the cells of every
-level. The Openbill-TUE integration notes give what the chip must provide
-around the block: the hand-off views, the clocks' insertion delays that the
-chip's tree must match, the reset sequence, the pin plan, the supply
-connection and the scan chains.
+counted from the mean clock arrival at the port registers. The scan ports
+carry nothing outside shift and take 5% of the period there, and 30% of the
+shift period in shift (Openbill-TUE partition timing budgets, section 8).
+Each partition port is registered inside the partition, except the
+feedthroughs. The partition budgets are derived from the top's floorplan and
+written into each partition's constraints. SLVT cells may be at most 28% of
+the cells of every level. The Openbill-TUE integration notes give what the
+chip must provide around the block: the hand-off views, the clocks' insertion
+delays that the chip's tree must match, the reset sequence, the pin plan, the
+supply connection and the scan chains.
+
+Hold is repaired at the slow and the fast corner, after the clock tree and
+again after global routing. Each partition is repaired to a hold slack of
+16 ps, because its hold reads 4 to 6 ps less when it is timed flat inside the
+top (run S3). The top is repaired to 5 ps only. The partitions keep their own
+margin, and a larger one at the top buffers the nets between neighbouring
+banks until their channels overflow at global routing. The SRAMs need 50 ps of
+hold on their write data, which the repair covers with buffers in the strip
+kept beside their pins (section 11). Every input port keeps its port buffer
+through the repairs. The top's capture inputs take a delay cell
+(``HB2xp67_ASAP7_75t_R``) as port buffer, because their hold read +0.5 ps in
+flat timing of P14 against +5.4 ps in the top alone (run S8).
 
 15 Size
 =======

@@ -8,7 +8,7 @@ Openbill-TUE partition timing budgets
 
 Openbill-TUE is hardened as a top level that holds four copies of the tap
 bank (``tue_bank``) and one step normalizer (``tue_norm``) as partitions, in a
-strip of 460 x 92 um. Every path between the top and a partition is split
+strip of 440 x 86 um. Every path between the top and a partition is split
 here into the top's part and the partition's budget, which the partition's
 constraints carry as input and output delays. The figures hold at the slow
 corner (SS, 0.63 V, 100 C) and the functional clock of 941 ps.
@@ -38,7 +38,8 @@ shift     clk and aclk 10,000 ps        1             1
 layout    as func                       free          free
 ========  ============================  ============  ======================
 
-Timing views of a partition are written with the environment variable
+Timing views of a partition are written for the slow, typical and fast
+corners, each in a run of its own, with the environment variable
 ``TIMING_VIEW`` set. The constraints then leave out the input drivers, which
 the view would otherwise count into every arc.
 
@@ -90,10 +91,13 @@ The delays are in ps/mm at SS, with BUFx12f repeaters at their best spacing.
 3 Floorplan distances
 =====================
 
-The wire lengths below follow from the floorplan of the Openbill-TUE design
-specification, section 11, and from the pin plans of the partitions. The
-inner edge of a bank faces the crossbar half, and its outer edge faces the
-channel to the outer bank.
+The wire lengths below follow from the first-estimate floorplan of the
+Openbill-TUE design specification, section 11 (460 x 92 um, banks 84.5 um
+wide), and from the pin plans of the partitions. The derived outline of
+440 x 86 um narrows each bank to 78.5 um and the strip by 20 um, so the
+crossing, reset and scan wires are shorter there, and the budgets were kept.
+The inner edge of a bank faces the crossbar half, and its outer edge faces
+the channel to the outer bank.
 
 =====================================  ==================================  ==================================  ===========
 Path                                   From                                To                                  Length (um)
@@ -211,13 +215,16 @@ Ports                         Mode          Wire  Top part     Budget  Direction
 ``rst`` comes from one partition reset register in the top, placed in the
 middle column (70 ps, 230 um of wire and three buffers). Inside a partition it
 needs four buffer levels, 80 um of wire, a gate and the setup of its
-registers. The scan budget is the top's own scan budget (section 8) plus 470
-ps to cross the strip from the scan pins (450 um and three buffers). The
-estimate is that of ``scan_en``, which needs three buffer levels to reach
-some 3,500 scan enables, 50 um of wire and their setup. Outside shift the
-scan ports have no functional timing. Their budget exists so that the layout
-flow, which leaves ``scan_en`` free, builds its tree against a target it can
-reach.
+registers. The scan budget outside shift is 10% of the period (94 ps) plus
+470 ps to cross the strip from the scan pins (450 um and three buffers). The
+10% is what the top's own scan ports had before they were cut to 5%
+(section 8). The partitions' constraints still take it, so their scan ports
+keep 47 ps less than the top's 5% would leave them. The estimate is that
+of ``scan_en``, which needs three buffer levels to reach some 3,500 scan
+enables, 50 um of wire and their setup. Outside shift the scan ports have
+no functional timing. The layout mode drops their setup checks and keeps
+their hold, and the budget in func keeps every port constrained for
+sign-off.
 
 8 Top-level ports
 =================
@@ -240,8 +247,11 @@ Ports                                              Clock  func and layout    shi
 =================================================  =====  =================  ================
 
 The scan ports carry nothing outside shift, so there they take 5% of the
-period and the chains' ends keep the rest. At 10%, ``scan_out[15]`` missed
-by 19.8 ps in flat timing of the routed top.
+period and the chains' ends keep the rest. They keep a budget above zero
+because sign-off's early check asks for one on every port in every mode
+(run S5). At 10%, ``scan_out[15]`` missed by 19.8 ps in flat timing of the
+routed top before P11. The capture inputs take a delay cell as port buffer for hold
+(Openbill-TUE design specification, section 14).
 
 ``rst_n`` and ``aresetn`` are asynchronous and reach only the set pins of
 their synchronizers. The placer puts these where their loads are, not

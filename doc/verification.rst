@@ -230,7 +230,8 @@ print no latency.
 7 Running
 =========
 
-The testbench is built with Verilator from the repository root::
+Sign-off's bench check builds the testbench with Verilator. By hand it is
+built from the repository root::
 
     verilator --binary --timing --top-module tue_tb -o tue_tb \
         rtl/tue_pkg.sv rtl/*.sv rtl/macro/fakeregfile_128x64.sv \
@@ -241,12 +242,50 @@ and each run is started as ``tue_tb +test=NAME [+seed=N] +period_ns=0.941``.
 The library file gives the kit's clock-gate cell. The commands of the
 simulator are kept in ``tools/``.
 
+The table below gives where each run and check is made. ``make ci`` is the
+CI entry and runs on the RTL and the placed tap bank. ``make signoff`` runs
+outside CI and takes every level to GDS first.
+
+====================  ==================  ==========================================================
+Target                Run by              What it runs
+====================  ==================  ==========================================================
+``bench``             ``make ci``         every run of section 5 on the RTL through the sign-off
+                                          command, with its lock, design and coverage checks
+``mutants``           ``make ci``         the sign-off mutation check over the runs of section 5
+``sim-four-state``    ``make ci``,        every run of section 5 on the RTL in the simulator, with
+                      ``make signoff``    every register and memory starting unknown
+``ci-layout``         ``make ci``         the placed tap bank: the layout checks below, scan shift
+                                          through its chains with the first chain cut in a copy,
+                                          and its placed netlist proved equal to the RTL, with a
+                                          changed copy that must be found unequal
+``ci-early``          ``make ci``         sign-off's early check of every level, on the placed
+                                          partitions and the synthesized top
+``signoff-LEVEL``     ``make signoff``    the whole sign-off run of each level, partitions first,
+                                          whose gate-level check repeats every run of section 5 on
+                                          the synthesized and the final netlist, from three random
+                                          starts and from all ones
+``flat-timing``       ``make signoff``    the top with every partition's final netlist and
+                                          parasitics, at the slow and the fast corner
+``clock-tree``        ``make signoff``    insertion delay and skew of every level's clocks at the
+                                          slow corner
+``scan-shift``        ``make signoff``    scan shift through every chain of each placed level, and
+                                          a copy with the first chain cut, which must fail on that
+                                          chain alone
+layout checks         ``make signoff``    floorplan, scan chain, Vt, constraint, macro and supply
+                                          checks of every placed level (``check-LEVEL``,
+                                          ``check-placed-LEVEL``), with their self-test
+``handoff``           on request          gathers the views of every level from the routed
+                                          layouts, and checks nothing
+====================  ==================  ==========================================================
+
 8 Not covered
 =============
 
 The points below are not checked by this testbench:
 
-- scan shift and capture (``scan_en`` and ``scan_mode`` are held at 0),
+- scan shift and capture, with ``scan_en`` and ``scan_mode`` held at 0. The
+  scan shift test simulates shift on the placed netlists (section 7), and
+  capture is not simulated at all,
 - read values of an access still in flight when a core reset acts, because
   the sweep clears every tap,
 - a STATUS error bit set and cleared in one cycle is accepted either way,
