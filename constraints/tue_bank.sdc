@@ -134,5 +134,7 @@ if {$mode eq "layout"} {
     # leaves them free for hold repair, but a setup check at the functional
     # period would ask a trunk across the strip to settle in one cycle.
     set_false_path -setup -from [get_ports {scan_en scan_in}]
-    set_false_path -setup -to   [get_ports scan_out]
+    # scan_out keeps its setup check: it leaves a chain's last register, and
+    # sign-off times it at the functional scan budget. Unseen, hold repair
+    # delayed the bank's scan_out[3] 42 ps past that budget.
 }

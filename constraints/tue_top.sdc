@@ -151,15 +151,15 @@ set_output_delay {*}$bus  -min 0                 [get_ports {scan_out[22]}]
 # == Asynchronous resets =====================================================
 
 # rst_n may fall at any time and reaches only the set pins of its synchronizer,
-# which stands beside the pin. Half a clk period keeps the assertion two or
-# three clk edges after the fall.
+# which the placer puts by its loads. Half a clk period keeps the assertion two
+# or three clk edges after the fall.
 set_max_delay -ignore_clock_latency 470 -from [get_ports rst_n]
 # The synchronizer resolves the release of rst_n, so a hold check means nothing.
 set_false_path -hold -from [get_ports rst_n]
 
 # aresetn may fall at any time and reaches only the set pins of its
-# synchronizer, which stands beside the pin. Half a clk period keeps the
-# assertion two or three aclk edges after the fall.
+# synchronizer, which the placer puts by its loads. Half a clk period keeps
+# the assertion two or three aclk edges after the fall.
 set_max_delay -ignore_clock_latency 470 -from [get_ports aresetn]
 # The synchronizer resolves the release of aresetn, so a hold check means nothing.
 set_false_path -hold -from [get_ports aresetn]
