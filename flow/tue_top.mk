@@ -26,8 +26,8 @@ export ADDITIONAL_GDS          += $(foreach block,$(PARTITIONS),$(PARTITION_BUIL
 # A 5:1 strip. From west to east: the port strip, bank 0, a channel, bank 1,
 # the west crossbar, the middle column with the normalizer, the east
 # crossbar, then banks 2 and 3 mirrored. A service channel runs along the
-# north edge. The core reaches the east edge, where bank 3 stands and no
-# pin is placed.
+# north edge. Bank 3 stands at the east edge of the core, where no pin is
+# placed.
 export DIE_AREA  = 0 0 440 86
 export CORE_AREA = 1.08 1.08 438.92 84.92
 

@@ -19,3 +19,33 @@ foreach bank $banks place [dict get $plan banks] {
 set norm [lindex [require_macros tue_norm 1] 0]
 lassign [dict get $plan norm] x y orientation
 place_fixed $norm $x $y $orientation
+
+# ============================================================================
+# Channel nets
+# ============================================================================
+# A net between facing pins of neighbouring partitions crosses a channel that
+# the partitions' halos leave without rows. A buffer on it can only stand in
+# the service channel, which turns the straight wire into a detour up the
+# channel and back, so these nets are kept as they are.
+set channel_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  lassign $iterms first second
+  if {![[[$first getInst] getMaster] isBlock] || ![[[$second getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$first getAvgXY] found x0 y0
+  lassign [$second getAvgXY] found x1 y1
+  if {abs([microns [expr {$y1 - $y0}]]) < 0.1 &&
+      abs([microns [expr {$x1 - $x0}]]) < $::env(TOP_BANK_CHANNEL) + 1.0} {
+    $net setDoNotTouch 1
+    incr channel_nets
+  }
+}
+if {$channel_nets == 0} {
+  utl::error FLW 921 "No net crosses a channel between facing partition pins."
+}
+puts "channel nets kept unbuffered: $channel_nets"
