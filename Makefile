@@ -335,11 +335,15 @@ ci: check-tools bench mutants sim-four-state ci-layout ci-early
 # partitions first, and the project's own checks of every level.
 .PHONY: signoff signoff-tue_bank signoff-tue_norm signoff-tue_top scan-shift
 
+# A run that renews the figures of runs/signoff.csv is made with
+# SIGNOFF_FLAGS=--record, and the release run with SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 signoff-tue_bank signoff-tue_norm: signoff-%: finish-%
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$*
 
 signoff-tue_top: finish-tue_top signoff-tue_bank signoff-tue_norm
-	$(SIGNOFF) run signoff/tue_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tue_top
+	$(SIGNOFF) run signoff/tue_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tue_top
 
 scan-shift: $(addprefix place-,$(LEVELS))
 	for level in $(LEVELS); do \
