@@ -32,13 +32,16 @@ export DIE_AREA  = 0 0 440 86
 export CORE_AREA = 1.08 1.08 438.92 84.92
 
 # Widths in um; the crossbar width is an upper bound, the crossbars take what
-# the banks and the middle column leave.
+# the banks and the middle column leave. place_macro moves each partition up
+# to its next pin track, bank 2 by 0.044 um at a 4 um east strip, which made
+# the east crossbar 12.02 um (P20). At 4.03 um bank 2 lands one track step
+# west and both crossbars stay at 12 um or less.
 export TOP_WEST_STRIP      = 10.0
 export TOP_BANK_CHANNEL    = 4.0
 export TOP_CROSSBAR        = 12.0
 export TOP_MIDDLE_COLUMN   = 80.0
 export TOP_SERVICE_CHANNEL = 6.0
-export TOP_EAST_STRIP      = 4.0
+export TOP_EAST_STRIP      = 4.03
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_top.tcl
