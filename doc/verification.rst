@@ -174,10 +174,12 @@ Run                Coverage                                                     
                    the next access checked for its own response
 ``access``         tap reads and writes of every bank at every position of the  design specification 7.3,
                    block under full traffic (1,024 combinations, all reached)   review R1, S3
-``hazards``        pairs A,A and A,C and A,B,A and A,A,A; reads, writes and     interface specification 3.2
-                   write-read pairs from 8 pairs after to 31 pairs ahead of     and 8, review R5, S2
-                   their own bin, including bins 0, 127, 128 and 255 at the
-                   block boundary
+``hazards``        weak bins sent as A,B and a free cycle, so that 624 pairs    interface specification 3.2
+                   issue three cycles after their own k (fewer fail the run),   and 8, design specification
+                   with their taps read back; pairs A,A and A,C and A,B,A and   5.1, review R5, S2
+                   A,A,A; reads, writes and write-read pairs from 8 pairs
+                   after to 31 pairs ahead of their own bin, including bins
+                   0, 127, 128 and 255 at the block boundary
 ``leak``           50 updates with leak shifts 4, 7, 15 and 0 in the leaking    interface specification 6.1
                    updates, MU, LEAK and CTRL written in mid-update, large      and 8, review R2, S4
                    taps written before each leaking update; 48 writes of MU,
@@ -291,12 +293,11 @@ The points below are not checked by this testbench:
 - a STATUS error bit set and cleared in one cycle is accepted either way,
   because the edge on which a set lands is not visible at the ports.
 
-9 Mutants without an effect at the ports
-========================================
-
-The mutants below were left by the sign-off mutation check and cannot change
-any port. They were planted in a copy of the RTL and every run passed with
-each of them.
+The mutants in the table below were left by the sign-off mutation check and
+cannot change any port of ``tue_top``, so no run can catch them. Some change
+a port of their partition, but only in cycles in which the top does not use
+it. Each was planted by hand in a copy of the RTL, and every run of section 5
+passed with it.
 
 ==========================================  ===========================================================
 Mutant                                      Reason
@@ -308,5 +309,27 @@ Mutant                                      Reason
                                             forwarded value is therefore the zero that the sweep writes.
 ``tue_bank`` SRAM write enable held at 1    The write mask stays 0, so the macro keeps the row.
 while the mask is 0
+``tue_norm`` last tag stage ``tag[5]``      The stage keeps its tag through the reset and passes it to
+without its reset                           ``out_tag`` on the first edge after the partition reset
+                                            falls. The tag reaches the banks during their sweep, in
+                                            which they take no operation.
+``tue_norm`` first tag stage ``tag[1]``     The value leaves ``out_tag`` five edges after the reset
+reset to 0x40 (m = 4) instead of 0          falls, with its slot bit at 0 and no pair, so no bank loads
+                                            it, and the banks are still sweeping.
+``tue_norm`` power SRAM read enable held    The extra reads fall in cycles without a pair, and nothing
+at 1                                        computed from them is written back or leaves with
+                                            ``out_valid`` high. A bank loads the scaled error of such a
+                                            cycle only with a tap access, which does not use it.
+``tue_norm`` ``valid[4]`` shifting during   The partition reset lasts at least two edges, and
+the reset                                   ``valid[3]`` is cleared on the first, so ``valid[4]`` is 0
+                                            again from the second. In the one cycle between,
+                                            ``valid[5]`` is held at 0 and the SRAM writes the sweep's
+                                            first row either way.
+``tue_norm`` ``out_valid`` reset to 1       ``out_valid`` is then high during the partition reset. The
+                                            crossbar sees it in the two cycles after the top's own
+                                            reset falls, one edge earlier, and the operations that it
+                                            forwards reach the banks during their sweep.
+``tue_norm`` ``valid[1]`` loading           The issue stage is reset one edge before the partition and
+``in_valid`` during the reset               keeps ``in_valid`` low until the sweep ends, so
+                                            ``valid[1]`` loads 0 as it does in reset.
 ==========================================  ===========================================================
-
