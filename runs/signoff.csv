@@ -1,1 +1,64 @@
 name,figure,value
+tue_bank,bench_latency_bank0,15
+tue_bank,bench_latency_bank1,15
+tue_bank,bench_latency_bank2,15
+tue_bank,bench_latency_bank3,15
+tue_bank,bench_latency_max,15
+tue_bank,bench_latency_min,15
+tue_bank,bench_products,8
+tue_bank,bench_update_cycles,132.94
+tue_bank,cell_area_um2,2082.3
+tue_bank,core_area_um2,5768.43
+tue_bank,die_area_um2,6123
+tue_bank,excepted_endpoints,0
+tue_bank,exceptions,1
+tue_bank,hold_slack_ns,0.014512
+tue_bank,period_ns,0.941
+tue_bank,power_mw,46.2114
+tue_bank,setup_slack_ns,0.027472
+tue_bank,synth_cells,12552
+tue_bank,timed_endpoints,12261
+tue_bank,wire_length_um,123475
+tue_norm,bench_latency_bank0,15
+tue_norm,bench_latency_bank1,15
+tue_norm,bench_latency_bank2,15
+tue_norm,bench_latency_bank3,15
+tue_norm,bench_latency_max,15
+tue_norm,bench_latency_min,15
+tue_norm,bench_products,8
+tue_norm,bench_update_cycles,132.94
+tue_norm,cell_area_um2,2396.66
+tue_norm,core_area_um2,4895.28
+tue_norm,die_area_um2,5216
+tue_norm,excepted_endpoints,0
+tue_norm,exceptions,1
+tue_norm,hold_slack_ns,0.01013
+tue_norm,period_ns,0.941
+tue_norm,power_mw,20.581
+tue_norm,setup_slack_ns,0.023837
+tue_norm,synth_cells,15520
+tue_norm,timed_endpoints,11432
+tue_norm,wire_length_um,74059.9
+tue_top,bench_latency_bank0,15
+tue_top,bench_latency_bank1,15
+tue_top,bench_latency_bank2,15
+tue_top,bench_latency_bank3,15
+tue_top,bench_latency_max,15
+tue_top,bench_latency_min,15
+tue_top,bench_products,8
+tue_top,bench_update_cycles,132.94
+tue_top,cell_area_um2,1807.34
+tue_top,core_area_um2,36646.5
+tue_top,die_area_um2,37840
+tue_top,excepted_endpoints,12
+tue_top,exceptions,7
+tue_top,hold_slack_ns,0.010376
+tue_top,latency_spread,0
+tue_top,max_delays_ns,0.47
+tue_top,period_ns,0.941
+tue_top,power_mw,217.212
+tue_top,setup_slack_ns,0.133833
+tue_top,synth_cells,6703
+tue_top,timed_endpoints,18386
+tue_top,update_cycles_at_8_products,132.94
+tue_top,wire_length_um,168171
