@@ -381,24 +381,92 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of every level, in
-# one folder a level, the LEF and Liberty from the routed abstracts.
-HANDOFF_DIR = $(abspath $(BUILD_DIR))/handoff
+# GDS, LEF, Liberty of each corner, netlist, SPEF and one SDC a mode of every
+# level, in one folder a level, the LEF and Liberty from the routed abstracts.
+# The SPEF is sign-off's own extraction, which serves every corner, because
+# timing on the layout flow's parasitics differs from sign-off's by more than
+# the check allows. Each SDC is written by OpenSTA from the committed
+# constraints on these views. Its port budgets count from the one register
+# whose arrival lies nearest, at every corner, to that of the register that
+# sign-off's constraints of the mode name there. The check then times every
+# level, mode and corner with its SDC alone and holds it to sign-off's slack
+# within 1 ps, and only then is the manifest written. The sign-off runs of
+# every level (make signoff) must come first.
+HANDOFF_DIR         = $(abspath $(BUILD_DIR))/handoff
+HANDOFF_WORK        = $(abspath $(BUILD_DIR))/handoff_check
+HANDOFF_SIGNOFF     = $(abspath $(BUILD_DIR))/signoff
+HANDOFF_MODES      := func shift
+HANDOFF_SPEF_CORNER = SS
+HANDOFF_CORNERS    := slow typical fast
 
-.PHONY: handoff
-handoff: $(addprefix abstract-,$(LEVELS))
-	for level in $(LEVELS); do \
-	  out=$(HANDOFF_DIR)/$$level; level_dir=$(abspath $(BUILD_DIR))/$$level; \
-	  rm -rf $$out && mkdir -p $$out && \
-	  cp $$level_dir/results/6_final.gds $$out/$$level.gds && \
-	  cp $$level_dir/results/6_final.v $$out/$$level.v && \
-	  cp $$level_dir/results/6_final.spef $$out/$$level.spef && \
-	  cp $$level_dir/results/6_final.sdc $$out/$$level.sdc && \
-	  cp $$level_dir/abstract/$$level.lef $$level_dir/abstract/$${level}_slow.lib \
-	     $$level_dir/abstract/$${level}_typical.lib \
-	     $$level_dir/abstract/$${level}_fast.lib $$out/ || exit 1; \
+# Sign-off's name of each corner
+handoff_signoff_corner_slow    = SS
+handoff_signoff_corner_typical = TT
+handoff_signoff_corner_fast    = FF
+
+handoff_lib_lists = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner).libs)
+
+# At the top the partitions are read as macros, from their hand-off Liberty.
+handoff_partition_libs = $(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(HANDOFF_DIR)/$(block)/$(block)_$(2).lib))
+
+.PHONY: handoff handoff-libs handoff-check handoff-selftest
+
+# The kit's Liberty of each corner, with the register file's typical view
+handoff-libs:
+	@mkdir -p $(HANDOFF_WORK); \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/tue_bank.mk \
+	    PROJECT_ROOT=$(CURDIR) print-$${corner^^}_LIB_FILES \
+	    | sed -n 's/^[A-Z_]*: //p' > $(HANDOFF_WORK)/$$corner.libs; \
+	  [ -s $(HANDOFF_WORK)/$$corner.libs ] || { echo "ERROR: no $$corner Liberty list"; exit 1; }; \
 	done
-	@ls -l $(HANDOFF_DIR)/*
+
+define handoff_rules
+.PHONY: handoff-views-$(1)
+handoff-views-$(1): abstract-$(1) handoff-libs $(if $(filter tue_top,$(1)),$(addprefix handoff-views-,$(PARTITIONS)))
+	@[ -f $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SPEF_CORNER).spef ] \
+	  || { echo "ERROR: $(1) has no sign-off extraction, run make signoff first"; exit 1; }
+	@rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/MANIFEST.txt
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+	cp $(call level_dir,$(1))/results/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(call level_dir,$(1))/results/6_final.v   $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SPEF_CORNER).spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(call level_dir,$(1))/abstract/$(1).lef \
+	   $(foreach corner,$(HANDOFF_CORNERS),$(call level_dir,$(1))/abstract/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	@commit=$$$$($(PYTHON) scripts/handoff/manifest.py --commit) || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_WORK)/$(1)/write_$$$$mode.log; \
+	  LEVEL=$(1) MODE=$$$$mode COMMIT=$$$$commit SDC=$(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
+	  NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
+	  SLOW_LIBS="$$$$(cat $(HANDOFF_WORK)/slow.libs) $(call handoff_partition_libs,$(1),slow)" \
+	  TYPICAL_LIBS="$$$$(cat $(HANDOFF_WORK)/typical.libs) $(call handoff_partition_libs,$(1),typical)" \
+	  FAST_LIBS="$$$$(cat $(HANDOFF_WORK)/fast.libs) $(call handoff_partition_libs,$(1),fast)" \
+	  SIGNOFF_SDCS="$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SIGNOFF)/$(1)/timing/$$$$mode/$(handoff_signoff_corner_$(corner))/effective.sdc)" \
+	  OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc \
+	    sta -no_init -exit scripts/handoff/write_sdc.tcl > $$$$log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL) ' $$$$log || tail -n 20 $$$$log; \
+	  [ $$$$status -eq 0 ] || exit 1; \
+	done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(addprefix handoff-views-,$(LEVELS))
+	$(MAKE) --no-print-directory handoff-check
+	$(PYTHON) scripts/handoff/manifest.py $(HANDOFF_DIR)
+
+handoff-check: handoff-libs
+	$(PYTHON) scripts/handoff/check.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
+	  --work $(HANDOFF_WORK)/check --result $(HANDOFF_WORK)/check.txt \
+	  --constraints $(abspath $(CONSTRAINTS_DIR)) --levels $(LEVELS) --partitions $(PARTITIONS) \
+	  $(addprefix --libs ,$(handoff_lib_lists)) --jobs $(THREADS)
+
+# Bad inputs from tests/cases/handoff, applied to the bank's hand-off views
+handoff-selftest: handoff-libs
+	HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_DIR=$(HANDOFF_SIGNOFF) SELFTEST_DIR=$(HANDOFF_WORK)/selftest \
+	CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
+	LIB_LISTS="$(handoff_lib_lists)" JOBS=$(THREADS) PYTHON=$(PYTHON) \
+	  scripts/handoff/selftest.sh
 
 # ============================================================================
 # Clock trees

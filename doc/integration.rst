@@ -23,9 +23,12 @@ S4) and the top on P14 (S8).
 ================
 
 ``make handoff`` builds the views of every level after ``make signoff`` and
-places them under ``build/handoff/LEVEL``, with a manifest that lists each
-file, its size and the commit it was built from. The views are build outputs
-and are never committed. The table below lists the views of each level.
+places them under ``build/handoff/LEVEL``. It then checks the constraints
+against sign-off (section 1.1) and, if they pass, writes
+``build/handoff/MANIFEST.txt``, which lists each file with its size, its
+SHA-256 and the commit it was built from, marked ``-dirty`` when tracked
+files differed from that commit. The views are build outputs and are never
+committed. The table below lists the views of each level.
 
 ===========  ======================  ===========================  ==========================================
 View         File                    Corner or mode               Use
@@ -36,8 +39,9 @@ timing       ``LEVEL_slow.lib``      SS, 0.63 V, 100 C            setup
 timing       ``LEVEL_typical.lib``   TT, 0.70 V, 25 C             power and clock slew
 timing       ``LEVEL_fast.lib``      FF, 0.77 V, 0 C              hold
 netlist      ``LEVEL.v``             all                          final netlist after routing
-parasitics   ``LEVEL.spef``          all corners                  extracted from the final layout
-constraints  one SDC for each mode   ``func`` and ``shift``       block timing in each mode
+parasitics   ``LEVEL.spef``          all corners                  sign-off's extraction of the final layout
+constraints  ``LEVEL_func.sdc``      ``func``                     block timing in functional mode
+constraints  ``LEVEL_shift.sdc``     ``shift``                    block timing in scan shift
 ===========  ======================  ===========================  ==========================================
 
 The chip needs the views of ``tue_top`` only. Its GDS contains the layouts
@@ -47,9 +51,36 @@ parasitics reads each partition's netlist and SPEF at every copy, as
 ``make flat-timing`` does. One extraction serves every corner, because the
 kit gives one set of RC rules for the slow and the fast corner.
 
-Each SDC is self-contained. It creates the mode's clocks and sets the case
-analysis, drivers, loads, derates and exceptions, with every port budget
-resolved to a number of ps, so it needs no script of the project.
+Each SDC is self-contained, so it reads no other file and needs no script of
+the project or of the sign-off command. It is written by OpenSTA's
+``write_sdc`` from the committed constraints in its mode, on the final
+netlist and SPEF with propagated clocks. It creates the mode's clocks and
+sets the units, case analysis, drivers, loads, derates and exceptions, each
+exception with the reason that the constraints give for it. Every port
+budget is a number of ps counted from the clock arrival at one named
+register of the level. Sign-off counts the budgets of each corner from the
+register nearest the mean clock arrival at that corner, and one SDC must
+serve every corner, so the hand-off names the register whose early and late
+arrivals lie nearest to those of sign-off's registers at all corners. The
+SDC's header names it, gives its arrivals beside those of sign-off's
+registers, and states the largest difference, which bounds the error that
+the choice adds to any port path.
+
+1.1 Constraint check
+--------------------
+
+Every level is timed in each mode at each corner that its sign-off run
+reports, with OpenSTA reading only the level's netlist, its SPEF, the
+Liberty files of the corner (at the top, the partitions' hand-off views) and
+the one hand-off SDC. The worst setup and hold slack must lie within 1 ps of
+the sign-off run's figures in ``build/signoff/LEVEL/report.json``. A missing
+view or figure, an SDC that reads a file, a line that the timer does not
+accept, a crash or a time-out fails the check. ``make handoff-check`` runs
+the check alone, and its result is written to
+``build/handoff_check/check.txt``, one line a level, mode and corner with
+both figures and their difference, then a PASS or FAIL line.
+``make handoff-selftest`` applies the bad inputs of ``tests/cases/handoff``
+to the bank's views and passes only when the check rejects each of them.
 
 The timing views are written without input drivers and with zero source
 latency on the clocks, so the chip's own drivers and tree apply. They are
