@@ -64,7 +64,13 @@ foreach owner [concat top $owners] {
   if {![info exists owned($owner)]} {
     fail "no register of $owner was found"
   }
-  set path [lindex [find_timing_paths -path_delay min -to $owned($owner) -group_path_count 1] 0]
+  # One path comes back for each clock group, so the worst is picked here.
+  set path ""
+  foreach candidate [find_timing_paths -path_delay min -to $owned($owner) -group_path_count 1] {
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
   if {$path eq ""} {
     fail "no hold path ends in $owner"
   }
