@@ -42,6 +42,20 @@ P11    ``tue_top``   finish     +125.63   0          +10.11    834       0    31
 P12    ``tue_top``   finish     +152.89   0          +11.13    1,005     0    31,759           s05_top_signoff.rst
 P13    ``tue_top``   finish     +141.62   0          +11.39    850       0    31,768           s05_top_signoff.rst
 P14    ``tue_top``   finish     +136.18   0          +6.04     702       0    31,780           s05_top_signoff.rst
+P15    ``tue_bank``  finish     +21.47    0          +14.01    37        0    3,238 (56%)      s09_closure.rst
+P15    ``tue_norm``  finish     +16.35    0          +11.17    0         0    2,696 (55%)      s09_closure.rst
+P15    ``tue_top``   finish     +130.36   0          +13.25    991       0    31,604           s09_closure.rst
+P16    ``tue_top``   global     +109.40   0          +5.70     1,018     n/a  n/a              s09_closure.rst
+P17    ``tue_top``   global     n/a       n/a        n/a       failed    n/a  n/a              s09_closure.rst
+P18    ``tue_top``   finish     +106.58   0          +7.48     604       0    31,699           s09_closure.rst
+P19    ``tue_top``   global     +92.03    0          +11.84    972       n/a  n/a              s09_closure.rst
+P20    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s09_closure.rst
+P20    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s09_closure.rst
+P20    ``tue_top``   finish     +106.58   0          +7.48     604       0    31,699           s09_closure.rst
+P21    ``tue_top``   finish     +129.62   0          +6.16     950       0    n/a              s09_closure.rst
+P22    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s09_closure.rst
+P22    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s09_closure.rst
+P22    ``tue_top``   finish     +132.49   0          +9.35     806       0    31,588           s09_closure.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -55,6 +69,15 @@ the layout scripts with a 440 um die, outside the committed settings. P11 is
 the committed flow with the 440 um die, the top's crosstalk repair off and
 the register-file clock buffers renamed; the partitions' layouts did not
 change from P07 and P06.
+
+P15, P20 and P22 are whole ``make signoff`` runs from an empty build folder
+at commits 7928a70, 9e7aec9 and 8fa1fc4, and P22 is the closure run. P16 to
+P19 and P21 are trials of the top in a folder of their own, most judged at
+global routing (stage ``global``). P16 and P19 take the partitions of P15
+and P20, P17 is a rebuild of P14's commit, which failed at global routing,
+P18 is the layout of P20 built ahead from the same files, and P21 is P20
+with a 4.1 um east strip. The partitions of P20 and P22 are the same
+layouts, built from the same files.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -70,5 +93,12 @@ S5     ``tue_top``   P12     FAIL: views without a typical corner; structure, po
 S6     ``tue_top``   P13     FAIL: static IR drop 3.90% and 3.99%                             s05_top_signoff.rst
 S7     ``tue_top``   P14     FAIL: a pending row with nothing under it                        s05_top_signoff.rst
 S8     ``tue_top``   P14     PASS                                                             s05_top_signoff.rst
+S9     ``tue_bank``  P15     FAIL: scan_out[3] setup -42 ps in func; empty record            s09_closure.rst
+S10    ``tue_bank``  P20     PASS, figures recorded                                           s09_closure.rst
+S11    ``tue_norm``  P20     PASS, figures recorded                                           s09_closure.rst
+S12    ``tue_top``   P20     PASS, figures recorded                                           s09_closure.rst
+S13    ``tue_bank``  P22     PASS, figures recorded                                           s09_closure.rst
+S14    ``tue_norm``  P22     PASS, figures recorded                                           s09_closure.rst
+S15    ``tue_top``   P22     PASS, figures recorded                                           s09_closure.rst
 =====  ============  ======  ===============================================================  ========================
 
