@@ -7,7 +7,7 @@ Openbill-TUE integration notes
 ==============================
 
 Openbill-TUE is delivered as one hard block, ``tue_top``, a strip of
-440 x 86 um (run P14) that holds four copies of the tap bank ``tue_bank``,
+440 x 86 um (run P22) that holds four copies of the tap bank ``tue_bank``,
 the step normalizer ``tue_norm`` and 17 register files. It is placed between
 the equalizer on its north side and the FFT and capture buffer on its south
 side, with the AXI4-Lite master, the resets and the test controls reaching
@@ -16,8 +16,10 @@ given in the Openbill-TUE interface specification. These notes give what the
 chip must provide around the block and what the block was checked against.
 
 Every figure names the run that produced it. Layout runs are numbered P and
-sign-off runs S. The partitions were signed off on the layouts of P11 (S3 and
-S4) and the top on P14 (S8).
+sign-off runs S. Release 1.0 rests on the closure run, one ``make signoff``
+from an empty build folder: layouts P22, signed off in S13 (``tue_bank``),
+S14 (``tue_norm``) and S15 (``tue_top``), and passed again with the release
+bars in S16 to S18 on the same layouts.
 
 1 Hand-off views
 ================
@@ -83,7 +85,14 @@ both figures and their difference, then a PASS or FAIL line.
 to the bank's views and passes only when the check rejects each of them.
 
 The timing views are written without input drivers and with zero source
-latency on the clocks, so the chip's own drivers and tree apply. They are
+latency on the clocks, so the chip's own drivers and tree apply. Each view
+is written in a run of its own corner from the routed level and its
+extracted parasitics, with the level's clock tree propagated, so its arcs
+carry the level's own insertion delay at that corner and nothing of the
+chip's tree. That insertion is the one that section 2.2 gives for the level
+and corner (for ``tue_top``, a mean of 303.9, 212.0 and 161.3 ps on ``clk``
+at the port registers in the slow, typical and fast views), taken there from
+sign-off's extraction where the views use the layout flow's. They are
 written from the layout mode of the constraints, which drops the setup check
 from ``scan_en`` and ``scan_in``. The views therefore carry only hold arcs on
 those pins, and shift timing of the scan inputs at chip level must use the
@@ -94,6 +103,46 @@ typical timing view only and no layout, so the GDS holds an empty cell for
 each. Their arcs are read at every corner with a 10% derate. Every figure
 that rests on them is an estimate: timing of paths through the register
 files, power and IR drop.
+
+1.2 Files of release 1.0
+------------------------
+
+The table below lists the hand-off files of release 1.0 as
+``build/handoff/MANIFEST.txt`` gives them. They were built by ``make
+handoff`` at commit 5336e03 from the layouts of the closure run P22, and
+the manifest also holds each file's SHA-256.
+
+=================================  ============
+File                               Size (bytes)
+=================================  ============
+``tue_bank/tue_bank.gds``            25,612,116
+``tue_bank/tue_bank.lef``               137,105
+``tue_bank/tue_bank.spef``           26,110,809
+``tue_bank/tue_bank.v``               1,772,364
+``tue_bank/tue_bank_fast.lib``        2,346,166
+``tue_bank/tue_bank_func.sdc``          390,739
+``tue_bank/tue_bank_shift.sdc``         391,529
+``tue_bank/tue_bank_slow.lib``        2,372,019
+``tue_bank/tue_bank_typical.lib``     2,402,493
+``tue_norm/tue_norm.gds``            25,698,386
+``tue_norm/tue_norm.lef``                84,420
+``tue_norm/tue_norm.spef``           24,541,276
+``tue_norm/tue_norm.v``               2,004,243
+``tue_norm/tue_norm_fast.lib``        1,622,259
+``tue_norm/tue_norm_func.sdc``          237,372
+``tue_norm/tue_norm_shift.sdc``         237,874
+``tue_norm/tue_norm_slow.lib``        1,501,288
+``tue_norm/tue_norm_typical.lib``     1,552,791
+``tue_top/tue_top.gds``              75,000,010
+``tue_top/tue_top.lef``                 189,780
+``tue_top/tue_top.spef``             21,060,189
+``tue_top/tue_top.v``                 1,304,152
+``tue_top/tue_top_fast.lib``          3,278,342
+``tue_top/tue_top_func.sdc``            501,692
+``tue_top/tue_top_shift.sdc``           502,929
+``tue_top/tue_top_slow.lib``          3,206,755
+``tue_top/tue_top_typical.lib``       3,287,082
+=================================  ============
 
 2 Clocks
 ========
@@ -111,7 +160,7 @@ between the two pins, together with the source's jitter, must fit in the
 clock uncertainty of the block's constraints, 28 ps for setup and 8 ps for
 hold. Note that the two pins are far apart. ``clk`` is in the middle of the
 north edge at x = 223.0 um on M7, and ``aclk`` at the south end of the west
-edge at y = 2.3 um on M4 (P14).
+edge at y = 2.3 um on M4 (P22).
 
 2.2 Insertion delay and skew
 ----------------------------
@@ -129,14 +178,14 @@ Level      Clock  Insertion (ps)    Skew (ps)   Mean at port        Spread at   
                                                 registers, SS /     SS (ps)
                                                 TT / FF (ps)
 =========  =====  ================  ==========  ==================  ==========  ======  ===================
-tue_bank   clk    171.8 to 233.1    61.3        190.2 / 131.6 /     8.3         P11     ``clock-tree``, S3
-                                                99.4
-tue_norm   clk    150.6 to 197.5    46.9        169.0 / 118.9 /     5.7         P11     ``clock-tree``, S4
-                                                91.3
-tue_top    clk    298.0 to 391.8    93.8        354.0 / 251.3 /     7.6         P14     ``clock-tree``, S8
-                                                194.2
-tue_top    aclk   204.5 to 241.1    36.6        230.6 / 165.1 /     5.9         P14     ``clock-tree``, S8
-                                                128.0
+tue_bank   clk    163.5 to 214.5    51.0        183.6 / 127.0 /     10.0        P22     ``clock-tree``, S13
+                                                95.6
+tue_norm   clk    156.4 to 200.8    44.4        173.3 / 122.3 /     6.3         P22     ``clock-tree``, S14
+                                                93.9
+tue_top    clk    266.7 to 352.1    85.4        303.9 / 212.0 /     9.3         P22     ``clock-tree``, S15
+                                                161.3
+tue_top    aclk   198.9 to 244.4    45.5        234.7 / 171.2 /     4.6         P22     ``clock-tree``, S15
+                                                134.3
 =========  =====  ================  ==========  ==================  ==========  ======  ===================
 
 Most of the skew within a level is that of the register files, which were
@@ -186,12 +235,12 @@ Pin          Clock   Takes effect              Released                         
 ===========  ======  ========================  ================================  ================================
 
 The asynchronous flops are placed by the placer, not fixed beside the pins.
-In P14 those of ``u_core_reset_sync`` stand at about (47, 84.5) um in the
+In P22 those of ``u_core_reset_sync`` stand at about (44, 84) um in the
 service channel above ``u_bank0``, against the ``rst_n`` pin at (0, 59.9) um,
-and those of ``u_bus_reset_sync`` at about (2, 84.5) um in the north-west
-corner, against the ``aresetn`` pin at (0, 2.8) um. The path from each pin to
-the set pins is bounded to 470 ps, half a ``clk`` period, and ``rst_n`` kept
-202.5 ps of recovery slack at SS (S8).
+and those of ``u_bus_reset_sync`` at about (25, 84) um, against the
+``aresetn`` pin at (0, 2.8) um. The path from each pin to the set pins is
+bounded to 470 ps, half a ``clk`` period, and ``rst_n`` kept 332.2 ps of
+that bound at SS (S15).
 
 3.2 Sequence
 ------------
@@ -225,7 +274,7 @@ released once the supplies and clocks are stable.
 
 Each interface sits on one edge, on two layers taken in turn from pin to
 pin. Buses run from bit 0 at the west or south end. The table below gives the
-pin plan of P14.
+pin plan of P22.
 
 =========================  ===============  ======================  =========  =====
 Interface                  Edge             Span (um)               Layers     Pins
@@ -244,7 +293,7 @@ edge it is ``cap_valid``, ``cap_ready``, ``cap_bin``, then ``cap_x`` and
 is ``aclk``, ``aresetn``, the ``s_axi_*`` ports in alphabetical order of
 their names, ``rst_n``, ``scan_en``, ``scan_mode``, then ``scan_in`` and
 ``scan_out`` interleaved bit by bit. Every port meets a buffer before any
-logic (S8).
+logic (S15).
 
 4.2 Budgets
 -----------
@@ -289,10 +338,12 @@ The budgets hold only if the neighbours keep to the following:
   with 5 fF of external load.
 - The tap outputs have no ready. The equalizer takes every valid cycle.
 
-Hold is the thin side at the capture inputs. ``cap_err[90]`` to its capture
-register kept 5.4 ps at FF in S8 and 0.5 ps in flat timing of P14 with every
-copy's parasitics. The chip should give the capture paths a positive minimum
-delay rather than rely on that margin.
+Hold was the thin side at the capture inputs, where ``cap_err[90]`` kept
+0.5 ps in flat timing of P14. Each capture input now enters through a delay
+cell (``HB2xp67_ASAP7_75t_R``) as its port buffer, and in flat timing of P22
+at FF every capture register keeps at least 22.3 ps. The thinnest input is
+then ``s_axi_wdata[24]`` at 10.9 ps. The minimum external delay of 0 still
+applies to every input.
 
 5 Power
 =======
@@ -300,7 +351,7 @@ delay rather than rely on that margin.
 The block has one supply pair, VDD and VSS. The partitions strap up to M6 and
 present their supply pins there, and the top adds M7 over the partitions and
 M8 and M9 for power only, with no signal above M7. The table below gives the
-top's upper straps as built in P14.
+top's upper straps as built in P22.
 
 =====  ==========  ========  ==================================  ===========================================
 Layer  Direction   Width     Pitch of each net                   Role
@@ -328,13 +379,13 @@ mW taken for each register file, so they are estimates.
 =============  ===========  ======  ============================  ======
 Level          Drop         Limit   Worst point                   Run
 =============  ===========  ======  ============================  ======
-``tue_top``    1.49%        2%      VSS, 10.4 mV, in ``u_bank2``  S8
-``tue_bank``   0.96%        1%      VSS, 6.7 mV                   S3
-``tue_norm``   0.61%        1%      VDD, 4.3 mV                   S4
+``tue_top``    1.45%        2%      VSS, 10.1 mV, in ``u_bank2``  S15
+``tue_bank``   0.41%        1%      VSS, 2.9 mV                   S13
+``tue_norm``   0.43%        1%      VSS, 3.0 mV                   S14
 =============  ===========  ======  ============================  ======
 
-The block draws 218.6 mW on the workload at TT (S8), of which each bank takes
-46.2 mW and the normalizer 20.5 mW (S3, S4). This figure is an estimate as
+The block draws 217.2 mW on the workload at TT (S15), of which each bank
+takes 46.2 mW and the normalizer 20.6 mW (S13, S14). This figure is an estimate as
 well.
 
 6 Scan and test
@@ -345,8 +396,7 @@ well.
 
 Scan is mux-D full scan. Every flop is a scan flop except the eight flops of
 the two reset synchronizers. No chain crosses a partition boundary or a clock
-domain. The table below gives the chains as stitched in P11 (partitions) and
-P14 (top), with their bits on the top's ``scan_in`` and ``scan_out``.
+domain. The table below gives the chains as stitched in P22, with their bits on the top's ``scan_in`` and ``scan_out``.
 
 =================  ======  =================  ======  ======================  =====================
 Level              Chains  Top bits           Clock   Flops per chain         Inverting chains
@@ -363,13 +413,14 @@ the next flop's scan input, so a chain inverts once per flop. A chain with an
 odd number of flops therefore delivers the complement of the bits shifted in,
 and one with an even number delivers them unchanged. The lengths set this,
 so the table must be read again after every new stitch. Between the top's
-scan pins and the partitions, P14's final netlist holds buffers only, so the
-partitions' chains invert at the top's pins as they do at their own.
+scan pins and the partitions, P14's final netlist held buffers only, so the
+partitions' chains invert at the top's pins as they do at their own. This
+was not checked again on P22.
 
 The shift test (``make scan-shift``) simulates each level's placed netlist
 at 10 ns, shifts 128 random bits through every chain and compares each bit
 at ``scan_out`` with the bit applied a chain length earlier, inverted when
-the length is odd. It passed on every chain of P11 and P14. Its check was
+the length is odd. It passed on every chain of P22 (closure run). Its check was
 seen to fail on a copy of each netlist with the last link of the first
 chain cut, on that chain alone.
 
@@ -406,24 +457,26 @@ simulation. The table below lists what was run on the delivered layouts.
 ===============================  ================================================  ==================
 Check                            Result                                            Run
 ===============================  ================================================  ==================
-sign-off, whole run              PASS at every level                               S3, S4 on P11,
-                                                                                   S8 on P14
-setup, SS                        bank +9.1 ps, norm +23.2 ps, top +91.6 ps         S3, S4, S8
-hold, FF                         bank +10.6 ps, norm +5.9 ps, top +5.4 ps          S3, S4, S8
-flat timing, both levels         setup +16.7 ps at SS, hold +0.5 ps at FF          ``flat-timing``,
-                                                                                   P14
-DRC, kit deck                    no marker in the judged rules, on 36 of 64        S3, S4, S8
+sign-off, whole run              PASS at every level                               S13, S14, S15
+sign-off, release bars           PASS at every level                               S16, S17, S18
+setup, SS                        bank +27.5 ps, norm +23.8 ps, top +133.8 ps       S13, S14, S15
+hold, FF                         bank +14.5 ps, norm +10.1 ps, top +10.4 ps        S13, S14, S15
+flat timing, both levels         setup +18.8 ps at SS, hold +9.4 ps at FF          ``flat-timing``,
+                                                                                   P22
+hand-off SDCs                    18 of 18 level, mode and corner results within    ``handoff``, P22
+                                 1 ps of sign-off
+DRC, kit deck                    no marker in the judged rules, on 36 of 64        S13, S14, S15
                                  windows (bank), 36 of 56 (norm) and 80 of 396
                                  (top)
-LVS                              no open or short, metal and vias traced to the    S3, S4, S8
+LVS                              no open or short, metal and vias traced to the    S13, S14, S15
                                  cells' pins
-gate-level simulation            every bench run passes on the final netlist,      S3, S4, S8
+gate-level simulation            every bench run passes on the final netlist,      S13, S14, S15
                                  from three random starts and from all ones
-final netlist to synthesis       proved equal                                      S3, S4, S8
-final netlist to RTL             proved at the top, proved in part and matched     S3, S4, S8
+final netlist to synthesis       proved equal                                      S13, S14, S15
+final netlist to RTL             proved at the top, proved in part and matched     S13, S14, S15
                                  over random cycles in the partitions
 scan shift, placed netlists      every chain passes                                ``scan-shift``,
-                                                                                   P11, P14
+                                                                                   P22
 ===============================  ================================================  ==================
 
 The following was not run, was not applicable or rests on an estimate:
@@ -436,29 +489,28 @@ The following was not run, was not applicable or rests on an estimate:
   not judged.
 - **LVS.** The kit has no LVS deck. The check traced the GDS's metal and vias
   to the cells' pins and extracted no device. At the top the partitions were
-  traced to their pins and not checked inside (S8).
+  traced to their pins and not checked inside (S15).
 - **Equivalence.** Every comparison was made with ``scan_en`` and
   ``scan_mode`` at 0, and ``scan_out`` was not compared. Against the RTL, 352
-  of 7,135 compare points of the bank (S3) and 287 of 6,850 of the normalizer
-  (S4) rest on 64 random runs of 20,000 cycles instead of a proof.
+  of 7,135 compare points of the bank (S13) and 287 of 6,850 of the normalizer
+  (S14) rest on 64 random runs of 20,000 cycles instead of a proof.
 - **Crosstalk.** No sign-off check analyses crosstalk, and the partitions
   rely on the router's default repair after global routing. At the top the
   crosstalk repair is turned off since P11, because in the P09 trial it put
   7,156 buffers on the nets into and over the partitions and global routing
   then failed. Coupling delay and noise on the top's nets are unchecked.
-- **Antenna.** Not applicable, because the kit has no antenna rules (S3, S4,
-  S8).
+- **Antenna.** Not applicable, because the kit has no antenna rules (S13 to
+  S18).
 - **Rebuilt views.** Not applicable, because no committed view is compared
-  with a fresh build. The hand-off views are built, not committed, and
-  ``make handoff`` has not yet been run on layouts P11 and P14.
+  with a fresh build. The hand-off views are built, not committed.
+  ``make handoff`` ran on the layouts of P22 at commit 5336e03.
 - **Planted faults.** Not applicable, because no fault was listed for
-  sign-off to plant (S3, S4, S8).
-- **Figure record.** S8 wrote the top's figures to the run record instead of
-  comparing them, so they have not been repeated by a second run. The
-  partitions' figures were compared and agreed (S3, S4).
+  sign-off to plant (S13 to S18).
+- **Figure record.** The closure run (S13 to S15) wrote every level's figures
+  to the run record, and the release runs (S16 to S18) compared against
+  them.
 - **Frozen parts.** Not applicable, because the configurations freeze
   nothing.
-- **Release bars.** S3, S4 and S8 are whole runs without the release bars.
 - **Test.** No test patterns were generated, no fault coverage is known, and
   capture was not simulated. The shift test ran on placed netlists, and at
   the top it covers chains 20 to 22 only. The partitions' chains were

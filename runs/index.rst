@@ -93,7 +93,7 @@ S5     ``tue_top``   P12     FAIL: views without a typical corner; structure, po
 S6     ``tue_top``   P13     FAIL: static IR drop 3.90% and 3.99%                             s05_top_signoff.rst
 S7     ``tue_top``   P14     FAIL: a pending row with nothing under it                        s05_top_signoff.rst
 S8     ``tue_top``   P14     PASS                                                             s05_top_signoff.rst
-S9     ``tue_bank``  P15     FAIL: scan_out[3] setup -42 ps in func; empty record            s09_closure.rst
+S9     ``tue_bank``  P15     FAIL: scan_out[3] setup -42 ps in func; empty record             s09_closure.rst
 S10    ``tue_bank``  P20     PASS, figures recorded                                           s09_closure.rst
 S11    ``tue_norm``  P20     PASS, figures recorded                                           s09_closure.rst
 S12    ``tue_top``   P20     PASS, figures recorded                                           s09_closure.rst
