@@ -570,7 +570,9 @@ an SRAM's east edge, where its halo cuts the straps, were fed from 4.4 um
 away, and the bank dropped 0.96% against its 1% share (run S3). The top's M8
 straps and its M7 straps over the partitions were brought to half their first
 pitch after the top dropped 3.99% against its 2% share (run S6). The top then
-dropped 1.49% (run S8).
+dropped 1.49% (run S8). In the closure run the drops were 0.41% in the bank,
+0.43% in the normalizer and 1.45% at the top (runs S13 to S15), estimates
+resting on the register file's typical view.
 
 13 Test
 =======
@@ -616,7 +618,10 @@ hold on their write data, which the repair covers with buffers in the strip
 kept beside their pins (section 11). Every input port keeps its port buffer
 through the repairs. The top's capture inputs take a delay cell
 (``HB2xp67_ASAP7_75t_R``) as port buffer, because their hold read +0.5 ps in
-flat timing of P14 against +5.4 ps in the top alone (run S8).
+flat timing of P14 against +5.4 ps in the top alone (run S8). In the closure
+run the partitions kept +14.5 and +10.1 ps alone (runs S13 and S14) and
++16.0 and +15.6 ps in flat timing, the top +10.4 ps alone and +9.4 ps flat,
+and the capture registers +22.3 ps flat (P22).
 
 15 Size
 =======

@@ -100,5 +100,8 @@ S12    ``tue_top``   P20     PASS, figures recorded                             
 S13    ``tue_bank``  P22     PASS, figures recorded                                           s09_closure.rst
 S14    ``tue_norm``  P22     PASS, figures recorded                                           s09_closure.rst
 S15    ``tue_top``   P22     PASS, figures recorded                                           s09_closure.rst
+S16    ``tue_bank``  P22     PASS with the release bars                                       s09_closure.rst
+S17    ``tue_norm``  P22     PASS with the release bars                                       s09_closure.rst
+S18    ``tue_top``   P22     PASS with the release bars                                       s09_closure.rst
 =====  ============  ======  ===============================================================  ========================
 

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==========================
-S9 to S15: closure
+S9 to S18: closure
 ==========================
 
 Closure is one ``make signoff`` from an empty ``build/`` at one commit, on the
@@ -279,3 +279,25 @@ against 46 in P11, with no router violation. The grid so leaves more than
 half of each partition's 1% share for the buffers and hold cells of a later
 ECO. All these figures rest on the register file's typical view and are
 estimates.
+
+8 Release runs
+==============
+
+``signoff run signoff/NAME.toml --release`` ran on each level in the
+project's own checkout at commit 5336e03, with ``build/`` on the closure
+run's layouts. Since 8fa1fc4 that commit adds the recorded figures, the
+hand-off scripts, the corrected flat-hold report and a stronger ``hazards``
+run, and changes no layout input.
+
+.. code-block:: text
+
+   SIGNOFF PASS tue_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tue_norm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tue_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` compared the limits and passed, and ``record`` compared every
+figure with ``runs/signoff.csv`` and passed (22, 22 and 25 items). The runs
+took 579, 595 and 1,331 s. The mutation check now catches the normalizer's
+survivor 14 (``power_held[5]`` stuck at 0) with the ``hazards`` run, and the
+eight survivors left are those that the verification plan lists.
+
