@@ -268,5 +268,5 @@ resolves the release.
 Every figure here is a first estimate from the cell and wire figures of
 section 2, and the first synthesis and layout replace them. OpenSTA alone
 leaves the registers behind a clock gate unclocked in shift mode, where the
-gate's test enable is held at 1 (64 registers in each bank). Sign-off times
+gate's test enable is held at 1 (141 registers in each bank). Sign-off times
 them.
