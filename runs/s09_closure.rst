@@ -24,6 +24,15 @@ to 5 ps. The top's capture inputs take a delay cell as port buffer. The
 typical Liberty list is in ``flow/common.mk``. The bank's M5 straps stand at
 2.7 um. ``runs/signoff.csv`` held its header only.
 
+The guard after global routing was seen to fail on P22's global-route
+database, read into the router with the buffer of ``s_axi_awaddr[10]``
+bypassed and nothing written back:
+
+.. code-block:: text
+
+   bare port s_axi_awaddr[10]: AO332x1_ASAP7_75t_R
+   [ERROR FLW-0990] Input ports without a buffer after global routing: {s_axi_awaddr[10]}
+
 Every level routed without a violation. The bank then failed two items:
 
 .. code-block:: text
