@@ -312,10 +312,26 @@ early-tue_top: synth-tue_top
 	$(SIGNOFF) run signoff/tue_top.toml --early $(call level_dir,tue_top)/synth/synth.v \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-tue_top
 
+# Each partition's timing views must rise in delay from fast to typical to
+# slow at every delay arc: a view written with another corner loaded takes
+# that corner's times, and a fast view with slow clock-to-output times hides
+# hold misses at the top.
+.PHONY: views-order views-order-selftest
+views-order: $(addprefix abstract-,$(PARTITIONS))
+	@for block in $(PARTITIONS); do \
+	  views=$(abspath $(BUILD_DIR))/$$block/abstract/$$block; \
+	  $(PYTHON) scripts/views_order.py --level $$block \
+	    --fast $${views}_fast.lib --typical $${views}_typical.lib --slow $${views}_slow.lib || exit 1; \
+	done
+
+views-order-selftest: $(addprefix abstract-,$(PARTITIONS))
+	@BUILD_DIR=$(abspath $(BUILD_DIR)) PYTHON=$(PYTHON) scripts/views_order_selftest.sh
+
 # CI builds the partitions to placement only, so the top reads their placed
 # views there.
 ci-early:
-	$(MAKE) --no-print-directory ABSTRACT_FROM=place early-tue_bank early-tue_norm early-tue_top
+	$(MAKE) --no-print-directory ABSTRACT_FROM=place early-tue_bank early-tue_norm early-tue_top \
+	  views-order views-order-selftest
 
 # Layout checks of the placed tap bank, the main partition
 ci-layout: place-tue_bank
@@ -351,7 +367,7 @@ scan-shift: $(addprefix place-,$(LEVELS))
 	    scan-shift scan-shift-cut LEVEL=$$level || exit 1; \
 	done
 
-signoff: signoff-tue_top flat-timing clock-tree scan-shift sim-four-state
+signoff: signoff-tue_top views-order views-order-selftest flat-timing clock-tree scan-shift sim-four-state
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  selftest $(addprefix check-,$(LEVELS)) $(addprefix check-placed-,$(LEVELS))
 

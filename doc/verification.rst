@@ -261,7 +261,12 @@ Target                Run by              What it runs
                                           and its placed netlist proved equal to the RTL, with a
                                           changed copy that must be found unequal
 ``ci-early``          ``make ci``         sign-off's early check of every level, on the placed
-                                          partitions and the synthesized top
+                                          partitions and the synthesized top, and ``views-order``
+                                          on the placed partitions' views
+``views-order``       ``make ci``,        each partition's slow, typical and fast timing views:
+                      ``make signoff``    every delay arc's table must rise from fast to typical
+                                          to slow, with a self-test in which one corner's view
+                                          stands in for another's
 ``signoff-LEVEL``     ``make signoff``    the whole sign-off run of each level, partitions first,
                                           whose gate-level check repeats every run of section 5 on
                                           the synthesized and the final netlist, from three random
@@ -277,7 +282,9 @@ layout checks         ``make signoff``    floorplan, scan chain, Vt, constraint,
                                           checks of every placed level (``check-LEVEL``,
                                           ``check-placed-LEVEL``), with their self-test
 ``handoff``           on request          gathers the views of every level from the routed
-                                          layouts, and checks nothing
+                                          layouts and times every level, mode and corner with
+                                          its hand-off SDC alone against the sign-off run, within
+                                          1 ps; ``handoff-selftest`` feeds it bad SDCs
 ====================  ==================  ==========================================================
 
 8 Not covered
