@@ -56,6 +56,7 @@ P21    ``tue_top``   finish     +129.62   0          +6.16     950       0    n/
 P22    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s09_closure.rst
 P22    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s09_closure.rst
 P22    ``tue_top``   finish     +132.49   0          +9.35     806       0    31,588           s09_closure.rst
+P23    ``tue_top``   global     n/a       n/a        n/a       failed    n/a  n/a              s09_closure.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -76,7 +77,9 @@ P19 and P21 are trials of the top in a folder of their own, most judged at
 global routing (stage ``global``). P16 and P19 take the partitions of P15
 and P20, P17 is a rebuild of P14's commit, which failed at global routing,
 P18 is the layout of P20 built ahead from the same files, and P21 is P20
-with a 4.1 um east strip. The partitions of P20 and P22 are the same
+with a 4.1 um east strip. P23 is P22 with the normalizer 2 um further
+south, which failed at global routing with 7,149 edges over capacity; its
+change was not committed. The partitions of P20 and P22 are the same
 layouts, built from the same files.
 
 The sign-off command's whole runs are listed below, each on the layout of

@@ -119,6 +119,32 @@ the difference between 604 and 991 lies within what a 0.05 um move of one
 partition changes. ``doc/congestion_top.png`` is the map of the closure
 run.
 
+The horizontal layers at the west crossbar's mouth are short because the
+middle column's north band, between the normalizer and the die edge, is
+12.2 um high (6 um of service channel included), and every tap net of the
+west side crosses it from the crossbar to its pin. A trial on P22's files
+(P23) moved the normalizer 2 um south, from y = 7.4 um (centred under the
+service channel) to 5.4 um, to give that band 128 more horizontal tracks.
+It failed global routing with 7,149 edges over capacity (GRT-0116), and
+the placement's half-perimeter wire length rose from 156,675 to 201,443 um:
+
+.. code-block:: text
+
+   below  cells   1041 area    209.0 um2       (P22, under the normalizer)
+   [ERROR GRT-0116] Global routing finished with congestion.
+   net2421: rebuffer2423/Y@(6.896,2.295) u_norm/in_tag[2]@(187.788,5.418)
+
+The capture registers and their port delay cells take 209 um2 under the
+normalizer in P22, in 4.4 um of rows (the normalizer's 2 um row halo and
+the core margin take the rest), 352 um2 at 59%. At 5.4 um the rows are
+2.3 um high and hold 184 um2, less than the cells, so the placer spread the
+capture logic as far as the port strip, and its nets then crossed the
+whole service channel. The centred position is therefore also the lowest
+that the capture band allows, and the normalizer stays where it is. The
+other ways to relieve the mouth are outside what the floorplan allows: the
+tap pins sit on the middle column's north edge, the layers above M7 carry
+power only, and a taller die exceeds the outline goal.
+
 3 Second run
 ============
 
@@ -310,3 +336,25 @@ took 579, 595 and 1,331 s. The mutation check now catches the normalizer's
 survivor 14 (``power_held[5]`` stuck at 0) with the ``hazards`` run, and the
 eight survivors left are those that the verification plan lists.
 
+
+9 Corner order of the partition views
+=====================================
+
+Each partition's three timing views are written in runs of their own,
+since with several corners loaded the fast view takes the slow corner's
+clock-to-output times and hides hold misses at the top. ``make
+views-order`` (commit c225a4b) now holds every delay arc of the three
+views to fast below typical below slow. On P22's views, rebuilt
+byte-for-byte from the same files:
+
+.. code-block:: text
+
+   views_order: tue_bank: 2196 delay tables on 549 pins; largest fast to slow ratio 0.716 at fwd_out[127] (combinational)
+   PASS views_order: tue_bank: every delay arc rises from fast to typical to slow
+   views_order: tue_norm: 1108 delay tables on 277 pins; largest fast to slow ratio 0.611 at clk (max_clock_tree_path)
+   PASS views_order: tue_norm: every delay arc rises from fast to typical to slow
+   PASS views_order_selftest: 2 of 2 cases caught
+
+The bank's output ``ret_out[200]``, for one, leaves 146.6 ps after the
+clock in the fast view, 196.9 ps in the typical and 291.8 ps in the slow
+view, at the same load and slew.
