@@ -357,4 +357,4 @@ byte-for-byte from the same files:
 
 The bank's output ``ret_out[200]``, for one, leaves 146.6 ps after the
 clock in the fast view, 196.9 ps in the typical and 291.8 ps in the slow
-view, at the same load and slew.
+view, at the same entry of each table.
