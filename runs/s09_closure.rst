@@ -145,6 +145,20 @@ other ways to relieve the mouth are outside what the floorplan allows: the
 tap pins sit on the middle column's north edge, the layers above M7 carry
 power only, and a taller die exceeds the outline goal.
 
+Hold repair at the top is as unstable as the overflow. P20, rebuilt from
+its own files in a folder of its own, again took 823 hold buffers after the
+tree and 1,424 at global routing (2,247 in all, with 604 edges over
+capacity), while P22 took 663 and 289 (952, as P15's 963). Counted by the
+register that each buffer feeds, P20's extra buffers sit on the returns of
+the inner banks into ``u_xbar_w.inner_q`` and ``u_xbar_e.inner_q`` (194 and
+201) and on the forward registers ``fwd_q`` (88 and 105), which took 7 and
+4 in P22. The bits of such a bus leave one partition edge through equal
+paths, so with the top's 5 ps repair margin a whole bus either needs no
+buffer or needs one on every bit, and a few picoseconds of clock arrival
+decide which. Both layouts routed clean and met hold at every corner, but
+an ECO at the top should expect that a change of the tree may move several
+hundred hold buffers.
+
 3 Second run
 ============
 
