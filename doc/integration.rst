@@ -96,7 +96,7 @@ sign-off's extraction where the views use the layout flow's. ``make
 views-order`` holds every delay arc of each partition's three views to fast
 below typical below slow, so that no view carries another corner's delays;
 on the partition views of P22 the largest ratio of a fast to a slow delay
-is 0.716 (``runs/s09_closure.rst``, section 9). They are
+is 0.716 (``runs/s09_closure.rst``, section 9). The views are
 written from the layout mode of the constraints, which drops the setup check
 from ``scan_en`` and ``scan_in``. The views therefore carry only hold arcs on
 those pins, and shift timing of the scan inputs at chip level must use the
