@@ -90,11 +90,12 @@ flow_vars := SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL 
              SYNTH_DONT_USE_CELLS SYNTH_BLACKBOXES
 
 # Hook scripts named after another level (pins_norm.tcl) or, at the top,
-# after the partitions (pdn_partition.tcl) are left out of a level's inputs.
+# after the partitions (pdn_partition.tcl) are left out of a level's inputs,
+# and so are the scripts that run after the layout (views, ECO).
 level_scripts = $(filter-out \
   $(foreach other,$(filter-out $(1),$(LEVELS)),flow/scripts/%_$(subst tue_,,$(other)).tcl) \
   $(if $(filter $(PARTITIONS),$(1)),,flow/scripts/%_partition.tcl) \
-  flow/scripts/write_views.tcl, \
+  flow/scripts/write_views.tcl flow/scripts/eco_hold.tcl, \
   $(wildcard flow/scripts/*.tcl))
 
 # Hooks that a level's settings name outside flow/scripts
@@ -326,6 +327,20 @@ views-order: $(addprefix abstract-,$(PARTITIONS))
 
 views-order-selftest: $(addprefix abstract-,$(PARTITIONS))
 	@BUILD_DIR=$(abspath $(BUILD_DIR)) PYTHON=$(PYTHON) scripts/views_order_selftest.sh
+
+# Hold repair to ECO_HOLD_MARGIN ps as an ECO on a finished level, routed
+# incrementally into build/LEVEL/eco. It leaves the level's own results as
+# they are, so the sign-off runs are not affected: it shows whether such an
+# edit routes, and at what cost.
+ECO_HOLD_MARGIN ?= 15
+.PHONY: $(addprefix eco-hold-,$(LEVELS))
+$(addprefix eco-hold-,$(LEVELS)): eco-hold-%: finish-%
+	@mkdir -p $(call level_dir,$*)/eco
+	@log=$(call level_dir,$*)/eco/eco.log; echo "$* eco: running, log $$log"; \
+	ECO_DIR=$(call level_dir,$*)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(call flow,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco run \
+	  > $$log 2>&1; status=$$?; \
+	grep -E '^eco |^\[(ERROR|WARNING) FLW' $$log || tail -n 20 $$log; exit $$status
 
 # CI builds the partitions to placement only, so the top reads their placed
 # views there.
