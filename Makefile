@@ -337,7 +337,7 @@ ECO_HOLD_MARGIN ?= 15
 $(addprefix eco-hold-,$(LEVELS)): eco-hold-%: finish-%
 	@mkdir -p $(call level_dir,$*)/eco
 	@log=$(call level_dir,$*)/eco/eco.log; echo "$* eco: running, log $$log"; \
-	ECO_DIR=$(call level_dir,$*)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_DIR=$(call level_dir,$*)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
 	  $(call flow,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco run \
 	  > $$log 2>&1; status=$$?; \
 	grep -E '^eco |^\[(ERROR|WARNING) FLW' $$log || tail -n 20 $$log; exit $$status

@@ -87,7 +87,13 @@ global_route -end_incremental
 # ============================================================================
 set report $eco_dir/eco_drc.rpt
 set start [clock seconds]
-detailed_route -output_drc $report -verbose 1
+# ECO_ROUTE_END_ITER, when given, stops the router early; the self-check of
+# this stage uses it to leave violations behind.
+set route_args {}
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+}
+detailed_route -output_drc $report -verbose 1 {*}$route_args
 set seconds [expr {[clock seconds] - $start}]
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -109,10 +115,17 @@ foreach net [$block getNets] {
 }
 puts "eco route: $violations violations left, $open_nets nets without wires, detailed routing took $seconds s"
 
+write_db $eco_dir/6_eco.odb
+
+# The database is kept for a look, but an ECO that the router could not
+# finish is no result.
+if {$violations > 0 || $open_nets > 0} {
+  utl::error FLW 962 "The ECO left $violations violations ($report) and $open_nets nets without wires."
+}
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_dir/6_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_dir/6_eco.spef
 }
 eco_slack after
-write_db $eco_dir/6_eco.odb
