@@ -57,6 +57,8 @@ P22    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,
 P22    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s09_closure.rst
 P22    ``tue_top``   finish     +132.49   0          +9.35     806       0    31,588           s09_closure.rst
 P23    ``tue_top``   global     n/a       n/a        n/a       failed    n/a  n/a              s09_closure.rst
+P24    ``tue_top``   eco        +132.63   0          +17.86    n/a       0    n/a              s09_closure.rst
+P25    ``tue_top``   eco        +133.39   0          +26.55    n/a       0    n/a              s09_closure.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -79,7 +81,9 @@ and P20, P17 is a rebuild of P14's commit, which failed at global routing,
 P18 is the layout of P20 built ahead from the same files, and P21 is P20
 with a 4.1 um east strip. P23 is P22 with the normalizer 2 um further
 south, which failed at global routing with 7,149 edges over capacity; its
-change was not committed. The partitions of P20 and P22 are the same
+change was not committed. P24 and P25 are hold ECOs on a rebuild of P22's
+top (identical database) at 15 and 25 ps of margin, routed incrementally
+(stage ``eco``). The partitions of P20 and P22 are the same
 layouts, built from the same files.
 
 The sign-off command's whole runs are listed below, each on the layout of

@@ -372,3 +372,35 @@ byte-for-byte from the same files:
 The bank's output ``ret_out[200]``, for one, leaves 146.6 ps after the
 clock in the fast view, 196.9 ps in the typical and 291.8 ps in the slow
 view, at the same entry of each table.
+
+10 Hold ECO at the top
+======================
+
+The top's global routing ends over capacity at the crossbar mouths
+(section 2), so it was an open question whether an edit there still
+routes. ``make eco-hold-tue_top`` (commit ffd117b) repairs hold on the
+finished top to a margin and routes the change incrementally into
+``build/tue_top/eco``, leaving the signed-off results as they are. It ran
+on a rebuild of P22's top from the same files, whose database and netlist
+are byte-identical to P22's, at margins of 15 ps (P24) and 25 ps (P25):
+
+.. code-block:: text
+
+   eco before: corner fast worst setup 304.83 ps, worst hold 9.35 ps
+   P24  eco edit: 363 cells added, 0 cells moved, 719 nets to route again
+   P24  eco route: 0 violations left, 0 nets without wires, detailed routing took 1 s
+   P24  eco after: corner fast worst setup 304.84 ps, worst hold 17.86 ps
+   P25  eco edit: 2430 cells added, 0 cells moved, 4720 nets to route again
+   P25  eco route: 0 violations left, 0 nets without wires, detailed routing took 1 s
+   P25  eco after: corner slow worst setup 133.39 ps, worst hold 68.46 ps
+   P25  eco after: corner fast worst setup 305.05 ps, worst hold 26.55 ps
+
+Of P25's 2,430 new buffers, 159 stand at the west crossbar's mouth (north of
+the normalizer, x = 150 to 190 um), 355 at the east one, 530 elsewhere in
+the service channel and 802 in the crossbar columns below the mouths. The
+router closed both edits with no violation, and extraction, which stops on
+touching metal of two nets, found none. The same edit with the router held
+to its first pass (``ECO_ROUTE_END_ITER=0``) left one violation, and the
+stage failed on it (FLW 962), as it must. The ECO results were not taken
+through the sign-off command, so they show that such an edit routes, not
+that it signs off.
