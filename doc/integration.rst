@@ -93,8 +93,9 @@ chip's tree. That insertion is the one that section 2.2 gives for the level
 and corner (for ``tue_top``, a mean of 303.9, 212.0 and 161.3 ps on ``clk``
 at the port registers in the slow, typical and fast views), taken there from
 sign-off's extraction where the views use the layout flow's. ``make
-views-order`` holds every delay arc of each partition's three views to fast
-below typical below slow, so that no view carries another corner's delays;
+views-order`` holds every delay arc through a cell in each partition's three
+views to fast below typical below slow, so that no view carries another
+corner's delays;
 on the partition views of P22 the largest ratio of a fast to a slow delay
 is 0.716 (``runs/s09_closure.rst``, section 9). The views are
 written from the layout mode of the constraints, which drops the setup check

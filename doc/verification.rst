@@ -264,9 +264,10 @@ Target                Run by              What it runs
                                           partitions and the synthesized top, and ``views-order``
                                           on the placed partitions' views
 ``views-order``       ``make ci``,        each partition's slow, typical and fast timing views:
-                      ``make signoff``    every delay arc's table must rise from fast to typical
-                                          to slow, with a self-test in which one corner's view
-                                          stands in for another's
+                      ``make signoff``    every delay table through a cell must rise from fast to
+                                          typical to slow (tables equal at every corner, wires
+                                          and ideal clocks, are counted apart), with a self-test
+                                          in which one corner's view stands in for others
 ``signoff-LEVEL``     ``make signoff``    the whole sign-off run of each level, partitions first,
                                           whose gate-level check repeats every run of section 5 on
                                           the synthesized and the final netlist, from three random

@@ -357,21 +357,29 @@ eight survivors left are those that the verification plan lists.
 Each partition's three timing views are written in runs of their own,
 since with several corners loaded the fast view takes the slow corner's
 clock-to-output times and hides hold misses at the top. ``make
-views-order`` (commit c225a4b) now holds every delay arc of the three
-views to fast below typical below slow. On P22's views, rebuilt
-byte-for-byte from the same files:
+views-order`` now holds every delay table of the three views that passes
+through a cell to fast below typical below slow; a table equal at all three
+corners has no cell on its arc (a wire through the partition, or the ideal
+clock of a placed view) and is counted apart. On P22's views, rebuilt
+byte-for-byte from the same files, at commit 9ceb95e with the check as
+committed after it:
 
 .. code-block:: text
 
-   views_order: tue_bank: 2196 delay tables on 549 pins; largest fast to slow ratio 0.716 at fwd_out[127] (combinational)
-   PASS views_order: tue_bank: every delay arc rises from fast to typical to slow
-   views_order: tue_norm: 1108 delay tables on 277 pins; largest fast to slow ratio 0.611 at clk (max_clock_tree_path)
-   PASS views_order: tue_norm: every delay arc rises from fast to typical to slow
-   PASS views_order_selftest: 2 of 2 cases caught
+   views_order: tue_bank: 2196 delay tables on 549 pins, 0 equal at every corner (no cell on the arc); largest fast to slow ratio of the others 0.716 at fwd_out[127] (combinational)
+   PASS views_order: tue_bank: every delay arc through a cell rises from fast to typical to slow
+   views_order: tue_norm: 1108 delay tables on 277 pins, 0 equal at every corner (no cell on the arc); largest fast to slow ratio of the others 0.611 at clk (max_clock_tree_path)
+   PASS views_order: tue_norm: every delay arc through a cell rises from fast to typical to slow
+   PASS views_order_selftest: 3 of 3 cases caught
 
 The bank's output ``ret_out[200]``, for one, leaves 146.6 ps after the
 clock in the fast view, 196.9 ps in the typical and 291.8 ps in the slow
-view, at the same entry of each table.
+view, at the same entry of each table. The first form of the check asked a
+strict rise of every table, and failed in CI on the placed views, where the
+bank's clock tree paths are zero at every corner and its feedthroughs
+``fwd_in`` to ``fwd_out`` are bare wires (812 of 2,196 tables equal at all
+corners); those tables are now counted apart, and three views that are
+equal everywhere are an error.
 
 10 Hold ECO at the top
 ======================

@@ -132,20 +132,35 @@ def main():
                   f"view in {len(missing)} arcs, first {missing[0]}")
             return 2
 
+    # A table that is equal at every corner holds no cell delay: a wire
+    # through the partition, or the clock tree of a placed view, whose
+    # clock is still ideal. It is counted apart and passes; every other
+    # table must rise strictly from corner to corner.
     misses = []
+    flat = 0
     worst = None
     for key in sorted(keys):
         fast, typical, slow = (views[corner][key] for corner in CORNERS)
+        if fast == typical == slow:
+            flat += 1
+            continue
         for bound in (0, 1):
             if not fast[bound] < typical[bound] < slow[bound]:
                 misses.append((key, bound, fast[bound], typical[bound], slow[bound]))
-        ratio = fast[1] / slow[1] if slow[1] > 0 else float("inf")
-        if worst is None or ratio > worst[0]:
-            worst = (ratio, key)
+        if slow[1] > 0:
+            ratio = fast[1] / slow[1]
+            if worst is None or ratio > worst[0]:
+                worst = (ratio, key)
 
     pins = len({key[0] for key in keys})
-    print(f"views_order: {level}: {len(keys)} delay tables on {pins} pins; "
-          f"largest fast to slow ratio {worst[0]:.3f} at {worst[1][0]} ({worst[1][3]})")
+    ordered = len(keys) - flat
+    if worst is None:
+        print(f"ERROR views_order: {level}: all {len(keys)} delay tables are equal at every "
+              f"corner, so the views can't be told apart")
+        return 2
+    print(f"views_order: {level}: {len(keys)} delay tables on {pins} pins, {flat} equal at "
+          f"every corner (no cell on the arc); largest fast to slow ratio of the others "
+          f"{worst[0]:.3f} at {worst[1][0]} ({worst[1][3]})")
     for key, bound, fast, typical, slow in misses[:10]:
         name = "smallest" if bound == 0 else "largest"
         source = f" from {key[2]}" if key[2] else ""
@@ -155,7 +170,7 @@ def main():
         print(f"FAIL views_order: {level}: {len(misses)} table bounds not below the "
               f"next corner's (fast < typical < slow)")
         return 1
-    print(f"PASS views_order: {level}: every delay arc rises from fast to typical to slow")
+    print(f"PASS views_order: {level}: every delay arc through a cell rises from fast to typical to slow")
     return 0
 
 

@@ -3,8 +3,8 @@
 # views_order_selftest.sh : the views' corner-order check against bad cases
 # ----------------------------------------------------------------------------
 # Each case in tests/cases/views names, for one partition, which of its
-# built views stands in for each corner. The check must end with status 1
-# and print the case's expected line.
+# built views stands in for each corner. The check must end with the case's
+# status (1 unless the case gives another) and print its expected line.
 
 set -u
 
@@ -31,6 +31,8 @@ for case_file in "${files[@]}"; do
   name=$(basename "$case_file" .case)
   level=$(field level)
   expect=$(field expect)
+  want=$(field status)
+  want=${want:-1}
   arguments=()
   for corner in fast typical slow; do
     view=$(field "$corner")
@@ -44,8 +46,8 @@ for case_file in "${files[@]}"; do
   output=$("$python" "$root/scripts/views_order.py" --level "$level" "${arguments[@]}" 2>&1)
   status=$?
   echo "$output" | sed "s/^/  $name: /"
-  if [ $status -ne 1 ]; then
-    echo "FAIL views_order_selftest: $name: the check ended with status $status, not 1"
+  if [ $status -ne "$want" ]; then
+    echo "FAIL views_order_selftest: $name: the check ended with status $status, not $want"
     misses=$((misses + 1))
   elif ! echo "$output" | grep -Eq "$expect"; then
     echo "FAIL views_order_selftest: $name: no line matches '$expect'"
