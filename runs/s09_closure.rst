@@ -361,8 +361,7 @@ views-order`` now holds every delay table of the three views that passes
 through a cell to fast below typical below slow; a table equal at all three
 corners has no cell on its arc (a wire through the partition, or the ideal
 clock of a placed view) and is counted apart. On P22's views, rebuilt
-byte-for-byte from the same files, at commit 9ceb95e with the check as
-committed after it:
+byte-for-byte from the same files, with the check of commit 402e5da:
 
 .. code-block:: text
 
