@@ -2,19 +2,9 @@
 # ----------------------------------------------------------------------------
 # views_order.py : corner order of a partition's timing views
 # ----------------------------------------------------------------------------
-"""Hold a partition's slow, typical and fast timing views to their corners.
-
-Each view is written in a layout session of its own, because with several
-corners loaded the fast view takes the slow corner's clock-to-output times,
-which hides hold misses at the top. This check reads the three Liberty views
-of one partition and asks, for every delay arc (clock to output, the clock
-tree paths and the combinational feedthroughs), that the table's smallest
-and largest values rise strictly from fast to typical to slow.
-
-Exit status: 0 when every arc is in order, 1 when an arc is out of order,
-2 when a view can't be read, an arc is missing from a view or no arc is
-found.
-"""
+# A view written with another corner loaded takes that corner's delays, and
+# a fast view with slow clock-to-output times hides hold misses at the top.
+# Exit status 1 is a table out of order, 2 a view that can't be judged.
 
 import argparse
 import re
@@ -106,7 +96,7 @@ def read_view(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="corner order of a partition's timing views")
     parser.add_argument("--level", required=True)
     for corner in CORNERS:
         parser.add_argument(f"--{corner}", required=True, metavar="LIB")

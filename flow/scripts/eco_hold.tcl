@@ -1,12 +1,7 @@
 # ----------------------------------------------------------------------------
 # eco_hold.tcl : hold repair as an ECO on the routed level
 # ----------------------------------------------------------------------------
-# Reads the finished level with its extracted parasitics at every corner,
-# repairs hold to ECO_HOLD_MARGIN (ps) and routes the change incrementally:
-# fillers out, incremental global routing around the edit, the new and moved
-# cells legalised, the wires of every net whose pins changed or moved
-# destroyed, then detailed routing. The result is written to ECO_DIR with
-# the router's violation report and the slack before and after.
+# The level's own results stay as they are; the ECO goes to ECO_DIR.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
