@@ -59,6 +59,9 @@ P22    ``tue_top``   finish     +132.49   0          +9.35     806       0    31
 P23    ``tue_top``   global     n/a       n/a        n/a       failed    n/a  n/a              s09_closure.rst
 P24    ``tue_top``   eco        +132.63   0          +17.86    n/a       0    n/a              s09_closure.rst
 P25    ``tue_top``   eco        +133.39   0          +26.55    n/a       0    n/a              s09_closure.rst
+P26    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s09_closure.rst
+P26    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s09_closure.rst
+P26    ``tue_top``   finish     +132.49   0          +9.35     806       0    31,588           s09_closure.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -83,8 +86,9 @@ with a 4.1 um east strip. P23 is P22 with the normalizer 2 um further
 south, which failed at global routing with 7,149 edges over capacity; its
 change was not committed. P24 and P25 are hold ECOs on a rebuild of P22's
 top (identical database) at 15 and 25 ps of margin, routed incrementally
-(stage ``eco``). The partitions of P20 and P22 are the same
-layouts, built from the same files.
+(stage ``eco``). P26 is a whole ``make signoff`` run at commit 20d1334,
+whose databases are byte-identical to P22's. The partitions of P20 and P22
+are the same layouts, built from the same files.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -110,5 +114,8 @@ S15    ``tue_top``   P22     PASS, figures recorded                             
 S16    ``tue_bank``  P22     PASS with the release bars                                       s09_closure.rst
 S17    ``tue_norm``  P22     PASS with the release bars                                       s09_closure.rst
 S18    ``tue_top``   P22     PASS with the release bars                                       s09_closure.rst
+S19    ``tue_bank``  P26     PASS, figures compared with the record                           s09_closure.rst
+S20    ``tue_norm``  P26     PASS, figures compared with the record                           s09_closure.rst
+S21    ``tue_top``   P26     PASS, figures compared with the record                           s09_closure.rst
 =====  ============  ======  ===============================================================  ========================
 

@@ -411,3 +411,38 @@ to its first pass (``ECO_ROUTE_END_ITER=0``) left one violation, and the
 stage failed on it (FLW 962), as it must. The ECO results were not taken
 through the sign-off command, so they show that such an edit routes, not
 that it signs off.
+
+11 Repeat at the final commit
+=============================
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8`` ran again from an empty
+``build/`` in a clean clone of commit 20d1334, which adds the views-order
+check to ``make signoff`` and changes no layout input of 8fa1fc4. It ended
+with exit code 0 after 3,068 s (layouts P26, sign-off runs S19 to S21).
+Every level's final database, netlist and SPEF is byte-identical to P22's,
+and the sign-off command's ``record`` check compared every figure with
+``runs/signoff.csv`` and passed (22, 22 and 25 items).
+
+==========================  ===============================  ==========
+Part                        Stages                           Wall (s)
+==========================  ===============================  ==========
+``tue_bank`` layout         synthesis to abstract             90
+``tue_norm`` layout         synthesis to abstract             98
+``tue_top`` layout          synthesis to finish               86
+``tue_bank`` sign-off       S19                               583
+``tue_norm`` sign-off       S20                               566
+``tue_top`` sign-off        S21                               1,233
+own checks                  views order, flat timing, clock   412
+                            trees, scan shift, four-state
+                            simulation, layout checks
+==========================  ===============================  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS tue_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tue_norm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tue_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS views_order_selftest: 3 of 3 cases caught
+   flat_timing slow: setup WNS 18.78 ps, TNS 0.00 ps; hold WNS 32.38 ps, TNS 0.00 ps
+   flat_timing fast: setup WNS 296.29 ps, TNS 0.00 ps; hold WNS 9.39 ps, TNS 0.00 ps
+   final: exit 0 after 3068 s
