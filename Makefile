@@ -266,14 +266,17 @@ def-$(1): place-$(1)
 
 # The picture is drawn by KLayout from the DEF and the LEF views, of the
 # finished layout when there is one, else of the placement. At the top the
-# register files are placed from the partitions' own DEF. The copy in doc/
-# is the one that the documents show.
+# register files are placed from the partitions' own DEF, and the cells that
+# the ECO added are marked when its list exists. The copy in doc/ is the one
+# that the documents show.
 picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def-$(1))
 	@mkdir -p $(call level_dir,$(1))/logs
 	DESIGN_DEF=$$(call picture_def,$(1)) \
 	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	PARTITION_LEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef))" \
 	PARTITION_DEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(block))))" \
+	$(if $(filter tue_top,$(1)),MARK_CELLS=$$(wildcard $(call level_dir,$(1))/eco/cells_added.txt) \
+	  MARK_LABEL="cells added by the ECO") \
 	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
 	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1 \
 	  || { grep -v 'No mapping for layer' $(call level_dir,$(1))/logs/picture.log | tail -n 5; exit 1; }
@@ -353,7 +356,7 @@ ci-layout: place-tue_bank
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  selftest check-tue_bank check-placed-tue_bank
 	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
-	  scan-shift scan-shift-cut LEVEL=tue_bank
+	  scan-chains-selftest scan-shift scan-shift-cut LEVEL=tue_bank
 	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
 
 # The README's test command
@@ -376,14 +379,29 @@ signoff-tue_bank signoff-tue_norm: signoff-%: finish-%
 signoff-tue_top: finish-tue_top signoff-tue_bank signoff-tue_norm
 	$(SIGNOFF) run signoff/tue_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tue_top
 
-scan-shift: $(addprefix place-,$(LEVELS))
+# The top is an ECO on its routed database, so its scan shift and layout
+# checks read that database, with the chains traced there. The partitions
+# are read as placed.
+SCAN_ODB_tue_bank = results/3_place.odb
+SCAN_ODB_tue_norm = results/3_place.odb
+SCAN_ODB_tue_top  = results/6_final.odb
+
+scan-shift: place-tue_bank place-tue_norm finish-tue_top
+	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
+	  scan-chains-selftest LEVEL=tue_bank
 	for level in $(LEVELS); do \
+	  case $$level in \
+	    tue_bank) odb=$(SCAN_ODB_tue_bank);; \
+	    tue_norm) odb=$(SCAN_ODB_tue_norm);; \
+	    tue_top)  odb=$(SCAN_ODB_tue_top);; \
+	  esac; \
 	  $(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
-	    scan-shift scan-shift-cut LEVEL=$$level || exit 1; \
+	    scan-shift scan-shift-cut LEVEL=$$level SCAN_ODB=$$odb || exit 1; \
 	done
 
 signoff: signoff-tue_top views-order views-order-selftest flat-timing clock-tree scan-shift sim-four-state
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
+	  CHECK_ODB_tue_top=$(SCAN_ODB_tue_top) \
 	  selftest $(addprefix check-,$(LEVELS)) $(addprefix check-placed-,$(LEVELS))
 
 # ============================================================================

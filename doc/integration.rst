@@ -416,17 +416,28 @@ Level              Chains  Top bits           Clock   Flops per chain         In
 The ASAP7 scan flops have only an inverted output, and each link takes it to
 the next flop's scan input, so a chain inverts once per flop. A chain with an
 odd number of flops therefore delivers the complement of the bits shifted in,
-and one with an even number delivers them unchanged. The lengths set this,
-so the table must be read again after every new stitch. Between the top's
-scan pins and the partitions, P14's final netlist held buffers only, so the
-partitions' chains invert at the top's pins as they do at their own. This
-was not checked again on P22.
+and one with an even number delivers them unchanged. An inverter in a link
+inverts once more. Between the top's scan pins and the partitions, P14's
+final netlist held buffers only, so the partitions' chains invert at the
+top's pins as they do at their own. This was not checked again on P22.
 
-The shift test (``make scan-shift``) simulates each level's placed netlist
-at 10 ns, shifts 128 random bits through every chain and compares each bit
-at ``scan_out`` with the bit applied a chain length earlier, inverted when
-the length is odd. It passed on every chain of P22 (closure run). Its check was
-seen to fail on a copy of each netlist with the last link of the first
+The chain table is traced from the database under test by
+``scripts/scan_chains.tcl``, from each ``scan_in`` pin along the scan inputs,
+flop outputs, buffers and inverters to ``scan_out``. It gives each chain's
+clock, length, first and last flop, and whether it inverts, counted from
+every flop and inverter on the way. The trace fails on a chain that does not
+reach its ``scan_out`` pin, a scan flop on no chain or on two, a chain with
+flops of two clocks and a missing scan pin. Its self-test feeds it edited
+copies of the placed bank (``tests/cases/scan``). The partitions are traced
+on their placed databases and the top on its routed one, which the ECO
+patches. On P22 every traced table equals the stitch's list of its level.
+
+The shift test (``make scan-shift``) writes the netlist of the same database,
+simulates it at 10 ns, shifts 128 random bits through every chain and
+compares each bit at ``scan_out`` with the bit applied a chain length
+earlier, inverted where the table says that the chain inverts. It passed on
+every chain of P22, with the partitions placed and the top routed. Its check
+was seen to fail on a copy of each netlist with the last link of the first
 chain cut, on that chain alone.
 
 6.2 Shift and capture

@@ -256,10 +256,11 @@ Target                Run by              What it runs
 ``mutants``           ``make ci``         the sign-off mutation check over the runs of section 5
 ``sim-four-state``    ``make ci``,        every run of section 5 on the RTL in the simulator, with
                       ``make signoff``    every register and memory starting unknown
-``ci-layout``         ``make ci``         the placed tap bank: the layout checks below, scan shift
-                                          through its chains with the first chain cut in a copy,
-                                          and its placed netlist proved equal to the RTL, with a
-                                          changed copy that must be found unequal
+``ci-layout``         ``make ci``         the placed tap bank: the layout checks below, the chain
+                                          tracer's self-test, scan shift through its chains with
+                                          the first chain cut in a copy, and its placed netlist
+                                          proved equal to the RTL, with a changed copy that must
+                                          be found unequal
 ``ci-early``          ``make ci``         sign-off's early check of every level, on the placed
                                           partitions and the synthesized top, and ``views-order``
                                           on the placed partitions' views
@@ -276,12 +277,14 @@ Target                Run by              What it runs
                                           parasitics, at the slow and the fast corner
 ``clock-tree``        ``make signoff``    insertion delay and skew of every level's clocks at the
                                           slow corner
-``scan-shift``        ``make signoff``    scan shift through every chain of each placed level, and
-                                          a copy with the first chain cut, which must fail on that
-                                          chain alone
+``scan-shift``        ``make signoff``    scan shift through every chain of the placed partitions
+                                          and the routed top, with the chain table traced from the
+                                          same database, and a copy with the first chain cut,
+                                          which must fail on that chain alone
 layout checks         ``make signoff``    floorplan, scan chain, Vt, constraint, macro and supply
-                                          checks of every placed level (``check-LEVEL``,
-                                          ``check-placed-LEVEL``), with their self-test
+                                          checks of the placed partitions and the routed top
+                                          (``check-LEVEL``, ``check-placed-LEVEL``), with their
+                                          self-test
 ``handoff``           on request          gathers the views of every level from the routed
                                           layouts and times every level, mode and corner with
                                           its hand-off SDC alone against the sign-off run, within
@@ -294,7 +297,7 @@ layout checks         ``make signoff``    floorplan, scan chain, Vt, constraint,
 The points below are not checked by this testbench:
 
 - scan shift and capture, with ``scan_en`` and ``scan_mode`` held at 0. The
-  scan shift test simulates shift on the placed netlists (section 7), and
+  scan shift test simulates shift on the layout netlists (section 7), and
   capture is not simulated at all,
 - read values of an access still in flight when a core reset acts, because
   the sweep clears every tap,

@@ -26,12 +26,18 @@ STYLES = {
     "outline":         (0x000000, 0x000000, 1, 1),
     "rule":            (0x000000, 0x000000, 0, 1),
     "text":            (0x000000, 0xffffff, 0, 1),
+    "marked cell":     (0xe6007e, 0xe6007e, 0, 1),
+    "marker":          (0xe6007e, 0xe6007e, 1, 2),
 }
 
 TEXT_PX = 13
 LEGEND_PX = 12
 MARGIN_PX = 12
 CHAR_WIDTH = 0.85
+
+# A cell of 0.5 um spans about one pixel of the top at 1200 pixels, so each
+# marked cell also gets a ring of at least this size around it.
+MARKER_PX = 11
 
 # ============================================================================
 # LEF and DEF
@@ -100,6 +106,18 @@ def placed_box(x, y, orient, size):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return db.DBox(x, y, x + width, y + height)
+
+
+# Instance names, one a line, with # starting a comment. KLayout reads the
+# DEF's names without their escapes, so the list's escapes are dropped too.
+def read_names(path):
+    names = set()
+    with open(path) as text:
+        for line in text:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                names.add(line.replace("\\", ""))
+    return names
 
 
 # ============================================================================
@@ -202,8 +220,9 @@ class Canvas:
         return len(string) * CHAR_WIDTH * self.px(pixels)
 
     # Entries are (layer, style) or (layer, style, name)
-    def legend(self, entries, y, caption=None):
-        x = self.world.left + self.px(MARGIN_PX)
+    def legend(self, entries, y, caption=None, x=None):
+        if x is None:
+            x = self.world.left + self.px(MARGIN_PX)
         swatch = self.px(LEGEND_PX)
         if caption:
             self.text(caption, x, y + swatch / 2, LEGEND_PX, valign="center")
@@ -290,10 +309,13 @@ def main():
     design_def = os.environ["DESIGN_DEF"]
     picture = os.environ["PICTURE_PNG"]
     width = int(os.environ.get("PICTURE_WIDTH", "1200"))
+    mark_list = os.environ.get("MARK_CELLS", "")
+    mark_label = os.environ.get("MARK_LABEL", "marked cells")
 
-    for path in cell_lefs + macro_lefs + partition_lefs + [design_def]:
+    for path in cell_lefs + macro_lefs + partition_lefs + [design_def] + ([mark_list] if mark_list else []):
         if not os.path.isfile(path):
             sys.exit(f"ERROR picture: {path} does not exist")
+    marked_names = read_names(mark_list) if mark_list else set()
     if os.path.exists(picture):
         os.remove(picture)
 
@@ -327,7 +349,7 @@ def main():
     layout.read(design_def, options)
     top = layout.top_cell()
 
-    partitions, registers, cells = [], [], []
+    partitions, registers, cells, marked = [], [], [], {}
     physical = 0
     for inst in top.each_inst():
         master = layout.cell(inst.cell_index).name
@@ -335,6 +357,8 @@ def main():
             continue
         box = inst.dbbox()
         name = inst.property("name") or master
+        if name in marked_names:
+            marked[name] = box
         kind = macros[master]["class"]
         if master in partition_masters:
             partitions.append((name, master, box, inst.dcplx_trans))
@@ -362,6 +386,10 @@ def main():
 
     if not cells and not registers and not partitions:
         sys.exit(f"ERROR picture: {design_def} holds no known cell")
+    missing = sorted(marked_names - set(marked))
+    if missing:
+        sys.exit(f"ERROR picture: {len(missing)} of {len(marked_names)} cells of {mark_list} "
+                 f"are not in {design_def}, first {missing[0]}")
 
     try:
         regions = top_regions(die, [p[:3] for p in partitions]) if partitions else []
@@ -379,6 +407,18 @@ def main():
     canvas.boxes("standard cells", cells)
     canvas.boxes("register file", [box for _, box in registers])
     canvas.boxes("outline", [die])
+
+    # ------------------------------------------------------------------------
+    # Marked cells over the rest
+    # ------------------------------------------------------------------------
+    half = canvas.px(MARKER_PX) / 2
+    rings = []
+    for box in marked.values():
+        centre = box.center()
+        rings.append(db.DBox(min(box.left, centre.x - half), min(box.bottom, centre.y - half),
+                             max(box.right, centre.x + half), max(box.top, centre.y + half)))
+    canvas.boxes("marker", rings)
+    canvas.boxes("marked cell", list(marked.values()))
 
     # ------------------------------------------------------------------------
     # Labels
@@ -408,7 +448,15 @@ def main():
     legend_y = canvas.world.bottom + canvas.px(MARGIN_PX)
     canvas.legend([(name, STYLES[name]) for name in entries], legend_y)
 
+    # The bottom legend is full at the top's width, so the marked cells take
+    # the title row.
+    if marked:
+        canvas.legend([("marker", STYLES["marker"], f"{mark_label} ({len(marked)})")],
+                      die.top + canvas.px(6), x=die.left + canvas.text_width(title) + canvas.px(40))
+
     canvas.save(picture)
+    if mark_list:
+        print(f"picture: {len(marked)} {mark_label} from {mark_list} marked")
     print(f"picture: {top.name}, {len(partitions)} partitions, {len(registers)} register files, "
           f"{len(cells)} standard cells ({physical} fill and tap cells not drawn), {picture}")
 

@@ -17,6 +17,12 @@ settings_names := DESIGN_NAME CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_
 
 level_dir = $(abspath $(BUILD_DIR))/$(1)
 
+# Database of each level under build/LEVEL, from CHECK_ODB_LEVEL when given.
+# A level changed by an ECO is checked on the patched database, and its chain
+# table is traced from that database.
+check_odb  = $(call level_dir,$(1))/$(or $(CHECK_ODB_$(1)),results/3_place.odb)
+chains_dir = $(call level_dir,$(1))/scan/$(basename $(notdir $(or $(CHECK_ODB_$(1)),results/3_place.odb)))
+
 # $(call run_check,LEVEL,CHECK,ENVIRONMENT), expanded twice inside level_rules
 define run_check
 	@mkdir -p $(call level_dir,$(1))/checks
@@ -41,13 +47,18 @@ check-floorplan-$(1):
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk PROJECT_ROOT=$(CURDIR) \
 	  $(addprefix print-,$(settings_names)) > $(call level_dir,$(1))/checks/settings.txt
+	@mkdir -p $(call chains_dir,$(1))
+	@DESIGN_ODB=$(call check_odb,$(1)) CHAINS=$(call chains_dir,$(1))/chains.txt \
+	  $(OPENROAD_EXE) -exit -no_init scripts/scan_chains.tcl > $(call chains_dir,$(1))/chains.log 2>&1; \
+	  status=$$$$?; grep -E '^(ERROR )?scan_chains' $(call chains_dir,$(1))/chains.log \
+	  || tail -n 20 $(call chains_dir,$(1))/chains.log; exit $$$$status
 	$(call run_check,$(1),floorplan,\
-	  DESIGN_ODB=$(call level_dir,$(1))/results/3_place.odb \
+	  DESIGN_ODB=$(call check_odb,$(1)) \
 	  FLOW_SETTINGS=$(call level_dir,$(1))/checks/settings.txt \
-	  SCAN_CHAINS=$(call level_dir,$(1))/scan/chains.txt)
+	  SCAN_CHAINS=$(call chains_dir,$(1))/chains.txt)
 
 check-vt-$(1):
-	$(call run_check,$(1),vt_share,DESIGN_ODB=$(call level_dir,$(1))/results/3_place.odb)
+	$(call run_check,$(1),vt_share,DESIGN_ODB=$(call check_odb,$(1)))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -57,7 +68,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # ============================================================================
 placed_settings := DESIGN_NAME CORE_AREA SDC_FILE SLOW_LIB_FILES
 
-# The database comes from PLACED_ODB when it is given.
+# The database comes from PLACED_ODB when it is given, else as for the
+# checks above.
 define placed_rules
 .PHONY: check-placed-$(1)
 check-placed-$(1):
@@ -66,7 +78,7 @@ check-placed-$(1):
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk PROJECT_ROOT=$(CURDIR) \
 	  $(addprefix print-,$(placed_settings)) > $(call level_dir,$(1))/checks/placed_settings.txt
 	$(call run_check,$(1),placed,\
-	  DESIGN_ODB=$(or $(PLACED_ODB),$(call level_dir,$(1))/results/3_place.odb) \
+	  DESIGN_ODB=$(or $(PLACED_ODB),$(call check_odb,$(1))) \
 	  FLOW_SETTINGS=$(call level_dir,$(1))/checks/placed_settings.txt)
 endef
 

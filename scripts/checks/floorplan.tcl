@@ -479,25 +479,32 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+proc is_inverter {inst} {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
 proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
-# Scan inputs and output ports fed by a net, through buffers
+# Scan inputs and scan_out ports fed by a net, through buffers and
+# inverters, each with the number of inverters on the way. A chain flop that
+# is also a port register reaches its functional port through an inverter,
+# so other output ports do not count as loads.
 proc scan_loads {net} {
   set loads {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
   set seen [dict create]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverters
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getName]]} {
       continue
     }
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend loads [list port [$bterm getName]]
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*\]} [$bterm getName]]} {
+        lappend loads [list port [$bterm getName] $inverters]
       }
     }
     foreach iterm [$net getITerms] {
@@ -506,11 +513,11 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend loads [list flop $inst]
-      } elseif {[is_buffer $inst]} {
+        lappend loads [list flop $inst $inverters]
+      } elseif {[is_buffer $inst] || [is_inverter $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] [expr {$inverters + [is_inverter $inst]}]]
           }
         }
       }
@@ -555,7 +562,7 @@ proc source_port {iterm} {
   return ""
 }
 
-# Chain list written by the stitch
+# Chain table of the same database
 set chains_path [require_file $check [require_env $check SCAN_CHAINS]]
 set listed [dict create]
 set channel [open $chains_path r]
@@ -569,8 +576,8 @@ while {[gets $channel line] >= 0} {
     set listed_level $name
     continue
   }
-  if {[regexp {^chain\s+([0-9]+)\s+(\S+)\s+([0-9]+)\s+(\S+)\s+(\S+)\s*$} $line -> bit domain length first last]} {
-    dict set listed $bit [list $domain $length $first $last]
+  if {[regexp {^chain\s+([0-9]+)\s+(\S+)\s+([0-9]+)\s+(yes|no)\s+(\S+)\s+(\S+)\s*$} $line -> bit domain length inverts first last]} {
+    dict set listed $bit [list $domain $length $inverts $first $last]
     continue
   }
   close $channel
@@ -598,13 +605,15 @@ foreach {bit domain} $plan {
   set net [$port getNet]
   set members {}
   set end ""
+  set inversions 0
   while {1} {
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
       lappend wrong_count "chain $bit forks or stops after [llength $members] flops ([llength $loads] scan loads)"
       break
     }
-    lassign [lindex $loads 0] kind item
+    lassign [lindex $loads 0] kind item inverters
+    incr inversions $inverters
     if {$kind eq "port"} {
       set end $item
       break
@@ -615,6 +624,7 @@ foreach {bit domain} $plan {
     }
     dict set on_chain [$item getName] $bit
     lappend members $item
+    incr inversions
     set net [[$item findITerm QN] getNet]
     if {$net eq "NULL"} {
       lappend wrong_count "chain $bit stops at [$item getName], whose QN is open"
@@ -638,7 +648,7 @@ foreach {bit domain} $plan {
     lappend wrong_count "chain $bit has $disabled flops whose SE does not follow scan_en"
   }
   if {[llength $members] > 0} {
-    dict set traced $bit [list $domain [llength $members] \
+    dict set traced $bit [list $domain [llength $members] [expr {$inversions % 2 ? "yes" : "no"}] \
       [[lindex $members 0] getName] [[lindex $members end] getName]]
   }
 }

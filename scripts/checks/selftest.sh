@@ -28,23 +28,25 @@ mkdir -p "$work"
 # Cases: name, check, expected exit status and the line it must print
 # ============================================================================
 table="
-bank_good           floorplan 0 floorplan: every rule passed
-top_good            floorplan 0 floorplan: every rule passed
-bank_good           vt_share  0 vt_share: every rule passed
-bank_utilization    floorplan 1 FAIL utilization:
-bank_keepout        floorplan 1 FAIL keepout:
-bank_pin_side       floorplan 1 FAIL pin_side:
-bank_pin_facing     floorplan 1 FAIL pin_facing:
-bank_orientation    floorplan 1 FAIL macro_orientation:
-bank_routing_layer  floorplan 1 FAIL routing_layer:
-bank_chain_cover    floorplan 1 FAIL chain_cover:
-bank_chain_balance  floorplan 1 FAIL chain_balance:
-bank_chain_list     floorplan 1 FAIL chain_list:
-bank_settings_line  floorplan 2 ERROR floorplan:
-top_channel         floorplan 1 FAIL channel:
-top_orientation     floorplan 1 FAIL macro_orientation:
-top_chain_domain    floorplan 1 FAIL chain_domain:
-vt_slvt             vt_share  1 FAIL slvt_share:
+bank_good            floorplan 0 floorplan: every rule passed
+top_good             floorplan 0 floorplan: every rule passed
+bank_good            vt_share  0 vt_share: every rule passed
+bank_utilization     floorplan 1 FAIL utilization:
+bank_keepout         floorplan 1 FAIL keepout:
+bank_pin_side        floorplan 1 FAIL pin_side:
+bank_pin_facing      floorplan 1 FAIL pin_facing:
+bank_orientation     floorplan 1 FAIL macro_orientation:
+bank_routing_layer   floorplan 1 FAIL routing_layer:
+bank_chain_cover     floorplan 1 FAIL chain_cover:
+bank_chain_balance   floorplan 1 FAIL chain_balance:
+bank_chain_list      floorplan 1 FAIL chain_list:
+bank_chain_inversion floorplan 1 FAIL chain_list:
+bank_chain_inverter  floorplan 0 floorplan: every rule passed
+bank_settings_line   floorplan 2 ERROR floorplan:
+top_channel          floorplan 1 FAIL channel:
+top_orientation      floorplan 1 FAIL macro_orientation:
+top_chain_domain     floorplan 1 FAIL chain_domain:
+vt_slvt              vt_share  1 FAIL slvt_share:
 "
 
 # ============================================================================

@@ -28,9 +28,10 @@ def read_chains(path, level):
             words = text.split()
             if words[0] == "level" and len(words) == 2:
                 listed_level = words[1]
-            elif words[0] == "chain" and len(words) == 6 and words[1].isdigit() and words[3].isdigit():
-                chains.append({"bit": int(words[1]), "domain": words[2],
-                               "length": int(words[3]), "first": words[4], "last": words[5]})
+            elif (words[0] == "chain" and len(words) == 7 and words[1].isdigit()
+                  and words[3].isdigit() and words[4] in ("yes", "no")):
+                chains.append({"bit": int(words[1]), "domain": words[2], "length": int(words[3]),
+                               "inverts": words[4] == "yes", "first": words[5], "last": words[6]})
             else:
                 fail(f"{path}:{number} is not a chain entry: {text}")
     if listed_level != level:
@@ -80,13 +81,26 @@ def cell_models(cell_dir, out_dir):
     return models
 
 
-# Ties the SI pin of a chain's last flop low, which cuts its last link.
-def cut_link(text, chain):
-    name = chain["last"].replace("\\", "")
+# Text of a flop's instance in the netlist, as start and end offsets
+def instance_span(text, name):
+    name = name.replace("\\", "")
     start = text.find("\\" + name + " ")
     if start < 0:
         fail(f"flop {name} is not in the netlist")
-    end = text.find(";", start)
+    return start, text.find(";", start)
+
+
+# The table must come from the same database as the netlist.
+def check_ends(text, chains):
+    for chain in chains:
+        instance_span(text, chain["first"])
+        instance_span(text, chain["last"])
+
+
+# Ties the SI pin of a chain's last flop low, which cuts its last link.
+def cut_link(text, chain):
+    name = chain["last"].replace("\\", "")
+    start, end = instance_span(text, chain["last"])
     instance = text[start:end]
     cut, count = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", instance)
     if count != 1:
@@ -135,8 +149,9 @@ def testbench(level, ports, chains):
         f"  localparam int CHAINS = {len(chains)};",
         f"  localparam int CYCLES = {cycles};",
         f"  localparam int PATTERN = {PATTERN_BITS};",
-        "  int bit_of    [CHAINS] = '{" + ", ".join(str(c["bit"]) for c in chains) + "};",
-        "  int length_of [CHAINS] = '{" + ", ".join(str(c["length"]) for c in chains) + "};",
+        "  int   bit_of     [CHAINS] = '{" + ", ".join(str(c["bit"]) for c in chains) + "};",
+        "  int   length_of  [CHAINS] = '{" + ", ".join(str(c["length"]) for c in chains) + "};",
+        "  logic inverts_of [CHAINS] = '{" + ", ".join("1'b1" if c["inverts"] else "1'b0" for c in chains) + "};",
         "",
         "  logic [31:0] state   [CHAINS];",
         "  logic        history [CHAINS][CYCLES];",
@@ -156,12 +171,12 @@ def testbench(level, ports, chains):
         "",
         "  // Sample each output, then present the next pattern bit, at the",
         "  // falling edge. After n rising edges a chain of n flops shows bit 0,",
-        "  // inverted once a flop.",
+        "  // inverted when the chain table says that the chain inverts.",
         "  always @(negedge shift_clk) begin",
         "    for (int c = 0; c < CHAINS; c++) begin",
         "      if (cycle >= length_of[c] && cycle < length_of[c] + PATTERN) begin",
         "        seen[c]++;",
-        "        if (scan_out[bit_of[c]] !== (history[c][cycle - length_of[c]] ^ length_of[c][0]))",
+        "        if (scan_out[bit_of[c]] !== (history[c][cycle - length_of[c]] ^ inverts_of[c]))",
         "          misses[c]++;",
         "      end",
         "      state[c] = {state[c][30:0], state[c][31] ^ state[c][21] ^ state[c][1] ^ state[c][0]};",
@@ -175,11 +190,13 @@ def testbench(level, ports, chains):
         "    if (cycle == CYCLES - 1) begin",
         "      for (int c = 0; c < CHAINS; c++) begin",
         "        if (misses[c] != 0 || seen[c] != PATTERN)",
-        "          $error(\"scan shift: chain %0d (%0d flops): %0d of %0d pattern bits wrong\",",
-        "                 bit_of[c], length_of[c], misses[c], seen[c]);",
+        "          $error(\"scan shift: chain %0d (%0d flops, %0s): %0d of %0d pattern bits wrong\",",
+        "                 bit_of[c], length_of[c], inverts_of[c] ? \"inverting\" : \"not inverting\",",
+        "                 misses[c], seen[c]);",
         "        else",
-        "          $display(\"scan shift: chain %0d (%0d flops): %0d pattern bits out after %0d cycles\",",
-        "                   bit_of[c], length_of[c], seen[c], length_of[c]);",
+        "          $display(\"scan shift: chain %0d (%0d flops, %0s): %0d pattern bits out after %0d cycles\",",
+        "                   bit_of[c], length_of[c], inverts_of[c] ? \"inverting\" : \"not inverting\",",
+        "                   seen[c], length_of[c]);",
         "      end",
         "      $finish;",
         "    end",
@@ -207,6 +224,7 @@ def main():
 
     chains = read_chains(args.chains, args.level)
     text, ports = read_ports(args.netlist, args.level)
+    check_ends(text, chains)
     os.makedirs(args.out, exist_ok=True)
 
     netlist = args.netlist

@@ -109,8 +109,10 @@ def write_case(case, layout=None, settings=None, chains=None):
         with open(os.path.join(folder, "chains.txt"), "w") as out:
             out.write(banner("chains.txt", "scan chain list"))
             out.write(f"level {level}\n")
-            for bit, domain, members in entries:
-                out.write(f"chain  {bit:<4} {domain:<6} {len(members):7d}  {members[0]} {members[-1]}\n")
+            for bit, domain, members, *inversion in entries:
+                inverts = inversion[0] if inversion else len(members) % 2 == 1
+                out.write(f"chain  {bit:<4} {domain:<6} {len(members):7d}  {'yes' if inverts else 'no':<7}  "
+                          f"{members[0]} {members[-1]}\n")
 
 
 # Wires chains of named flops between their scan ports
@@ -232,6 +234,22 @@ def bank_cases():
     wrong = copy.deepcopy(chains)
     wrong[2] = (2, "clk", ["scan_flop_2_0", "scan_flop_2_0", "scan_flop_2_1"])
     write_case("bank_chain_list", good(), BANK_SETTINGS, ("tue_bank", wrong))
+
+    # Chain 0 holds two flops, so it does not invert.
+    wrong = copy.deepcopy(chains)
+    wrong[0] = (0, "clk", chains[0][2], True)
+    write_case("bank_chain_inversion", good(), BANK_SETTINGS, ("tue_bank", wrong))
+
+    # An inverter in the link of chain 1 makes it invert.
+    layout = good()
+    layout.component("link_inverter", "INVx1_ASAP7_75t_R", um(11.448), um(1.08) + 40 * ROW_HEIGHT)
+    layout.disconnect("scan_flop_1_1", "SI")
+    layout.connect("chain_1_0", "link_inverter", "A")
+    layout.connect("chain_1_inverted", "link_inverter", "Y")
+    layout.connect("chain_1_inverted", "scan_flop_1_1", "SI")
+    inverted = copy.deepcopy(chains)
+    inverted[1] = (1, "clk", chains[1][2], True)
+    write_case("bank_chain_inverter", layout, BANK_SETTINGS, ("tue_bank", inverted))
 
     write_case("bank_settings_line", good(), None, ("tue_bank", chains))
     with open(os.path.join(HERE, "bank_settings_line", "settings.txt"), "w") as out:
