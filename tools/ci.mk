@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# ci.mk : equivalence of the placed levels against their RTL
+# ci.mk : equivalence checks and four-state simulation
 # ----------------------------------------------------------------------------
 
 # The targets here must not become the default goal of the including file.
@@ -54,5 +54,17 @@ sim-four-state:
 	done < $(SIM_DIR)/runs.txt; \
 	[ -s $(SIM_DIR)/runs.txt ] || { echo "FAIL four-state: no run listed"; failed=1; }; \
 	exit $$failed
+
+.DEFAULT_GOAL := $(ci_previous_goal)
+
+# ============================================================================
+# Equivalence of the patched top
+# ============================================================================
+# $(call equiv_eco,LEVEL,DATABASE[,--changed]) proves a patched database equal
+# to the level's synthesis in functional mode.
+ci_previous_goal := $(.DEFAULT_GOAL)
+
+equiv_eco = BUILD_DIR=$(abspath $(BUILD_DIR)) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
+  EQUIV_WALL=$(EQUIV_WALL) bash tools/equiv_eco.sh $(1) $(2) $(3)
 
 .DEFAULT_GOAL := $(ci_previous_goal)
