@@ -179,21 +179,154 @@ route-$(1): grt-$(1)
 	  $(call level_dir,$(1))/results/5_2_route.odb,\
 	  $$(call flow,$(1)) do-5_2_route)
 
-finish-$(1): route-$(1) $(if $(filter tue_top,$(1)),$(addprefix finish-,$(PARTITIONS)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# The partitions are finished from their own routing. The top of release
+# 1.1 is finished by the ECO on release 1.0's routed top (below).
+define finish_rules
+finish-$(1): route-$(1)
 	$$(call stage,$(1),finish,route,\
-	  $$(call layout_files,$(1)) $(if $(filter tue_top,$(1)),$(partition_gds)),\
+	  $$(call layout_files,$(1)),\
 	  $$(call pnr_settings,$(1)),\
 	  $(addprefix $(call level_dir,$(1))/results/6_final,.odb .def .v .spef .gds),\
 	  $$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call finish_rules,$(level))))
 
 .PHONY: cts route finish
 cts:    $(addprefix cts-,$(LEVELS))
 route:  $(addprefix route-,$(LEVELS))
 finish: $(addprefix finish-,$(LEVELS))
+
+# ============================================================================
+# Release 1.0 top, the base of the ECO
+# ============================================================================
+# Release 1.0's top is built again by release 1.0's own Makefile, from the
+# sources of the release commit, against this build's partitions, which the
+# release has not changed. The partitions' views and the base's database,
+# DEF, netlist and GDS must equal the closure run's (P22), whose SHA-256
+# stand in flow/eco/release_1_0.sha256.
+BASE_COMMIT := 5336e039e9e1684541d79aa0b667e8e6ebbb0438
+BASE_DIR     = $(abspath $(BUILD_DIR))/base
+BASE_SOURCE  = $(BASE_DIR)/source
+BASE_RESULTS = $(BASE_DIR)/tue_top/results
+
+.PHONY: base-source base-tue_top
+base-source:
+	@rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE)
+	@git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE) \
+	  && [ -f $(BASE_SOURCE)/designs/tue_top.json ] \
+	  || { echo "ERROR: the sources of release 1.0 ($(BASE_COMMIT)) cannot be read from git"; exit 1; }
+	@echo "base: release 1.0 sources of $(BASE_COMMIT) in $(BASE_SOURCE)"
+
+base-tue_top: base-source $(addprefix finish-,$(PARTITIONS)) $(addprefix abstract-,$(PARTITIONS))
+	@for block in $(PARTITIONS); do ln -sfn $(abspath $(BUILD_DIR))/$$block $(BASE_DIR)/$$block; done
+	MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_SOURCE) BUILD_DIR=$(BASE_DIR) THREADS=$(THREADS) \
+	  $(foreach block,$(PARTITIONS),-o finish-$(block) -o abstract-$(block)) finish-tue_top
+	@set -o pipefail; $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
+	  --list flow/eco/release_1_0.sha256 | grep -v '^PASS'
+
+# The comparison must fail on a list with one wrong hash.
+.PHONY: release-files-selftest
+release-files-selftest:
+	@mkdir -p $(BASE_DIR)
+	@sed '0,/^[0-9a-f]\{64\}/s//0000000000000000000000000000000000000000000000000000000000000000/' \
+	  flow/eco/release_1_0.sha256 > $(BASE_DIR)/release_selftest.sha256
+	@if $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
+	     --list $(BASE_DIR)/release_selftest.sha256 > $(BASE_DIR)/release_selftest.log 2>&1; then \
+	  echo "ERROR release-files-selftest: a wrong hash went unnoticed"; exit 1; \
+	else grep -m1 '^FAIL' $(BASE_DIR)/release_selftest.log; echo "release-files-selftest: the wrong hash was found"; fi
+
+# ============================================================================
+# Functional ECO of the top
+# ============================================================================
+# Release 1.1's top is release 1.0's routed top with the cones of the
+# changed compare points replaced. Each step saves its database under
+# build/tue_top/eco and the finished top goes to build/tue_top/results.
+#   eco-compare   compare points that differ between the two syntheses, the
+#                 patch, and the frozen list of removed cells held to the one
+#                 in signoff/tue_top.toml
+#   eco-patch     cones replaced, new registers on the scan chains
+#   eco-equiv     patched netlist proved equal to the new synthesis
+#   eco-place     new cells placed with every other cell locked
+#   eco-repair    setup and hold repair on the changed nets only
+#   eco-route     incremental routing and fill
+#   finish-tue_top  extraction, reports, GDS and the chain table
+ECO_DIR    = $(call level_dir,tue_top)/eco
+ECO_WINDOW ?= 4
+eco_scripts = scripts/eco/compare.py scripts/eco/netlist.py scripts/eco/logic.py
+eco_flow = ECO_DIR=$(ECO_DIR) ECO_BASE_RESULTS=$(BASE_RESULTS) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+  ECO_WINDOW=$(ECO_WINDOW) $(call flow,tue_top) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) run
+eco_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
+  $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef)
+
+.PHONY: eco-compare eco-patch eco-equiv eco-equiv-selftest eco-place eco-repair eco-route
+eco-compare: base-tue_top synth-tue_top
+	$(call stage,tue_top,eco_compare,synth,\
+	  $(BASE_DIR)/tue_top/synth/synth.v $(BASE_RESULTS)/6_final.v $(eco_scripts) signoff/tue_top.toml,\
+	  $(FLOW_HOME),\
+	  $(ECO_DIR)/patch.tcl,\
+	  mkdir -p $(ECO_DIR) && $(PYTHON) scripts/eco/compare.py --top tue_top \
+	    $(addprefix --lef ,$(eco_lefs)) \
+	    $$(sed -n 's/^SLOW_LIB_FILES: //p' $(call level_dir,tue_top)/synth/flow.vars | xargs -n1 printf -- '--liberty %s ') \
+	    --base-synth $(BASE_DIR)/tue_top/synth/synth.v --new-synth $(call level_dir,tue_top)/synth/synth.v \
+	    --base-layout $(BASE_RESULTS)/6_final.v --frozen signoff/tue_top.toml --out $(ECO_DIR))
+
+eco-patch: eco-compare
+	$(call stage,tue_top,eco_patch,eco_compare,\
+	  flow/eco/patch.tcl $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(call config_files,tue_top),\
+	  $(call pnr_settings,tue_top),\
+	  $(ECO_DIR)/1_patch.odb,\
+	  cp $(BASE_RESULTS)/6_final.sdc $(ECO_DIR)/base.sdc && $(call eco_flow,patch))
+
+eco-equiv: eco-patch
+	$(call stage,tue_top,eco_equiv,eco_patch,\
+	  tools/equiv_eco.sh tools/equiv_eco.yaml scripts/equiv_netlist.tcl,\
+	  $(EQCHECK),\
+	  $(ECO_DIR)/equiv/report.json,\
+	  $(call equiv_eco,tue_top,$(ECO_DIR)/1_patch.odb))
+
+# The same proof must fail on a copy with one gate changed.
+eco-equiv-selftest: eco-patch
+	@$(call equiv_eco,tue_top,$(ECO_DIR)/1_patch.odb,--changed)
+
+eco-place: eco-equiv
+	$(call stage,tue_top,eco_place,eco_equiv,\
+	  flow/eco/place.tcl $(call config_files,tue_top),\
+	  $(call pnr_settings,tue_top) window=$(ECO_WINDOW),\
+	  $(ECO_DIR)/2_place.odb,\
+	  $(call eco_flow,place))
+
+eco-repair: eco-place
+	$(call stage,tue_top,eco_repair,eco_place,\
+	  flow/eco/repair.tcl flow/scripts/stage_report.tcl $(call config_files,tue_top),\
+	  $(call pnr_settings,tue_top),\
+	  $(ECO_DIR)/3_repair.odb,\
+	  $(call eco_flow,repair))
+
+eco-route: eco-repair
+	$(call stage,tue_top,eco_route,eco_repair,\
+	  flow/eco/route.tcl $(call config_files,tue_top),\
+	  $(call pnr_settings,tue_top),\
+	  $(call level_dir,tue_top)/results/6_1_fill.odb,\
+	  $(call eco_flow,route))
+
+finish-tue_top: eco-route $(addprefix finish-,$(PARTITIONS))
+	$(call stage,tue_top,finish,eco_route,\
+	  $(call layout_files,tue_top) $(partition_gds) scripts/scan_chains.tcl,\
+	  $(call pnr_settings,tue_top),\
+	  $(addprefix $(call level_dir,tue_top)/results/6_final,.odb .def .v .spef .gds),\
+	  cp $(ECO_DIR)/base.sdc $(call level_dir,tue_top)/results/6_1_fill.sdc && \
+	  cp $(ECO_DIR)/base.sdc $(call level_dir,tue_top)/results/6_final.sdc && \
+	  $(call flow,tue_top) do-6_report do-gds && \
+	  cat $(ECO_DIR)/cells_patch.txt $(ECO_DIR)/cells_repair.txt | grep -v '^#' > $(ECO_DIR)/cells_added.txt && \
+	  mkdir -p $(call level_dir,tue_top)/scan && \
+	  DESIGN_ODB=$(call level_dir,tue_top)/results/6_final.odb CHAINS=$(call level_dir,tue_top)/scan/chains_eco.txt \
+	    $(call layout_script,scripts/scan_chains.tcl))
 
 # ============================================================================
 # Partition abstracts
@@ -399,7 +532,8 @@ scan-shift: place-tue_bank place-tue_norm finish-tue_top
 	    scan-shift scan-shift-cut LEVEL=$$level SCAN_ODB=$$odb || exit 1; \
 	done
 
-signoff: signoff-tue_top views-order views-order-selftest flat-timing clock-tree scan-shift sim-four-state
+signoff: signoff-tue_top views-order views-order-selftest flat-timing clock-tree scan-shift sim-four-state \
+  eco-equiv-selftest release-files-selftest
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  CHECK_ODB_tue_top=$(SCAN_ODB_tue_top) \
 	  selftest $(addprefix check-,$(LEVELS)) $(addprefix check-placed-,$(LEVELS))
