@@ -258,7 +258,7 @@ release-files-selftest:
 #   finish-tue_top  extraction, reports, GDS and the chain table
 ECO_DIR    = $(call level_dir,tue_top)/eco
 ECO_WINDOW ?= 4
-eco_scripts = scripts/eco/compare.py scripts/eco/netlist.py scripts/eco/logic.py
+eco_scripts = scripts/eco/compare.py scripts/eco/netlist.py scripts/eco/logic.py scripts/eco/frozen_list.py
 eco_flow = ECO_DIR=$(ECO_DIR) ECO_BASE_RESULTS=$(BASE_RESULTS) ECO_PATCH=$(ECO_DIR)/patch.tcl \
   ECO_WINDOW=$(ECO_WINDOW) $(call flow,tue_top) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) run
 eco_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
@@ -274,7 +274,18 @@ eco-compare: base-tue_top synth-tue_top
 	    $(addprefix --lef ,$(eco_lefs)) \
 	    $$(sed -n 's/^SLOW_LIB_FILES: //p' $(call level_dir,tue_top)/synth/flow.vars | xargs -n1 printf -- '--liberty %s ') \
 	    --base-synth $(BASE_DIR)/tue_top/synth/synth.v --new-synth $(call level_dir,tue_top)/synth/synth.v \
-	    --base-layout $(BASE_RESULTS)/6_final.v --frozen signoff/tue_top.toml --out $(ECO_DIR))
+	    --base-layout $(BASE_RESULTS)/6_final.v --out $(ECO_DIR) && \
+	  $(PYTHON) scripts/eco/frozen_list.py --removed $(ECO_DIR)/cells_removed.txt --config signoff/tue_top.toml)
+
+# The except list check must fail on a configuration that lacks one cell.
+.PHONY: frozen-list-selftest
+frozen-list-selftest:
+	@if $(PYTHON) scripts/eco/frozen_list.py --removed tests/cases/eco/cells_removed.txt \
+	     --config tests/cases/eco/missing_cell.toml > /dev/null 2>&1; then \
+	  echo "ERROR frozen-list-selftest: a missing cell went unnoticed"; exit 1; \
+	fi
+	@$(PYTHON) scripts/eco/frozen_list.py --removed tests/cases/eco/cells_removed.txt --config tests/cases/eco/complete.toml
+	@echo "frozen-list-selftest: the missing cell was found"
 
 eco-patch: eco-compare
 	$(call stage,tue_top,eco_patch,eco_compare,\
@@ -533,7 +544,7 @@ scan-shift: place-tue_bank place-tue_norm finish-tue_top
 	done
 
 signoff: signoff-tue_top views-order views-order-selftest flat-timing clock-tree scan-shift sim-four-state \
-  eco-equiv-selftest release-files-selftest
+  eco-equiv-selftest release-files-selftest frozen-list-selftest
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  CHECK_ODB_tue_top=$(SCAN_ODB_tue_top) \
 	  selftest $(addprefix check-,$(LEVELS)) $(addprefix check-placed-,$(LEVELS))

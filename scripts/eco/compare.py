@@ -7,7 +7,6 @@ import argparse
 import os
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, NetlistError, read_lef_pins, fail  # noqa: E402
@@ -96,7 +95,6 @@ def main():
     parser.add_argument("--base-synth", required=True)
     parser.add_argument("--new-synth", required=True)
     parser.add_argument("--base-layout", required=True)
-    parser.add_argument("--frozen", help="sign-off configuration whose [frozen] except list must match")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -300,20 +298,6 @@ def main():
         handle.write("# cells_removed.txt : routed base cells of the replaced cones, written by compare.py\n")
         for name in removed:
             handle.write(name + "\n")
-
-    # The sign-off configuration lists the removed cells by name; its
-    # patterns (fill cells) are not cells of the cones.
-    if args.frozen:
-        with open(args.frozen, "rb") as handle:
-            listed = tomllib.load(handle).get("frozen", {}).get("except", [])
-        named = {name for name in listed if "*" not in name and "?" not in name}
-        missing = sorted(set(removed) - named)
-        extra = sorted(named - set(removed))
-        if missing or extra:
-            fail(f"[frozen] except in {args.frozen} does not list the removed cells: "
-                 f"{len(missing)} missing ({' '.join(missing[:5])}), {len(extra)} not removed "
-                 f"({' '.join(extra[:5])}); the list is in {args.out}/cells_removed.txt")
-        print(f"eco compare: [frozen] except in {args.frozen} lists the {len(removed)} removed cells")
 
     counts = {reason: sum(1 for _, why in changed if why == reason) for reason in ("new", "differs", "removed")}
     print(f"eco compare: {len(base_points)} points in the base, {len(new_points)} in the new synthesis")
