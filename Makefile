@@ -339,6 +339,12 @@ finish-tue_top: eco-route $(addprefix finish-,$(PARTITIONS))
 	  DESIGN_ODB=$(call level_dir,tue_top)/results/6_final.odb CHAINS=$(call level_dir,tue_top)/scan/chains_eco.txt \
 	    $(call layout_script,scripts/scan_chains.tcl))
 
+# Worst paths through the ECO's cells, on the flow's extraction
+.PHONY: eco-paths
+eco-paths: finish-tue_top
+	@$(call eco_flow,paths) > $(ECO_DIR)/paths.log 2>&1; status=$$?; \
+	grep -E '^eco paths|ERROR' $(ECO_DIR)/paths.log || tail -n 20 $(ECO_DIR)/paths.log; exit $$status
+
 # ============================================================================
 # Partition abstracts
 # ============================================================================
@@ -476,15 +482,15 @@ views-order-selftest: $(addprefix abstract-,$(PARTITIONS))
 	@BUILD_DIR=$(abspath $(BUILD_DIR)) PYTHON=$(PYTHON) scripts/views_order_selftest.sh
 
 # Hold repair to ECO_HOLD_MARGIN ps as an ECO on a finished level, routed
-# incrementally into build/LEVEL/eco. It leaves the level's own results as
+# incrementally into build/LEVEL/eco_hold. It leaves the level's own results as
 # they are, so the sign-off runs are not affected: it shows whether such an
 # edit routes, and at what cost.
 ECO_HOLD_MARGIN ?= 15
 .PHONY: $(addprefix eco-hold-,$(LEVELS))
 $(addprefix eco-hold-,$(LEVELS)): eco-hold-%: finish-%
-	@mkdir -p $(call level_dir,$*)/eco
-	@log=$(call level_dir,$*)/eco/eco.log; echo "$* eco: running, log $$log"; \
-	ECO_DIR=$(call level_dir,$*)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
+	@mkdir -p $(call level_dir,$*)/eco_hold
+	@log=$(call level_dir,$*)/eco_hold/eco.log; echo "$* eco: running, log $$log"; \
+	ECO_DIR=$(call level_dir,$*)/eco_hold ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
 	  $(call flow,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco run \
 	  > $$log 2>&1; status=$$?; \
 	grep -E '^eco |^\[(ERROR|WARNING) FLW' $$log || tail -n 20 $$log; exit $$status
