@@ -581,17 +581,18 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# GDS, LEF, Liberty of each corner, netlist, SPEF and one SDC a mode of every
-# level, in one folder a level, the LEF and Liberty from the routed abstracts.
-# The SPEF is sign-off's own extraction, which serves every corner, because
-# timing on the layout flow's parasitics differs from sign-off's by more than
-# the check allows. Each SDC is written by OpenSTA from the committed
-# constraints on these views. Its port budgets count from the one register
-# whose arrival lies nearest, at every corner, to that of the register that
-# sign-off's constraints of the mode name there. The check then times every
-# level, mode and corner with its SDC alone and holds it to sign-off's slack
-# within 1 ps, and only then is the manifest written. The sign-off runs of
-# every level (make signoff) must come first.
+# GDS, LEF, Liberty of each corner, netlist, SPEF, the scan chain table
+# traced from the final database and one SDC a mode and corner of every
+# level, in one folder a level, the LEF and Liberty from the routed abstracts. The SPEF is sign-off's own extraction, which serves every
+# corner, because timing on the layout flow's parasitics differs from
+# sign-off's by more than the check allows. Each SDC is written by OpenSTA
+# from the committed constraints on these views with its corner alone loaded.
+# Its port budgets count from the register that sign-off's constraints of the
+# same mode and corner name, because sign-off picks a register for each corner
+# and no one register stays within 1 ps of all three on every layout. The
+# check then times every level, mode and corner with its own SDC and holds it
+# to sign-off's slack within 1 ps, and only then is the manifest written. The
+# sign-off runs of every level (make signoff) must come first.
 HANDOFF_DIR         = $(abspath $(BUILD_DIR))/handoff
 HANDOFF_WORK        = $(abspath $(BUILD_DIR))/handoff_check
 HANDOFF_SIGNOFF     = $(abspath $(BUILD_DIR))/signoff
@@ -633,19 +634,21 @@ handoff-views-$(1): abstract-$(1) handoff-libs $(if $(filter tue_top,$(1)),$(add
 	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SPEF_CORNER).spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $(call level_dir,$(1))/abstract/$(1).lef \
 	   $(foreach corner,$(HANDOFF_CORNERS),$(call level_dir,$(1))/abstract/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	DESIGN_ODB=$(call level_dir,$(1))/results/6_final.odb CHAINS=$(HANDOFF_DIR)/$(1)/$(1)_chains.txt \
+	  $(call layout_script,scripts/scan_chains.tcl) > $(HANDOFF_WORK)/$(1)/chains.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_WORK)/$(1)/chains.log; exit 1; }
 	@commit=$$$$($(PYTHON) scripts/handoff/manifest.py --commit) || exit 1; \
 	for mode in $(HANDOFF_MODES); do \
-	  log=$(HANDOFF_WORK)/$(1)/write_$$$$mode.log; \
-	  LEVEL=$(1) MODE=$$$$mode COMMIT=$$$$commit SDC=$(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),\
+	  log=$(HANDOFF_WORK)/$(1)/write_$$$${mode}_$(corner).log; \
+	  LEVEL=$(1) MODE=$$$$mode CORNER=$(corner) COMMIT=$$$$commit SDC=$(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
 	  NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
-	  SLOW_LIBS="$$$$(cat $(HANDOFF_WORK)/slow.libs) $(call handoff_partition_libs,$(1),slow)" \
-	  TYPICAL_LIBS="$$$$(cat $(HANDOFF_WORK)/typical.libs) $(call handoff_partition_libs,$(1),typical)" \
-	  FAST_LIBS="$$$$(cat $(HANDOFF_WORK)/fast.libs) $(call handoff_partition_libs,$(1),fast)" \
-	  SIGNOFF_SDCS="$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SIGNOFF)/$(1)/timing/$$$$mode/$(handoff_signoff_corner_$(corner))/effective.sdc)" \
-	  OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc \
+	  LIBS="$$$$(cat $(HANDOFF_WORK)/$(corner).libs) $(call handoff_partition_libs,$(1),$(corner))" \
+	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$$$$mode/$(handoff_signoff_corner_$(corner))/effective.sdc \
+	  OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$$${mode}_$(corner).sdc \
 	    sta -no_init -exit scripts/handoff/write_sdc.tcl > $$$$log 2>&1; \
 	  status=$$$$?; grep -E '^(PASS|FAIL) ' $$$$log || tail -n 20 $$$$log; \
-	  [ $$$$status -eq 0 ] || exit 1; \
+	  [ $$$$status -eq 0 ] || exit 1;) \
 	done
 endef
 

@@ -30,21 +30,22 @@ against sign-off (section 1.1) and, if they pass, writes
 ``build/handoff/MANIFEST.txt``, which lists each file with its size, its
 SHA-256 and the commit it was built from, marked ``-dirty`` when tracked
 files differed from that commit. The views are build outputs and are never
-committed. The table below lists the views of each level.
+committed. The table below lists the views of each level. CORNER stands for
+``slow``, ``typical`` or ``fast``, so each level has six SDCs.
 
-===========  ======================  ===========================  ==========================================
-View         File                    Corner or mode               Use
-===========  ======================  ===========================  ==========================================
-layout       ``LEVEL.gds``           all                          placement in the chip, DRC and LVS
-abstract     ``LEVEL.lef``           all                          floorplan and routing of the chip
-timing       ``LEVEL_slow.lib``      SS, 0.63 V, 100 C            setup
-timing       ``LEVEL_typical.lib``   TT, 0.70 V, 25 C             power and clock slew
-timing       ``LEVEL_fast.lib``      FF, 0.77 V, 0 C              hold
-netlist      ``LEVEL.v``             all                          final netlist after routing
-parasitics   ``LEVEL.spef``          all corners                  sign-off's extraction of the final layout
-constraints  ``LEVEL_func.sdc``      ``func``                     block timing in functional mode
-constraints  ``LEVEL_shift.sdc``     ``shift``                    block timing in scan shift
-===========  ======================  ===========================  ==========================================
+===========  ============================  ===========================  ==========================================
+View         File                          Corner or mode               Use
+===========  ============================  ===========================  ==========================================
+layout       ``LEVEL.gds``                 all                          placement in the chip, DRC and LVS
+abstract     ``LEVEL.lef``                 all                          floorplan and routing of the chip
+timing       ``LEVEL_slow.lib``            SS, 0.63 V, 100 C            setup
+timing       ``LEVEL_typical.lib``         TT, 0.70 V, 25 C             power and clock slew
+timing       ``LEVEL_fast.lib``            FF, 0.77 V, 0 C              hold
+netlist      ``LEVEL.v``                   all                          final netlist after routing
+parasitics   ``LEVEL.spef``                all corners                  sign-off's extraction of the final layout
+constraints  ``LEVEL_func_CORNER.sdc``     ``func`` at CORNER only      block timing in functional mode
+constraints  ``LEVEL_shift_CORNER.sdc``    ``shift`` at CORNER only     block timing in scan shift
+===========  ============================  ===========================  ==========================================
 
 The chip needs the views of ``tue_top`` only. Its GDS contains the layouts
 of the partitions. The partitions' views are delivered as well, because the
@@ -56,17 +57,23 @@ kit gives one set of RC rules for the slow and the fast corner.
 Each SDC is self-contained, so it reads no other file and needs no script of
 the project or of the sign-off command. It is written by OpenSTA's
 ``write_sdc`` from the committed constraints in its mode, on the final
-netlist and SPEF with propagated clocks. It creates the mode's clocks and
-sets the units, case analysis, drivers, loads, derates and exceptions, each
-exception with the reason that the constraints give for it. Every port
-budget is a number of ps counted from the clock arrival at one named
-register of the level. Sign-off counts the budgets of each corner from the
-register nearest the mean clock arrival at that corner, and one SDC must
-serve every corner, so the hand-off names the register whose early and late
-arrivals lie nearest to those of sign-off's registers at all corners. The
-SDC's header names it, gives its arrivals beside those of sign-off's
-registers, and states the largest difference, which bounds the error that
-the choice adds to any port path.
+netlist and SPEF with propagated clocks and with the Liberty files of its
+own corner alone. It creates the mode's clocks and sets the units, case
+analysis, drivers, loads, derates and exceptions, each exception with the
+reason that the constraints give for it. Every port budget is a number of
+ps counted from the clock arrival at one named register of the level.
+Sign-off picks that register at each corner on its own, as the one nearest
+the mean clock arrival there, and each SDC names the register that
+sign-off's constraints of its mode and corner name. Its header gives that
+register's early and late arrival at the corner. An SDC therefore holds
+only at its own corner and must be read with the Liberty view of the same
+corner (``tue_top_func_fast.sdc`` with ``tue_top_fast.lib``).
+
+Release 1.0 delivered one SDC a mode, which named one register for all three
+corners, the one whose arrivals lay nearest to those of sign-off's
+registers. Its agreement with sign-off depended on the layout. It was
+within 0.454 ps on P22, but 1.202 ps off in the top's ``func`` setup at FF
+on P20, where no register of the top came closer.
 
 1.1 Constraint check
 --------------------
@@ -74,15 +81,51 @@ the choice adds to any port path.
 Every level is timed in each mode at each corner that its sign-off run
 reports, with OpenSTA reading only the level's netlist, its SPEF, the
 Liberty files of the corner (at the top, the partitions' hand-off views) and
-the one hand-off SDC. The worst setup and hold slack must lie within 1 ps of
-the sign-off run's figures in ``build/signoff/LEVEL/report.json``. A missing
-view or figure, an SDC that reads a file, a line that the timer does not
+the hand-off SDC of that mode and corner. Two rules must hold:
+
+- The worst setup and hold slack lie within 1 ps of the sign-off run's
+  figures in ``build/signoff/LEVEL/report.json``.
+- The SDC counts its budgets from the registers that sign-off's constraints
+  of the same mode and corner name (``effective.sdc`` under
+  ``build/signoff/LEVEL/timing``).
+
+The second rule is needed because the registers near the mean arrival lie
+close together. The bank's slow SDC with the typical corner's register still
+times within 0.001 ps of sign-off (``make handoff-selftest`` on P22),
+because the check compares only the worst slack of each level, mode and
+corner, and a wrong budget on a port path that is not the worst does not
+show in it. Sign-off must report exactly one corner for each of the three
+SDCs of a mode. A missing view, SDC, corner or figure, an SDC that reads a
+file, an SDC that serves no mode and corner, a line that the timer does not
 accept, a crash or a time-out fails the check. ``make handoff-check`` runs
 the check alone, and its result is written to
 ``build/handoff_check/check.txt``, one line a level, mode and corner with
 both figures and their difference, then a PASS or FAIL line.
 ``make handoff-selftest`` applies the bad inputs of ``tests/cases/handoff``
 to the bank's views and passes only when the check rejects each of them.
+
+The table below gives the largest difference from sign-off's slack, setup
+or hold, in either mode, with one SDC a mode as in release 1.0 and with one
+SDC a mode and corner. Both figures come from ``make handoff`` on the
+layouts of P22, checked against the sign-off runs S13 to S15, and are
+rounded to 0.001 ps as sign-off's figures are.
+
+============  ======  ===================  ===============================
+Level         Corner  One SDC a mode (ps)  One SDC a mode and corner (ps)
+============  ======  ===================  ===============================
+``tue_bank``  SS      0.001                0.000
+``tue_bank``  TT      0.431                0.000
+``tue_bank``  FF      0.032                0.000
+``tue_norm``  SS      0.142                0.000
+``tue_norm``  TT      0.184                0.001
+``tue_norm``  FF      0.167                0.000
+``tue_top``   SS      0.433                0.000
+``tue_top``   TT      0.454                0.000
+``tue_top``   FF      0.301                0.000
+============  ======  ===================  ===============================
+
+Because each SDC counts from sign-off's own registers, the choice of register
+adds no error on any layout. The SDCs of each corner were not built for P20.
 
 The timing views are written without input drivers and with zero source
 latency on the clocks, so the chip's own drivers and tree apply. Each view

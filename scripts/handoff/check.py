@@ -18,6 +18,7 @@ TIMING_SCRIPT = Path(__file__).resolve().parent / "check_timing.tcl"
 
 # Sign-off names the ASAP7 corners after the kit's Liberty files.
 ROLES = {"SS": "slow", "WC": "slow", "TT": "typical", "TC": "typical", "FF": "fast", "BC": "fast"}
+CORNERS = ["slow", "typical", "fast"]
 
 VIEWS = ["{level}.gds", "{level}.lef", "{level}_slow.lib", "{level}_typical.lib", "{level}_fast.lib",
          "{level}.v", "{level}.spef"]
@@ -28,6 +29,8 @@ FORBIDDEN = [
     (re.compile(r"\benv\s*\("), "reads the environment"),
     (re.compile(r"(^|[\s{\[\"])/[A-Za-z_.]"), "names a path outside the hand-off folder"),
 ]
+
+REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]*)\}\][^\n]*-reference_pin \[get_pins \{([^}]*)\}\]")
 
 
 def parse_arguments():
@@ -86,6 +89,33 @@ def scan_sdc(path):
     return problems
 
 
+def references(path):
+    """Register that each clock's port budgets count from, as the SDC names it."""
+    found = {}
+    for line in path.read_text().splitlines():
+        if line.lstrip().startswith("#"):
+            continue
+        for clock, pin in REFERENCE.findall(line):
+            found.setdefault(clock, set()).add(pin)
+    return found
+
+
+def compare_references(handoff_sdc, signoff_sdc, corner):
+    """Every way in which the hand-off SDC counts its budgets from other registers than sign-off."""
+    ours = references(handoff_sdc)
+    theirs = references(signoff_sdc)
+    if not theirs:
+        return [f"{signoff_sdc} names no reference register"]
+    problems = []
+    for clock in sorted(set(ours) | set(theirs)):
+        mine = sorted(ours.get(clock, ()))
+        signoff = sorted(theirs.get(clock, ()))
+        if mine != signoff:
+            problems.append(f"{handoff_sdc.name} counts {clock} from {' '.join(mine) or 'no register'}, "
+                            f"sign-off's {corner} constraints from {' '.join(signoff) or 'no register'}")
+    return problems
+
+
 def signoff_figures(report_path, modes, partial):
     """Pairs of (mode, corner) with their sign-off setup and hold slack in ps."""
     report = json.loads(report_path.read_text())
@@ -114,7 +144,7 @@ def signoff_figures(report_path, modes, partial):
     return report, pairs
 
 
-def time_level(arguments, level, mode, corner, libraries):
+def time_level(arguments, level, mode, corner, role, libraries):
     """Worst setup and hold slack in ps under the hand-off SDC alone, or an error."""
     folder = arguments.handoff / level
     log = arguments.work / level / f"{mode}_{corner}.log"
@@ -123,7 +153,7 @@ def time_level(arguments, level, mode, corner, libraries):
                        LEVEL=level,
                        NETLIST=str(folder / f"{level}.v"),
                        SPEF=str(folder / f"{level}.spef"),
-                       SDC=str(folder / f"{level}_{mode}.sdc"),
+                       SDC=str(folder / f"{level}_{mode}_{role}.sdc"),
                        LIBS=" ".join(libraries))
     environment.pop("SIGNOFF_MODE", None)
     command = [arguments.sta, "-no_init", "-no_splash", "-exit", str(TIMING_SCRIPT)]
@@ -167,15 +197,16 @@ def main():
     runs = []
     for level in arguments.levels:
         folder = arguments.handoff / level
-        names = [name.format(level=level) for name in VIEWS] + [f"{level}_{mode}.sdc" for mode in arguments.modes]
+        sdcs = [f"{level}_{mode}_{corner}.sdc" for mode in arguments.modes for corner in CORNERS]
+        names = [name.format(level=level) for name in VIEWS] + sdcs
         missing = [name for name in names if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
         if missing:
             errors.append(f"handoff_check level={level} error=\"missing or empty: {' '.join(missing)}\"")
             continue
 
         problems = []
-        for mode in arguments.modes:
-            problems += scan_sdc(folder / f"{level}_{mode}.sdc")
+        for name in sdcs:
+            problems += scan_sdc(folder / name)
         for problem in problems:
             errors.append(f"handoff_check level={level} error=\"{problem}\"")
 
@@ -196,13 +227,35 @@ def main():
             errors.append(f"handoff_check level={level} error=\"sign-off read another {constraints}\"")
             continue
 
+        # An SDC of another name would be taken for a view of this delivery.
+        reported = {match.group(1) for key in report["figures"]
+                    if (match := re.fullmatch(r"setup_slack_(.+)_[A-Za-z0-9]+_ns", key))}
+        known = {f"{level}_{mode}_{corner}.sdc" for mode in set(arguments.modes) | reported for corner in CORNERS}
+        for path in sorted(folder.glob("*.sdc")):
+            if path.name not in known:
+                errors.append(f"handoff_check level={level} error=\"{path.name} serves no mode and corner\"")
+
+        served = {}
         for mode, corner, setup, hold in pairs:
             role = ROLES.get(corner)
+            label = f"handoff_check level={level} mode={mode} corner={corner}"
             if role is None:
-                errors.append(f"handoff_check level={level} mode={mode} corner={corner} "
-                              f"error=\"corner {corner} has no known role\"")
+                errors.append(f"{label} error=\"corner {corner} has no known role\"")
                 continue
+            served.setdefault(mode, []).append(role)
+            signoff_sdc = arguments.signoff / level / "timing" / mode / corner / "effective.sdc"
+            try:
+                mismatches = compare_references(folder / f"{level}_{mode}_{role}.sdc", signoff_sdc, corner)
+            except OSError as error:
+                mismatches = [str(error)]
+            for mismatch in mismatches:
+                errors.append(f"{label} error=\"{mismatch}\"")
             runs.append((level, mode, corner, role, setup, hold))
+        for mode, roles in sorted(served.items()):
+            for role in CORNERS:
+                if roles.count(role) != 1:
+                    errors.append(f"handoff_check level={level} mode={mode} error=\"sign-off reports "
+                                  f"{roles.count(role)} corners for {level}_{mode}_{role}.sdc, not 1\"")
 
     if kit is not None and runs:
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
@@ -213,7 +266,7 @@ def main():
                 if level == arguments.top:
                     libraries += [str(arguments.handoff / block / f"{block}_{role}.lib")
                                   for block in arguments.partitions]
-                futures[run] = pool.submit(time_level, arguments, level, mode, corner, libraries)
+                futures[run] = pool.submit(time_level, arguments, level, mode, corner, role, libraries)
 
             for run in runs:
                 level, mode, corner, role, signoff_setup, signoff_hold = run

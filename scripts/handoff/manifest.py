@@ -59,7 +59,8 @@ def main():
     lines = [
         f"# {NAME} : Openbill-TUE hand-off views",
         "# Written by scripts/handoff/manifest.py. One file a line: size in bytes,",
-        "# SHA-256 and path below this folder.",
+        "# SHA-256 and path below this folder. Each LEVEL_MODE_CORNER.sdc holds for",
+        "# its own mode and corner only, with LEVEL_CORNER.lib.",
         f"commit {revision}",
     ]
     lines += [f"{size:>{width}}  {digest}  {name}" for size, digest, name in rows]

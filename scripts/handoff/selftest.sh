@@ -37,7 +37,9 @@ field() {
 # Runs
 # ============================================================================
 # Each case is the good hand-off of one level with one SDC edited by the
-# case's sed script. The check must fail and print the case's expected line.
+# case's sed script. A case with a from line writes the SDC from another of
+# the level's files instead, and can so add a file. The check must fail and
+# print the case's expected line.
 misses=0
 for case_file in "${files[@]}"; do
   name=$(basename "$case_file" .sed)
@@ -45,13 +47,15 @@ for case_file in "${files[@]}"; do
   target=$(field file)
   modes=$(field modes)
   expect=$(field expect)
+  from=$(field from)
   if [ -z "$level" ] || [ -z "$target" ] || [ -z "$modes" ] || [ -z "$expect" ]; then
     echo "ERROR handoff_selftest: $name lacks a level, file, modes or expect line"
     exit 2
   fi
   good=$HANDOFF_DIR/$level
-  if [ ! -f "$good/$target" ]; then
-    echo "ERROR handoff_selftest: $good/$target does not exist"
+  source_view=${from:-$target}
+  if [ ! -f "$good/$source_view" ]; then
+    echo "ERROR handoff_selftest: $good/$source_view does not exist"
     exit 2
   fi
 
@@ -61,8 +65,8 @@ for case_file in "${files[@]}"; do
   for path in "$good"/*; do
     ln -s "$path" "$work/handoff/$level/$(basename "$path")"
   done
-  rm "$work/handoff/$level/$target"
-  sed -f "$case_file" "$good/$target" > "$work/handoff/$level/$target"
+  rm -f "$work/handoff/$level/$target"
+  sed -f "$case_file" "$good/$source_view" > "$work/handoff/$level/$target"
   if cmp -s "$good/$target" "$work/handoff/$level/$target"; then
     echo "ERROR handoff_selftest: $name changes nothing in $target"
     exit 2

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# write_sdc.tcl : self-contained hand-off SDC of one level and mode
+# write_sdc.tcl : hand-off SDC of one level, mode and corner
 # ----------------------------------------------------------------------------
 
 proc fail {message} {
@@ -7,38 +7,29 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {LEVEL MODE SDC NETLIST SPEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS SIGNOFF_SDCS OUT COMMIT} {
+foreach name {LEVEL MODE CORNER SDC NETLIST SPEF LIBS SIGNOFF_SDC OUT COMMIT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach name {SDC NETLIST SPEF} {
-  if {![file isfile $::env($name)]} {
-    fail "$::env($name) does not exist"
+foreach path [concat $::env(SDC) $::env(NETLIST) $::env(SPEF) $::env(SIGNOFF_SDC) $::env(LIBS)] {
+  if {![file isfile $path]} {
+    fail "$path does not exist"
   }
 }
-set level $::env(LEVEL)
-set mode  $::env(MODE)
-set corners {slow typical fast}
+set level  $::env(LEVEL)
+set mode   $::env(MODE)
+set corner $::env(CORNER)
 
 # == Design ==================================================================
 
-# Every corner is loaded, so that one register can serve as the budgets'
-# reference at all of them.
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIBS) {
-    if {![file isfile $lib]} {
-      fail "$lib does not exist"
-    }
-    read_liberty -corner $corner $lib
-  }
+# One corner only, as in sign-off's own session of this mode and corner
+foreach lib $::env(LIBS) {
+  read_liberty $lib
 }
 read_verilog $::env(NETLIST)
 link_design $level
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_spef $::env(SPEF)
 
 # == Exception reasons =======================================================
 
@@ -160,16 +151,15 @@ file delete $raw
 
 # == Reference registers =====================================================
 
-# Sign-off counted each corner's port budgets from its own register, the one
-# nearest the mean clock arrival at that corner. One SDC serves every corner,
-# so its budgets count from the register whose early and late arrivals lie
-# closest to those of sign-off's registers at every corner. The helper's
-# choice for all corners together is replaced, because registers with the
-# same mean arrival can differ in early and late arrival by more than the
-# check's tolerance.
-proc ::handoff::arrival {clock pin corner} {
+# Sign-off counts the port budgets of each corner from its own register, the
+# one nearest the mean clock arrival at that corner. The SDC of a corner takes
+# that register from sign-off's constraints of the same mode and corner, so
+# that its budgets are sign-off's own and the file holds for this corner
+# only. The constraints' choice in this session is replaced, because on P22
+# it differed from sign-off's in 16 of the 18 sessions.
+proc ::handoff::arrival {clock pin} {
   sta::redirect_string_begin
-  report_arrival -scene $corner -digits 4 $pin
+  report_arrival -digits 4 $pin
   set text [sta::redirect_string_end]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return {}
@@ -179,78 +169,50 @@ proc ::handoff::arrival {clock pin corner} {
 
 set reference_pattern {-clock \[get_clocks \{([^\}]*)\}\][^\n]*-reference_pin \[get_pins \{([^\}]*)\}\]}
 
+set stream [open $::env(SIGNOFF_SDC) r]
+set signoff_text [read $stream]
+close $stream
 set signoff_registers {}
-foreach entry $::env(SIGNOFF_SDCS) {
-  lassign [split $entry =] corner path
-  if {$corner ni $corners || ![file isfile $path]} {
-    fail "no sign-off constraints $entry"
+foreach {match clock label} [regexp -all -inline -- $reference_pattern $signoff_text] {
+  if {[dict exists $signoff_registers $clock] && [dict get $signoff_registers $clock] ne $label} {
+    fail "$::env(SIGNOFF_SDC) counts the budgets of $clock from more than one register"
   }
-  set stream [open $path r]
-  set text [read $stream]
-  close $stream
-  foreach {match clock label} [regexp -all -inline -- $reference_pattern $text] {
-    if {[dict exists $signoff_registers $clock $corner]
-        && [dict get $signoff_registers $clock $corner] ne $label} {
-      fail "$path counts the budgets of $clock from more than one register"
-    }
-    dict set signoff_registers $clock $corner $label
-  }
+  dict set signoff_registers $clock $label
 }
 
-set written_text [join $written "\n"]
 set references {}
-foreach {match clock helper_label} [regexp -all -inline -- $reference_pattern $written_text] {
-  if {[dict exists $references $clock]} continue
-
-  set targets {}
-  foreach corner $corners {
-    if {![dict exists $signoff_registers $clock $corner]} {
-      fail "sign-off's $corner constraints name no reference register of $clock"
-    }
-    set label [dict get $signoff_registers $clock $corner]
-    set times [::handoff::arrival $clock [get_pins $label] $corner]
-    if {![llength $times]} {
-      fail "no rising arrival of $clock at $label at $corner"
-    }
-    dict set targets $corner [list $label {*}$times]
+foreach {match clock label} [regexp -all -inline -- $reference_pattern [join $written "\n"]] {
+  if {![dict exists $signoff_registers $clock]} {
+    fail "$::env(SIGNOFF_SDC) names no reference register of $clock"
   }
-
-  set best ""
-  set best_gap Inf
-  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
-                 [all_registers -rise_clock $clock -edge_triggered -clock_pins]] {
-    set gap 0.0
-    set rows {}
-    foreach corner $corners {
-      set times [::handoff::arrival $clock $pin $corner]
-      if {![llength $times]} {
-        set gap Inf
-        break
-      }
-      lassign [dict get $targets $corner] label target_early target_late
-      lassign $times early late
-      set gap [expr {max($gap, abs($early - $target_early), abs($late - $target_late))}]
-      if {$gap >= $best_gap} break
-      lappend rows [format "#   %-9s %8.2f %8.2f   %8.2f %8.2f   %s" \
-        $corner $early $late $target_early $target_late $label]
-    }
-    if {$gap < $best_gap} {
-      set best [get_full_name $pin]
-      set best_gap $gap
-      set best_rows $rows
-    }
+  dict set references $clock $label
+}
+dict for {clock label} $signoff_registers {
+  if {![dict exists $references $clock]} {
+    fail "the written SDC counts no budget on $clock from a register, sign-off's from $label"
   }
-  if {$best eq ""} {
-    fail "no register of $clock has a rising arrival at every corner"
-  }
-  dict set references $clock [list $helper_label $best $best_gap $best_rows]
 }
 
-# The chosen register in place of the helper's
+set rows {}
+dict for {clock label} $signoff_registers {
+  set pin [get_pins -quiet $label]
+  if {![llength $pin]} {
+    fail "sign-off's reference register $label of $clock is not in the netlist"
+  }
+  set times [::handoff::arrival $clock $pin]
+  if {![llength $times]} {
+    fail "no rising arrival of $clock at $label"
+  }
+  lappend rows [format "#   %-6s %8.2f %8.2f   %s" $clock {*}$times $label]
+  if {[dict get $references $clock] ne $label} {
+    puts "handoff_sdc $level $mode $corner: $clock counts from $label, not [dict get $references $clock]"
+  }
+}
+
 set lines {}
 foreach line $written {
-  if {[regexp -- $reference_pattern $line match clock label] && [dict exists $references $clock]} {
-    set chosen [lindex [dict get $references $clock] 1]
+  if {[regexp -- $reference_pattern $line match clock label]} {
+    set chosen [dict get $signoff_registers $clock]
     set line [string map [list "-reference_pin \[get_pins \{$label\}\]" "-reference_pin \[get_pins \{$chosen\}\]"] $line]
   }
   lappend lines $line
@@ -321,28 +283,26 @@ foreach command $commands {
 set banner [string repeat - 76]
 set out [open $::env(OUT) w]
 puts $out "# $banner"
-puts $out "# [file tail $::env(OUT)] : $level hand-off constraints, $mode mode"
+puts $out "# [file tail $::env(OUT)] : $level hand-off constraints, $mode at $corner"
 puts $out "# $banner"
 puts $out ""
 puts $out "# Generated by scripts/handoff/write_sdc.tcl from constraints/$level.sdc in"
-puts $out "# mode $mode, on the final netlist and SPEF. Edit the constraints, not this file."
+puts $out "# mode $mode at the $corner corner, on the final netlist and SPEF. Edit the"
+puts $out "# constraints, not this file."
 puts $out "# Commit: $::env(COMMIT)"
-dict for {clock reference} $references {
-  lassign $reference helper_label label gap rows
-  puts $out "#"
-  puts $out "# Port budgets on $clock count from the clock arrival at"
-  puts $out "# $label, whose arrival lies"
-  puts $out [format "# within %.2f ps of that of sign-off's register at every corner (ps):" $gap]
-  puts $out "#"
-  puts $out [format "#   %-9s %8s %8s   %8s %8s   %s" corner early late early late "sign-off's register"]
-  puts $out [join $rows "\n"]
-}
+puts $out "#"
+puts $out "# Time the $corner corner only with this file. Its port budgets count from the"
+puts $out "# clock arrival at the registers below, which sign-off named for this mode"
+puts $out "# and corner (arrivals at $corner, ps):"
+puts $out "#"
+puts $out [format "#   %-6s %8s %8s   %s" clock early late register]
+puts $out [join $rows "\n"]
 puts $out ""
 puts $out "# Units of every figure below"
 puts $out "set_units -time ps -capacitance fF"
 puts $out [join $body "\n"]
 close $out
 
-puts "handoff_sdc $level $mode: [llength $::handoff::exceptions] exceptions, [dict size $references] clocks with a reference register"
+puts "handoff_sdc $level $mode $corner: [llength $::handoff::exceptions] exceptions, [dict size $references] clocks with a reference register"
 puts "PASS handoff_sdc: $::env(OUT)"
 exit 0
