@@ -583,7 +583,8 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 # ============================================================================
 # GDS, LEF, Liberty of each corner, netlist, SPEF, the scan chain table
 # traced from the final database and one SDC a mode and corner of every
-# level, in one folder a level, the LEF and Liberty from the routed abstracts. The SPEF is sign-off's own extraction, which serves every
+# level, in one folder a level, the LEF and Liberty from the routed
+# abstracts. The SPEF is sign-off's own extraction, which serves every
 # corner, because timing on the layout flow's parasitics differs from
 # sign-off's by more than the check allows. Each SDC is written by OpenSTA
 # from the committed constraints on these views with its corner alone loaded.
