@@ -7,9 +7,10 @@ Openbill-TUE interface specification
 =====================================
 
 Openbill-TUE is the tap-update engine of a coherent optical receiver. This
-document gives what is seen at its ports and registers, fully enough to build
-a testbench from. The arithmetic behind the returned taps is given in the
-Openbill-TUE design specification, sections 5 and 6.
+document gives what is seen at its ports and registers in release 1.1, fully
+enough to build a testbench from. The arithmetic behind the returned taps is
+given in the Openbill-TUE design specification, sections 5 and 6. The changes
+from release 1.0 are listed in section 9.
 
 1 Ports
 =======
@@ -175,9 +176,12 @@ Address        Name      Access  Reset        Fields
 =============  ========  ======  ===========  ========================================
 0x0000         CTRL      RW      0x0000_0000  [0] ENABLE, adaptation on
 0x0004         MU        RW      0x0000_2000  [15:0] step size mu, unsigned
-0x0008         LEAK      RW      0x0000_0000  [3:0] leak shift m, 0 disables leakage
+0x0008         LEAK      RW      0x0000_0000  [3:0] leak shift m, 0 disables leakage,
+                                              [5:4] INTERVAL, the taps leak every
+                                              2^(4+INTERVAL) updates
 0x000C         STATUS    RW1C    0x0000_00F0  [0] LANE_ERR, [1] PAIR_ERR (write 1 to
-                         RO                   clear), [7:4] UPDATE, the update number
+                         RO                   clear), [7:4] UPDATE, the low four bits
+                                              of the update count
 0x0010         ID        RO      0x5455_4501  block identifier
 0x4000-0x7FFC  TAP       RW      0            one tap: address[13:6] = bin,
                                               address[5:2] = tap t, data [15:0] I and
@@ -188,18 +192,37 @@ Address        Name      Access  Reset        Fields
 --------------------------------
 
 An update starts with each accepted pair whose k is 0. A discarded pair
-(section 3.2) starts none, even when its k is 0. At that pair the block
-adds 1 to UPDATE (modulo 16) and samples its settings: the step size becomes
-MU when ENABLE is 1 and 0 otherwise, and the leak shift becomes m when ENABLE
-is 1 and 0 otherwise. These values apply to that pair and to every pair up to
-the next pair with k = 0. Both bins of a pair therefore always use the same
-values, and a change of MU, LEAK or CTRL in mid-update takes effect from the
-next update. After a core reset UPDATE is 15 and the sampled step size and
+(section 3.2) starts none, even when its k is 0. At that pair the block adds
+1 to its update count, which is 7 bits wide and wraps from 127 to 0, and
+samples its settings. The step size becomes MU when ENABLE is 1 and 0
+otherwise, the leak shift becomes m when ENABLE is 1 and 0 otherwise, and
+INTERVAL is taken as it stands. These values apply to that pair and to every
+pair up to the next pair with k = 0. Both bins of a pair therefore always use
+the same values, and a change of MU, LEAK or CTRL in mid-update takes effect
+from the next update. UPDATE shows the low four bits of the count. After a
+core reset the count is 127 (UPDATE reads 15) and the sampled step size and
 leak shift are 0, so pairs before the first pair with k = 0 change no tap.
 
-The taps leak in the first update after a core reset and in every sixteenth
-update after it, that is in the updates during which UPDATE reads 0, and only
-when the sampled leak shift is not 0.
+The count of an update is the value reached at its first pair, so the first
+update after a core reset has count 0. The taps leak in an update whose count
+has its low 4 + INTERVAL bits at 0, with INTERVAL as sampled for that update,
+and only when the sampled leak shift is not 0. With INTERVAL held, the taps
+therefore leak in the first update after a core reset and then in every
+16th, 32nd, 64th or 128th update. The table below gives the counts of the
+leaking updates.
+
+========  ==============  ====================================
+INTERVAL  Leak interval   Counts of the leaking updates
+========  ==============  ====================================
+0         16 updates      0, 16, 32, 48, 64, 80, 96 and 112
+1         32 updates      0, 32, 64 and 96
+2         64 updates      0 and 64
+3         128 updates     0
+========  ==============  ====================================
+
+A change of INTERVAL never restarts the count. The first leak after a change
+falls on the next count that the new value selects, which can be the update
+that follows the change.
 
 6.2 Tap window
 --------------
@@ -270,3 +293,19 @@ MU, LEAK or CTRL write and a pair with k = 0           a write answered before t
 STATUS error bit set and cleared in the same cycle     the bit stays set
 a bin updated again while its write-back is in flight  the second update uses the result of the first
 =====================================================  ===============================================
+
+9 Changes from release 1.0
+==========================
+
+Release 1.1 makes the leak interval programmable. The differences seen at the
+ports and registers are listed below. STATUS, the ports and the timing of
+every interface are unchanged.
+
+- LEAK bits [5:4] hold INTERVAL and no longer ignore writes. A write of all
+  ones reads back 0x0000_003F instead of 0x0000_000F, and a later write that
+  leaves byte 0 alone keeps the interval that was set.
+- The taps leak every 2^(4+INTERVAL) updates (section 6.1) instead of every
+  16. The update count behind the rule is 7 bits wide instead of 4, and
+  UPDATE shows its low four bits as before.
+- With INTERVAL at 0, its reset value, the block behaves as release 1.0
+  cycle for cycle.

@@ -19,7 +19,8 @@ taps, and returns the updated taps to the equalizer. It is built in ASAP7 at
 
 The ports, registers and their ordering rules are given in the Openbill-TUE
 interface specification. This document gives the arithmetic, the pipeline,
-the partitions and the physical plan. The main figures are listed below.
+the partitions and the physical plan of release 1.1, whose changes from
+release 1.0 are listed in section 16. The main figures are listed below.
 
 =======================================  ==========================  ============================
 Figure                                   Value                       Source
@@ -295,11 +296,14 @@ issued in cycle g - 1 (its second half).
 7.2 Update counter and settings
 -------------------------------
 
-The issue stage keeps UPDATE and the sampled step size, leak shift and enable
-(interface specification, section 6.1). They are sampled when the pair with
-k = 0 issues, and travel with each pair through the normalizer (step size) and
-as a tag to the crossbar (leak flag and m), so the step size and the leakage
-always change at the same pair.
+The issue stage keeps the update count and the sampled step size, leak shift
+and leak flag (interface specification, section 6.1). The count is 7 bits
+wide and is reset to 127, and its low four bits are UPDATE in STATUS. The
+settings are sampled when the pair with k = 0 issues, and travel with each
+pair through the normalizer (step size) and as a tag to the crossbar (leak
+flag and m), so the step size and the leakage always change at the same pair.
+The leak flag is decided at that pair from the count and INTERVAL, so the
+count and INTERVAL stay in the issue stage.
 
 7.3 Slots for tap accesses
 --------------------------
@@ -648,3 +652,19 @@ pipeline registers about as many again, and the sums, saturation, rounding
 and forwarding the rest. ``PRODUCTS`` stays at 8, which comes nearest the
 estimate: at 4 a bank would be smaller still and the update period would
 double. No function was added or cut to move the counts.
+
+16 Changes from release 1.0
+===========================
+
+Release 1.1 makes the leak interval programmable through INTERVAL in LEAK
+(interface specification, sections 6.1 and 9). Only the top's own logic
+changes, as listed below.
+
+- The register block holds INTERVAL in LEAK bits [5:4], reset to 0.
+- The update count of the issue stage is 7 bits wide instead of 4.
+- The leak flag of an update is decided from the count and INTERVAL
+  (section 7.2) instead of from the 4-bit count alone.
+
+The partitions, their ports, the forward bus, the latency and the update
+period are unchanged. With INTERVAL at 0 the block behaves as release 1.0
+cycle for cycle.
