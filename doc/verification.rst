@@ -40,20 +40,21 @@ seeded by ``+seed``. No file is read or written.
 =================
 
 The model is transaction level and bit exact. The normalizer part keeps the
-256 smoothed powers, the update counter and the sampled step size, leak shift
-and leak flag. It computes each bin's scaled error at the pair's acceptance
-from the register values that the master has seen answered. The tap part
-applies the conjugate products, the leakage, both saturations and the output
-rounding of the design specification, section 6.2. The register part holds
-CTRL, MU and LEAK with byte strobes, and the expected response of every
+256 smoothed powers, the 7-bit update count and the sampled step size, leak
+shift and leak flag. It computes each bin's scaled error at the pair's
+acceptance from the register values that the master has seen answered. The tap
+part applies the conjugate products, the leakage, both saturations and the
+output rounding of the design specification, section 6.2. The register part
+holds CTRL, MU and LEAK with byte strobes, and the expected response of every
 address. When a settings write may meet the pair with k = 0, the normalizer
 part samples the settings both without and with the write, and every pair of
-that update carries both sets of scaled errors until the choice is known.
+that update carries both sets of scaled errors and both leak flags until the
+choice is known.
 
-The taps leak in the update started by the first pair with k = 0 after a
-core reset and in every sixteenth update after it. These are the updates in
-which UPDATE reads 15 before their first pair counts it up (Openbill-TUE
-interface specification, section 6.1).
+The update count is 127 after a core reset and steps at every accepted pair
+with k = 0. The model leaks the taps in an update whose new count has its low
+4 + INTERVAL bits at 0, with INTERVAL and m from LEAK as the master has seen
+it answered at that pair (Openbill-TUE interface specification, section 6.1).
 
 The model checks itself at time 0 against the cases below, worked by hand.
 A run that disagrees with any of them fails.
@@ -77,6 +78,11 @@ leakage                                     w = 1000 - 1000j, m = 3             
 tap saturation                              w = 32767 - 32768j, p = 100 - 100j      unchanged
 output rounding                             w = 32767, -32768, 24, 23, -8, -9       2047, -2048, 2, 1,
                                                                                     0, -1
+leak interval                               count 0 at INTERVAL 0 and 3, 16 at 0    leak, leak, leak,
+                                            and 1, 32 at 1 and 2, 64 at 2 and 3,    none, leak, none,
+                                            96 at 1 and 2, 127 at 0                 leak, none, leak,
+                                                                                    none, none
+LEAK read-back                              all ones, then 0 without byte 0         0x0000_003F twice
 lane rules                                  lone lane, lane 1 bin[7] = 0,           LANE_ERR, LANE_ERR,
                                             bin[6:0] differ, correct pair           PAIR_ERR, pair
 ==========================================  ======================================  ===================
@@ -151,7 +157,9 @@ reported as a mismatch.
 ======
 
 The table below lists the runs. Each ends within 400,000 ``clk`` cycles
-(1,200,000 for ``access``) or fails on its watchdog.
+(1,200,000 for ``access``) or fails on its watchdog. Sign-off's bench check
+takes at most twelve runs, so the two seeds of ``random`` run one after the
+other in one simulation, with a power-on reset between them.
 
 =================  ===========================================================  ==============================
 Run                Coverage                                                     Source
@@ -182,11 +190,26 @@ Run                Coverage                                                     
                    0, 127, 128 and 255 at the block boundary
 ``leak``           50 updates with leak shifts 4, 7, 15 and 0 in the leaking    interface specification 6.1
                    updates, MU, LEAK and CTRL written in mid-update, large      and 8, review R2, S4
-                   taps written before each leaking update; 48 writes of MU,
-                   LEAK and CTRL racing the pair with k = 0, with the pair
-                   sent from 2 cycles before to 13 cycles after the write
-                   (LEAK in leaking updates on large taps); fails unless each
-                   register meets all three cases of the ordering table
+                   taps written before each leaking update; 64 writes of MU,
+                   the leak shift, INTERVAL and CTRL racing the pair with
+                   k = 0, with the pair sent from 2 cycles before to 13
+                   cycles after the write (LEAK in leaking updates on large
+                   taps, INTERVAL between 0 and 1 at counts 16, 48, 80 or
+                   112); fails unless each field meets all three cases of the
+                   ordering table
+``interval``       551 updates checked for their leak, most of them the pairs   interface specification 6.1,
+                   0 and 64 alone (two cycles, every bank on both lanes), on    7.1 and 9, review E1
+                   taps written large. INTERVAL 1 from the power-on reset,
+                   then 3, 2 and 1 written at pair 40 of full blocks in
+                   updates 33 (a leaking one), 258 and 416, with 7 leaking
+                   updates. A LEAK write held when a core reset acts (SLVERR,
+                   LEAK reads 0), then INTERVAL 0, with 2 written in update
+                   20, and 4 leaking updates counted from the reset. Fails
+                   unless the leaking updates are those listed by hand,
+                   each of INTERVAL 1, 2 and 3 leaks twice or more, and the
+                   taps of every update tell its leak from the opposite
+                   choice in all four banks (also in the pairs after a
+                   mid-update write)
 ``lanes``          lone lanes, wrong bin[7] on either lane, differing           interface specification 3.2
                    bin[6:0]; STATUS bits, byte strobes and write-1-to-clear,    and 6.1
                    clears that meet new errors; 21 broken pairs with k = 0 of
@@ -201,12 +224,15 @@ Run                Coverage                                                     
                    sized from the bin's power so that the scaled error is
                    neither 0 nor saturated; fails when a z of either lane is
                    met fewer than four times with a usable step
-``registers``      reset values, ID, byte strobes, read-only bits, addresses    interface specification 5
-                   outside the map, tap writes with partial strobes, write      and 6
-                   data ahead of and behind its address, slow response
-                   ready, write and read waiting together
+``registers``      reset values, ID, byte strobes, read-only bits, addresses    interface specification 5,
+                   outside the map, tap writes with partial strobes, LEAK       6 and 9, review E1
+                   read back as 0x0000_003F after all ones and after a write
+                   without byte 0, write data ahead of and behind its
+                   address, slow response ready, write and read waiting
+                   together
 ``random``         seeds 1 and 2: gaps, repeated and skipped pairs, rule        all of the above
                    breaks, random tap and register accesses, setting changes
+                   with INTERVAL from 0 to 3
 =================  ===========================================================  ==============================
 
 6 Figures
@@ -240,9 +266,11 @@ built from the repository root::
         -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
         model/tue_model_pkg.sv tb/tue_tb_pkg.sv tb/tue_tb.sv
 
-and each run is started as ``tue_tb +test=NAME [+seed=N] +period_ns=0.941``.
-The library file gives the kit's clock-gate cell. The commands of the
-simulator are kept in ``tools/``.
+and each run is started as
+``tue_tb +test=NAME [+seed=N] [+seeds=N] +period_ns=0.941``, where ``+seeds``
+repeats ``random`` for that many seeds from ``+seed``. The library file gives
+the kit's clock-gate cell. The commands of the simulator are kept in
+``tools/``.
 
 The table below gives where each run and check is made. ``make ci`` is the
 CI entry and runs on the RTL and the placed tap bank. ``make signoff`` runs
