@@ -7,7 +7,8 @@ Openbill-TUE design review
 ==========================
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second reading of the plan added cases S1 to S4.
+concrete cases through it. A second reading of the plan added cases S1 to S4,
+and the plan of release 1.1 added cases E1 to E4 (section 4).
 Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow check that covers it. Run names
 are the plusargs of the top-level testbench (``+test=NAME``).
@@ -95,4 +96,40 @@ R11   The regions give neither 53% in the         serious   The regions are deri
                                                             (5.12:1). RTL freeze confirmed them (P11).
 R12   787 tap pins do not fit a 72 um middle on   minor     The middle column is 80 um wide and the      floorplan check
       one layer at two tracks apart.                        pins use M5 and M7.
+====  ==========================================  ========  ===========================================  ======================
+
+4 Release 1.1
+=============
+
+The plan of release 1.1, the leak interval carried into the signed-off top
+as an ECO, was read against the interface specification, the capture and
+register RTL, the scan notes and the sign-off command's logic checks. The
+table below lists the cases found. Run names of the form P and S are the
+layout and sign-off runs of ``runs/index.rst``.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+E1    Every 1.0 run was taken to stay as it       serious   The specification says that the read-back    ``registers``,
+      was, but the register run writes all ones             of LEAK changes, and the model takes the     ``interval``, ``leak``
+      to LEAK and reads 0x3F back now, and a                LEAK mask, the 7-bit count and the leak
+      partial write keeps a 128-update                      rule by INTERVAL.
+      interval.
+E2    Replacing only the changed registers'       serious   The ECO replaces the cone of every compare   ``eco-equiv``, and the
+      cones leaves the leak bit into                        point that differs between the two           gate-level bench on
+      ``u_norm`` input ``in_tag`` on the 1.0                syntheses, partition input pins and output   the final netlist in
+      rule.                                                 ports included (``u_norm/in_tag[3]``).       S24
+E3    New flops change chain lengths and can      serious   The ECO writes the chain table from the      ``scan-shift`` on the
+      flip a chain's inversion, while the shift             patched database, and the shift test and     ECO netlist, the
+      test read the placed netlist.                         its cut-chain self-test read that            hand-off's chain table
+                                                            database. Chain 20 now holds 1,452 flops
+                                                            and no longer inverts.
+E4    Once ``rtl/`` holds 1.1, the base must      serious   The base is built by release 1.0's own       ``base-tue_top``,
+      still come from 1.0's sources and the                 Makefile from the release commit, and the    sign-off S24 with
+      top's configuration must compare against              build stops if it cannot be read. The        ``frozen``
+      the new RTL.                                          top's configuration takes the new RTL and
+                                                            synthesis and freezes ports, pins, pin
+                                                            order, outline and placement against the
+                                                            base, with the removed cells listed from a
+                                                            netlist comparison.
 ====  ==========================================  ========  ===========================================  ======================

@@ -309,6 +309,19 @@ Target                Run by              What it runs
                                           and the routed top, with the chain table traced from the
                                           same database, and a copy with the first chain cut,
                                           which must fail on that chain alone
+``eco-equiv``         ``make signoff``    the patched top (before placement) proved equal to the
+                                          new synthesis in functional mode, with a copy with one
+                                          gate changed that must be found unequal
+                                          (``eco-equiv-selftest``)
+``base-tue_top``      ``make signoff``    release 1.0's top built again from its release commit,
+                                          and its views and the partitions' held to release 1.0's
+                                          SHA-256, with a wrong hash that must be found
+                                          (``release-files-selftest``)
+``eco-compare``       ``make signoff``    the routed cells that the ECO removes held to the
+                                          ``[frozen]`` except list of the top's sign-off
+                                          configuration, with a list short of one cell that must
+                                          fail (``frozen-list-selftest``)
+``eco-paths``         on request          the worst setup and hold paths through the ECO's cells
 layout checks         ``make signoff``    floorplan, scan chain, Vt, constraint, macro and supply
                                           checks of the placed partitions and the routed top
                                           (``check-LEVEL``, ``check-placed-LEVEL``), with their
