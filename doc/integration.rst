@@ -7,7 +7,7 @@ Openbill-TUE integration notes
 ==============================
 
 Openbill-TUE is delivered as one hard block, ``tue_top``, a strip of
-440 x 86 um (run P22) that holds four copies of the tap bank ``tue_bank``,
+440 x 86 um (runs P22 and P28) that holds four copies of the tap bank ``tue_bank``,
 the step normalizer ``tue_norm`` and 17 register files. It is placed between
 the equalizer on its north side and the FFT and capture buffer on its south
 side, with the AXI4-Lite master, the resets and the test controls reaching
@@ -16,10 +16,15 @@ given in the Openbill-TUE interface specification. These notes give what the
 chip must provide around the block and what the block was checked against.
 
 Every figure names the run that produced it. Layout runs are numbered P and
-sign-off runs S. Release 1.0 rests on the closure run, one ``make signoff``
-from an empty build folder: layouts P22, signed off in S13 (``tue_bank``),
-S14 (``tue_norm``) and S15 (``tue_top``), and passed again with the release
-bars in S16 to S18 on the same layouts.
+sign-off runs S. Release 1.1 rests on one ``make signoff`` from an empty
+build folder: layouts P28, signed off in S22 (``tue_bank``), S23
+(``tue_norm``) and S24 (``tue_top``), and passed again with the release bars
+in S25 to S27 on the same layouts. Its partitions are those of release 1.0,
+byte for byte, and its top is release 1.0's routed top with the change of
+section 1.3 made as an ECO. Release 1.0 rested on the closure run, layouts
+P22, signed off in S13 to S15 and with the release bars in S16 to S18.
+Figures of P22 that the ECO cannot change (the partitions' timing, clocks,
+power and pins) are still given from those runs.
 
 1 Hand-off views
 ================
@@ -45,6 +50,7 @@ netlist      ``LEVEL.v``                   all                          final ne
 parasitics   ``LEVEL.spef``                all corners                  sign-off's extraction of the final layout
 constraints  ``LEVEL_func_CORNER.sdc``     ``func`` at CORNER only      block timing in functional mode
 constraints  ``LEVEL_shift_CORNER.sdc``    ``shift`` at CORNER only     block timing in scan shift
+scan chains  ``LEVEL_chains.txt``          all                          chain lengths and inversion (section 6.1)
 ===========  ============================  ===========================  ==========================================
 
 The chip needs the views of ``tue_top`` only. Its GDS contains the layouts
@@ -152,45 +158,109 @@ each. Their arcs are read at every corner with a 10% derate. Every figure
 that rests on them is an estimate: timing of paths through the register
 files, power and IR drop.
 
-1.2 Files of release 1.0
+1.2 Files of release 1.1
 ------------------------
 
-The table below lists the hand-off files of release 1.0 as
+The table below lists the hand-off files of release 1.1 as
 ``build/handoff/MANIFEST.txt`` gives them. They were built by ``make
-handoff`` at commit 5336e03 from the layouts of the closure run P22, and
-the manifest also holds each file's SHA-256.
+handoff`` at commit e7dfa61 from the layouts of run P28, after its
+``make signoff``, and the manifest also holds each file's SHA-256. It marks
+the commit ``-dirty``, because that run's record had rewritten
+``runs/signoff.csv`` in its clone, a file that no view reads. The last
+column compares each file with release 1.0's hand-off (P22). The GDS files
+are compared with their time stamps set to zero and the SPEF files without
+their ``*DATE`` line. The SDCs and chain tables are new files in release
+1.1, which delivers one SDC for each mode and corner.
 
-=================================  ============
-File                               Size (bytes)
-=================================  ============
-``tue_bank/tue_bank.gds``            25,612,116
-``tue_bank/tue_bank.lef``               137,105
-``tue_bank/tue_bank.spef``           26,110,809
-``tue_bank/tue_bank.v``               1,772,364
-``tue_bank/tue_bank_fast.lib``        2,346,166
-``tue_bank/tue_bank_func.sdc``          390,739
-``tue_bank/tue_bank_shift.sdc``         391,529
-``tue_bank/tue_bank_slow.lib``        2,372,019
-``tue_bank/tue_bank_typical.lib``     2,402,493
-``tue_norm/tue_norm.gds``            25,698,386
-``tue_norm/tue_norm.lef``                84,420
-``tue_norm/tue_norm.spef``           24,541,276
-``tue_norm/tue_norm.v``               2,004,243
-``tue_norm/tue_norm_fast.lib``        1,622,259
-``tue_norm/tue_norm_func.sdc``          237,372
-``tue_norm/tue_norm_shift.sdc``         237,874
-``tue_norm/tue_norm_slow.lib``        1,501,288
-``tue_norm/tue_norm_typical.lib``     1,552,791
-``tue_top/tue_top.gds``              75,000,010
-``tue_top/tue_top.lef``                 189,780
-``tue_top/tue_top.spef``             21,060,189
-``tue_top/tue_top.v``                 1,304,152
-``tue_top/tue_top_fast.lib``          3,278,342
-``tue_top/tue_top_func.sdc``            501,692
-``tue_top/tue_top_shift.sdc``           502,929
-``tue_top/tue_top_slow.lib``          3,206,755
-``tue_top/tue_top_typical.lib``       3,287,082
-=================================  ============
+=======================================  ============  =========
+File                                     Size (bytes)  Change
+=======================================  ============  =========
+``tue_bank/tue_bank.gds``                  25,612,116  same
+``tue_bank/tue_bank.lef``                     137,105  same
+``tue_bank/tue_bank.spef``                 26,110,809  same
+``tue_bank/tue_bank.v``                     1,772,364  same
+``tue_bank/tue_bank_chains.txt``                  615  new
+``tue_bank/tue_bank_fast.lib``              2,346,166  same
+``tue_bank/tue_bank_func_fast.sdc``           397,726  new
+``tue_bank/tue_bank_func_slow.sdc``           392,323  new
+``tue_bank/tue_bank_func_typical.sdc``        392,338  new
+``tue_bank/tue_bank_shift_fast.sdc``          398,516  new
+``tue_bank/tue_bank_shift_slow.sdc``          393,113  new
+``tue_bank/tue_bank_shift_typical.sdc``       393,128  new
+``tue_bank/tue_bank_slow.lib``              2,372,019  same
+``tue_bank/tue_bank_typical.lib``           2,402,493  same
+``tue_norm/tue_norm.gds``                  25,698,386  same
+``tue_norm/tue_norm.lef``                      84,420  same
+``tue_norm/tue_norm.spef``                 24,541,276  same
+``tue_norm/tue_norm.v``                     2,004,243  same
+``tue_norm/tue_norm_chains.txt``                  529  new
+``tue_norm/tue_norm_fast.lib``              1,622,259  same
+``tue_norm/tue_norm_func_fast.sdc``           238,347  new
+``tue_norm/tue_norm_func_slow.sdc``           238,347  new
+``tue_norm/tue_norm_func_typical.sdc``        237,219  new
+``tue_norm/tue_norm_shift_fast.sdc``          238,849  new
+``tue_norm/tue_norm_shift_slow.sdc``          238,849  new
+``tue_norm/tue_norm_shift_typical.sdc``       237,721  new
+``tue_norm/tue_norm_slow.lib``              1,501,288  same
+``tue_norm/tue_norm_typical.lib``           1,552,791  same
+``tue_top/tue_top.gds``                    75,183,492  changed
+``tue_top/tue_top.lef``                       189,780  same
+``tue_top/tue_top.spef``                   21,351,862  changed
+``tue_top/tue_top.v``                       1,310,299  changed
+``tue_top/tue_top_chains.txt``                    466  new
+``tue_top/tue_top_fast.lib``                3,278,319  changed
+``tue_top/tue_top_func_fast.sdc``             505,480  new
+``tue_top/tue_top_func_slow.sdc``             505,480  new
+``tue_top/tue_top_func_typical.sdc``          498,844  new
+``tue_top/tue_top_shift_fast.sdc``            506,717  new
+``tue_top/tue_top_shift_slow.sdc``            506,717  new
+``tue_top/tue_top_shift_typical.sdc``         500,081  new
+``tue_top/tue_top_slow.lib``                3,205,798  changed
+``tue_top/tue_top_typical.lib``             3,287,868  changed
+=======================================  ============  =========
+
+Every view of the partitions is release 1.0's. The top's GDS, netlist, SPEF
+and Liberty views change with the ECO, and its LEF does not, since the ECO
+kept the outline, the pins and the obstructions.
+
+1.3 Changes in release 1.1
+--------------------------
+
+Release 1.1 makes the leak interval programmable. LEAK bits [5:4] hold
+INTERVAL (reset 0), the taps leak every 2^(4+INTERVAL) updates, and the
+update count behind the rule is 7 bits wide. A write of all ones to LEAK
+reads back 0x0000_003F instead of 0x0000_000F. STATUS, the ports and the
+timing of every interface are unchanged, and with INTERVAL at 0 the block
+behaves as release 1.0 cycle for cycle. The Openbill-TUE interface
+specification, section 9, gives the changes in full.
+
+The change was made as an ECO on release 1.0's routed top, and the
+partitions were not touched. The table below summarizes it, from the ECO's
+own reports and sign-off's ``frozen`` check (S24).
+
+=====================================  ==================================================
+Item                                   Release 1.1 against release 1.0
+=====================================  ==================================================
+compare points that differ             ``leak_q``, ``u_norm`` input ``in_tag[3]`` and
+                                       ``response_rdata_q[5:4]``, of 5,557
+new registers                          ``update_q[6:4]``, ``leak_interval_q[1:0]``
+cells removed                          18, the routed cells of the four cones
+cells added                            67: 45 logic cells, 5 scan flops, 17 buffers
+cells moved or resized                 none
+nets routed again                      367
+ports, pins, pin order, outline        unchanged
+setup at SS, top                       +133.3 ps (+133.8 ps in S15)
+hold at FF, top                        +10.45 ps (+10.38 ps in S15)
+worst paths through the new cells      setup +159.8 ps (slow), hold +24.2 ps (fast), on
+                                       the layout flow's extraction
+=====================================  ==================================================
+
+The new cells stand in the west crossbar beside the capture and register
+logic, with a few in the service channel and the east crossbar, as the
+layout picture of the README marks them. The five new flops were stitched
+into chain 20 next to their nearest flops, so chain 20 holds 1,452 flops and
+no longer inverts (section 6.1). The hand-off's ``tue_top_chains.txt`` gives
+the chains as traced from the final database.
 
 2 Clocks
 ========
@@ -230,11 +300,14 @@ tue_bank   clk    163.5 to 214.5    51.0        183.6 / 127.0 /     10.0        
                                                 95.6
 tue_norm   clk    156.4 to 200.8    44.4        173.3 / 122.3 /     6.3         P22     ``clock-tree``, S14
                                                 93.9
-tue_top    clk    266.7 to 352.1    85.4        303.9 / 212.0 /     9.3         P22     ``clock-tree``, S15
+tue_top    clk    266.7 to 352.1    85.4        303.8 / 212.0 /     9.3         P28     ``clock-tree``, S24
                                                 161.3
-tue_top    aclk   198.9 to 244.4    45.5        234.7 / 171.2 /     4.6         P22     ``clock-tree``, S15
-                                                134.3
+tue_top    aclk   199.1 to 244.5    45.5        234.5 / 171.1 /     5.0         P28     ``clock-tree``, S24
+                                                134.2
 =========  =====  ================  ==========  ==================  ==========  ======  ===================
+
+The partitions of P28 are those of P22, byte for byte, so their rows hold
+for both releases.
 
 Most of the skew within a level is that of the register files, which were
 clocked about 60 ps after the registers of their partition when measured on
@@ -427,12 +500,12 @@ mW taken for each register file, so they are estimates.
 =============  ===========  ======  ============================  ======
 Level          Drop         Limit   Worst point                   Run
 =============  ===========  ======  ============================  ======
-``tue_top``    1.45%        2%      VSS, 10.1 mV, in ``u_bank2``  S15
+``tue_top``    1.45%        2%      VSS, 10.1 mV, in ``u_bank2``  S24
 ``tue_bank``   0.41%        1%      VSS, 2.9 mV                   S13
 ``tue_norm``   0.43%        1%      VSS, 3.0 mV                   S14
 =============  ===========  ======  ============================  ======
 
-The block draws 217.2 mW on the workload at TT (S15), of which each bank
+The block draws 217.2 mW on the workload at TT (S24), of which each bank
 takes 46.2 mW and the normalizer 20.6 mW (S13, S14). This figure is an estimate as
 well.
 
@@ -444,7 +517,10 @@ well.
 
 Scan is mux-D full scan. Every flop is a scan flop except the eight flops of
 the two reset synchronizers. No chain crosses a partition boundary or a clock
-domain. The table below gives the chains as stitched in P22, with their bits on the top's ``scan_in`` and ``scan_out``.
+domain. The table below gives the chains of release 1.1 as traced from the
+final databases of P28, with their bits on the top's ``scan_in`` and
+``scan_out``. The partitions' chains are those of release 1.0. The ECO put
+the five new flops of the top into chain 20.
 
 =================  ======  =================  ======  ======================  =====================
 Level              Chains  Top bits           Clock   Flops per chain         Inverting chains
@@ -452,7 +528,7 @@ Level              Chains  Top bits           Clock   Flops per chain         In
 ``u_bank0`` to     4 each  bank b at          clk     501, 501, 500, 500      4b and 4b + 1
 ``u_bank3``                [4b+3:4b]
 ``u_norm``         4       [19:16]            clk     536 each                none
-``tue_top``        2       [21:20]            clk     1,447 each              20 and 21
+``tue_top``        2       [21:20]            clk     1,452 and 1,447         21
 ``tue_top``        1       [22]               aclk    96                      none
 =================  ======  =================  ======  ======================  =====================
 
@@ -474,12 +550,15 @@ flops of two clocks and a missing scan pin. Its self-test feeds it edited
 copies of the placed bank (``tests/cases/scan``). The partitions are traced
 on their placed databases and the top on its routed one, which the ECO
 patches. On P22 every traced table equals the stitch's list of its level.
+On P28 the top's table gives chain 20 with 1,452 flops, no longer inverting,
+where release 1.0's held 1,447 and inverted.
 
 The shift test (``make scan-shift``) writes the netlist of the same database,
 simulates it at 10 ns, shifts 128 random bits through every chain and
 compares each bit at ``scan_out`` with the bit applied a chain length
 earlier, inverted where the table says that the chain inverts. It passed on
-every chain of P22, with the partitions placed and the top routed. Its check
+every chain of P22 and of P28, with the partitions placed and the top
+routed, on P28 the patched top. Its check
 was seen to fail on a copy of each netlist with the last link of the first
 chain cut, on that chain alone.
 
@@ -516,26 +595,30 @@ simulation. The table below lists what was run on the delivered layouts.
 ===============================  ================================================  ==================
 Check                            Result                                            Run
 ===============================  ================================================  ==================
-sign-off, whole run              PASS at every level                               S13, S14, S15
-sign-off, release bars           PASS at every level                               S16, S17, S18
-setup, SS                        bank +27.5 ps, norm +23.8 ps, top +133.8 ps       S13, S14, S15
-hold, FF                         bank +14.5 ps, norm +10.1 ps, top +10.4 ps        S13, S14, S15
+sign-off, whole run              PASS at every level, ``frozen`` passing at the    S22, S23, S24
+                                 top
+sign-off, release bars           PASS at every level                               S25, S26, S27
+setup, SS                        bank +27.5 ps, norm +23.8 ps, top +133.3 ps       S22, S23, S24
+hold, FF                         bank +14.5 ps, norm +10.1 ps, top +10.45 ps       S22, S23, S24
 flat timing, both levels         setup +18.8 ps at SS, hold +9.4 ps at FF          ``flat-timing``,
-                                                                                   P22
-hand-off SDCs                    18 of 18 level, mode and corner results within    ``handoff``, P22
-                                 1 ps of sign-off
-DRC, kit deck                    no marker in the judged rules, on 36 of 64        S13, S14, S15
-                                 windows (bank), 36 of 56 (norm) and 80 of 396
-                                 (top)
-LVS                              no open or short, metal and vias traced to the    S13, S14, S15
+                                                                                   P28
+hand-off SDCs                    18 of 18 level, mode and corner results within    ``handoff``, P28
+                                 1 ps of sign-off, at most 0.001 ps apart
+DRC, kit deck                    no marker in the judged rules, on the sampled     S22, S23, S24
+                                 windows of each die
+LVS                              no open or short, metal and vias traced to the    S22, S23, S24
                                  cells' pins
-gate-level simulation            every bench run passes on the final netlist,      S13, S14, S15
-                                 from three random starts and from all ones
-final netlist to synthesis       proved equal                                      S13, S14, S15
-final netlist to RTL             proved at the top, proved in part and matched     S13, S14, S15
+gate-level simulation            every bench run passes on the final netlist,      S22, S23, S24
+                                 from three random starts and from all ones,
+                                 the ECO's top included
+final netlist to synthesis       proved equal, the patched top to the new          S22, S23, S24,
+                                 synthesis also before placement                   ``eco-equiv``
+final netlist to RTL             proved at the top, proved in part and matched     S22, S23, S24
                                  over random cycles in the partitions
-scan shift, placed netlists      every chain passes                                ``scan-shift``,
-                                                                                   P22
+partitions and ECO base          every view equal to release 1.0's (P22)           ``base-tue_top``,
+                                                                                   P28
+scan shift                       every chain passes, the top on its patched        ``scan-shift``,
+                                 database                                          P28
 ===============================  ================================================  ==================
 
 The following was not run, was not applicable or rests on an estimate:
@@ -559,17 +642,19 @@ The following was not run, was not applicable or rests on an estimate:
   7,156 buffers on the nets into and over the partitions and global routing
   then failed. Coupling delay and noise on the top's nets are unchecked.
 - **Antenna.** Not applicable, because the kit has no antenna rules (S13 to
-  S18).
+  S27).
 - **Rebuilt views.** Not applicable, because no committed view is compared
   with a fresh build. The hand-off views are built, not committed.
-  ``make handoff`` ran on the layouts of P22 at commit 5336e03.
+  ``make handoff`` ran on the layouts of P28 at commit e7dfa61.
 - **Planted faults.** Not applicable, because no fault was listed for
-  sign-off to plant (S13 to S18).
-- **Figure record.** The closure run (S13 to S15) wrote every level's figures
-  to the run record, and the release runs (S16 to S18) compared against
-  them.
-- **Frozen parts.** Not applicable, because the configurations freeze
-  nothing.
+  sign-off to plant (S22 to S27).
+- **Figure record.** The release 1.1 run (S22 to S24) wrote every level's
+  figures to the run record, and the release runs (S25 to S27) compared
+  against them.
+- **Frozen parts.** The top's configuration freezes ports, pins, pin order,
+  outline and placement against release 1.0's top (S24). The partitions'
+  configurations freeze nothing; their views are held to release 1.0's by
+  ``base-tue_top`` instead.
 - **Test.** No test patterns were generated, no fault coverage is known, and
   capture was not simulated. The shift test ran on placed netlists, and at
   the top it covers chains 20 to 22 only. The partitions' chains were
