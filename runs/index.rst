@@ -62,6 +62,10 @@ P25    ``tue_top``   eco        +133.39   0          +26.55    n/a       0    n/
 P26    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s09_closure.rst
 P26    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s09_closure.rst
 P26    ``tue_top``   finish     +132.49   0          +9.35     806       0    31,588           s09_closure.rst
+P27    ``tue_top``   eco        +90.62    0          +9.36     n/a       0    31,595           s22_release_1_1.rst
+P28    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s22_release_1_1.rst
+P28    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s22_release_1_1.rst
+P28    ``tue_top``   eco        +90.62    0          +9.36     n/a       0    31,595           s22_release_1_1.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -117,5 +121,11 @@ S18    ``tue_top``   P22     PASS with the release bars                         
 S19    ``tue_bank``  P26     PASS, figures compared with the record                           s09_closure.rst
 S20    ``tue_norm``  P26     PASS, figures compared with the record                           s09_closure.rst
 S21    ``tue_top``   P26     PASS, figures compared with the record                           s09_closure.rst
+S22    ``tue_bank``  P28     PASS, figures recorded                                           s22_release_1_1.rst
+S23    ``tue_norm``  P28     PASS, figures recorded                                           s22_release_1_1.rst
+S24    ``tue_top``   P28     PASS, ``frozen`` against release 1.0's top, figures recorded     s22_release_1_1.rst
+S25    ``tue_bank``  P28     PASS with the release bars                                       s22_release_1_1.rst
+S26    ``tue_norm``  P28     PASS with the release bars                                       s22_release_1_1.rst
+S27    ``tue_top``   P28     PASS with the release bars                                       s22_release_1_1.rst
 =====  ============  ======  ===============================================================  ========================
 
