@@ -65,6 +65,9 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 # $(call equivalence,JOB_FILE)
 equivalence = $(EQCHECK) --config $(1)
 
+# Settings that enter the stamp of the ECO's equivalence stage
+EQUIV_SETTINGS = $(shell $(EQCHECK) --version 2>&1)
+
 # ============================================================================
 # Versions
 # ============================================================================
