@@ -297,7 +297,7 @@ eco-patch: eco-compare
 eco-equiv: eco-patch
 	$(call stage,tue_top,eco_equiv,eco_patch,\
 	  tools/equiv_eco.sh tools/equiv_eco.yaml scripts/equiv_netlist.tcl,\
-	  $(EQCHECK),\
+	  $(EQUIV_SETTINGS),\
 	  $(ECO_DIR)/equiv/report.json,\
 	  $(call equiv_eco,tue_top,$(ECO_DIR)/1_patch.odb))
 
