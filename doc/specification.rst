@@ -667,4 +667,7 @@ changes, as listed below.
 
 The partitions, their ports, the forward bus, the latency and the update
 period are unchanged. With INTERVAL at 0 the block behaves as release 1.0
-cycle for cycle.
+cycle for cycle. The change was made as an ECO on release 1.0's routed top,
+which kept its partitions, pins and placement. At the top it gave setup
++133.3 ps at SS, hold +10.45 ps at FF and an IR drop of 1.45% (run S24),
+against +133.8 ps, +10.4 ps and 1.45% in the closure run (S15).
