@@ -30,9 +30,14 @@ view of the two partitions, are held to the SHA-256 of the closure run
 2 Compare points that differ
 ============================
 
-The two syntheses of the top (release 1.0's and 1.1's) were compared point
-by point: every non-clock input of a register, clock gate or partition, and
-every output port. Synthesis built 968 of the 5,557 common points
+The equivalence tool, run on the two syntheses with registers paired by
+name, ended without a verdict, because the five new registers have no
+partner, and named one differing point as an unchecked diagnosis
+(``response_rdata_q[4]``). The comparison is therefore the ECO's own
+(``scripts/eco/compare.py``), with the Z3 solver for cones too wide for a
+truth table. The two syntheses of the top (release 1.0's and 1.1's) were
+compared point by point: every non-clock input of a register, clock gate or
+partition, and every output port. Synthesis built 968 of the 5,557 common points
 differently. By truth table (up to 20 inputs) 615 of them were equal, and
 the solver proved the other 349 equal. Four points differ and five are new:
 
@@ -188,6 +193,9 @@ The runs took 400, 410 and 873 s.
   that synthesis built differently but that is equal is not replaced, and
   the patched netlist is then proved equal to the new synthesis as a whole
   (``eco-equiv``), so a point missed by the comparison would fail there.
+- The patch handles changed registers, clock gates and partition input
+  pins. It stops with an error if an output port's cone changes, which did
+  not happen in release 1.1.
 - Timing repair of the ECO ran on the global router's parasitics and the
   new nets only. The figures above are sign-off's, on its own extraction.
 - The new flops went into chain 20 only, next to their nearest flops, so
