@@ -5,10 +5,13 @@
 
 set -u
 
-level=${1:?usage: equiv_eco.sh LEVEL DATABASE [--changed]}
-odb=${2:?usage: equiv_eco.sh LEVEL DATABASE [--changed]}
-changed=${3:-}
-name=equiv-eco-$level
+usage="usage: equiv_eco.sh MODULE FOLDER DESIGN_FILE DATABASE [--changed]"
+level=${1:?$usage}
+folder_name=${2:?$usage}
+design=${3:?$usage}
+odb=${4:?$usage}
+changed=${5:-}
+name=equiv-eco-$folder_name
 [ -n "$changed" ] && name=equiv-eco-selftest
 
 fail() {
@@ -22,8 +25,7 @@ done
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=$BUILD_DIR/$level
-design=designs/$level.json
+build=$BUILD_DIR/$folder_name
 for path in "$odb" "$build/synth/synth.v" "$build/synth/flow.vars" "$design"; do
   [ -e "$path" ] || fail "$path does not exist"
 done
