@@ -72,18 +72,19 @@ endef
 # ============================================================================
 # Stock flow
 # ============================================================================
-# $(call flow,LEVEL) runs the flow's Makefile with the level's settings and
-# every result under build/LEVEL.
+# $(call flow,LEVEL[,FOLDER]) runs the flow's Makefile with the level's
+# settings and every result under build/LEVEL, or under build/FOLDER when
+# given (an ECO of the level).
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
   PROJECT_ROOT=$(CURDIR) \
   CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
-  LEVEL_BUILD_DIR=$(call level_dir,$(1)) \
-  WORK_HOME=$(call level_dir,$(1)) \
-  RESULTS_DIR=$(call level_dir,$(1))/results \
-  LOG_DIR=$(call level_dir,$(1))/logs/flow \
-  REPORTS_DIR=$(call level_dir,$(1))/reports \
-  OBJECTS_DIR=$(call level_dir,$(1))/objects \
+  LEVEL_BUILD_DIR=$(call level_dir,$(or $(2),$(1))) \
+  WORK_HOME=$(call level_dir,$(or $(2),$(1))) \
+  RESULTS_DIR=$(call level_dir,$(or $(2),$(1)))/results \
+  LOG_DIR=$(call level_dir,$(or $(2),$(1)))/logs/flow \
+  REPORTS_DIR=$(call level_dir,$(or $(2),$(1)))/reports \
+  OBJECTS_DIR=$(call level_dir,$(or $(2),$(1)))/objects \
   $(PNR_TOOL_VARS)
 
 flow_vars := SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL \
@@ -183,19 +184,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
-# The partitions are finished from their own routing. The top of release
-# 1.1 is finished by the ECO on release 1.0's routed top (below).
 define finish_rules
-finish-$(1): route-$(1)
+finish-$(1): route-$(1) $(if $(filter tue_top,$(1)),$(addprefix finish-,$(PARTITIONS)))
 	$$(call stage,$(1),finish,route,\
-	  $$(call layout_files,$(1)),\
+	  $$(call layout_files,$(1)) $(if $(filter tue_top,$(1)),$(partition_gds)),\
 	  $$(call pnr_settings,$(1)),\
 	  $(addprefix $(call level_dir,$(1))/results/6_final,.odb .def .v .spef .gds),\
 	  $$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call finish_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 
 .PHONY: cts route finish
 cts:    $(addprefix cts-,$(LEVELS))
@@ -203,79 +202,110 @@ route:  $(addprefix route-,$(LEVELS))
 finish: $(addprefix finish-,$(LEVELS))
 
 # ============================================================================
-# Release 1.0 top, the base of the ECO
+# Frozen views of release 1.0
 # ============================================================================
-# Release 1.0's top is built again by release 1.0's own Makefile, from the
-# sources of the release commit, against this build's partitions, which the
-# release has not changed. The partitions' views and the base's database,
-# DEF, netlist and GDS must equal the closure run's (P22), whose SHA-256
-# stand in flow/eco/release_1_0.sha256.
-BASE_COMMIT := 5336e039e9e1684541d79aa0b667e8e6ebbb0438
-BASE_DIR     = $(abspath $(BUILD_DIR))/base
-BASE_SOURCE  = $(BASE_DIR)/source
-BASE_RESULTS = $(BASE_DIR)/tue_top/results
-
-.PHONY: base-source base-tue_top
-base-source:
-	@rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE)
-	@git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE) \
-	  && [ -f $(BASE_SOURCE)/designs/tue_top.json ] \
-	  || { echo "ERROR: the sources of release 1.0 ($(BASE_COMMIT)) cannot be read from git"; exit 1; }
-	@echo "base: release 1.0 sources of $(BASE_COMMIT) in $(BASE_SOURCE)"
-
-base-tue_top: base-source $(addprefix finish-,$(PARTITIONS)) $(addprefix abstract-,$(PARTITIONS))
-	@for block in $(PARTITIONS); do ln -sfn $(abspath $(BUILD_DIR))/$$block $(BASE_DIR)/$$block; done
-	MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_SOURCE) BUILD_DIR=$(BASE_DIR) THREADS=$(THREADS) \
-	  $(foreach block,$(PARTITIONS),-o finish-$(block) -o abstract-$(block)) finish-tue_top
+# The partitions and the top of release 1.0 are frozen. Their views built
+# here must equal those of the closure run (P22), whose SHA-256 stand in
+# flow/eco/release_1_0.sha256, before an ECO may start from them.
+.PHONY: frozen-views frozen-views-selftest
+frozen-views: finish-tue_top $(addprefix abstract-,$(PARTITIONS))
 	@set -o pipefail; $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
 	  --list flow/eco/release_1_0.sha256 | grep -v '^PASS'
 
 # The comparison must fail on a list with one wrong hash.
-.PHONY: release-files-selftest
-release-files-selftest:
-	@mkdir -p $(BASE_DIR)
+frozen-views-selftest:
+	@mkdir -p $(abspath $(BUILD_DIR))/frozen
 	@sed '0,/^[0-9a-f]\{64\}/s//0000000000000000000000000000000000000000000000000000000000000000/' \
-	  flow/eco/release_1_0.sha256 > $(BASE_DIR)/release_selftest.sha256
+	  flow/eco/release_1_0.sha256 > $(abspath $(BUILD_DIR))/frozen/selftest.sha256
 	@if $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
-	     --list $(BASE_DIR)/release_selftest.sha256 > $(BASE_DIR)/release_selftest.log 2>&1; then \
-	  echo "ERROR release-files-selftest: a wrong hash went unnoticed"; exit 1; \
-	else grep -m1 '^FAIL' $(BASE_DIR)/release_selftest.log; echo "release-files-selftest: the wrong hash was found"; fi
+	     --list $(abspath $(BUILD_DIR))/frozen/selftest.sha256 > $(abspath $(BUILD_DIR))/frozen/selftest.log 2>&1; then \
+	  echo "ERROR frozen-views-selftest: a wrong hash went unnoticed"; exit 1; \
+	else grep -m1 '^FAIL' $(abspath $(BUILD_DIR))/frozen/selftest.log; echo "frozen-views-selftest: the wrong hash was found"; fi
 
 # ============================================================================
-# Functional ECO of the top
+# ECO 1 sources
 # ============================================================================
-# Release 1.1's top is release 1.0's routed top with the cones of the
-# changed compare points replaced. Each step saves its database under
-# build/tue_top/eco and the finished top goes to build/tue_top/results.
+# ECO 1 (release 1.1, the leak interval) is a patch of the frozen RTL and one
+# of its testbench, model and run list, in eco/eco1. The copy is made afresh
+# from the checkout at every call, and the patched rtl/ must equal release
+# 1.1's, listed in eco/eco1/rtl_1_1.sha256. Its design file, which names the
+# copy, is build/tue_top_eco1/source/designs/tue_top_eco1.json.
+ECO1          := tue_top_eco1
+ECO1_SOURCE    = $(BUILD_DIR)/$(ECO1)/source
+ECO1_DESIGN    = $(ECO1_SOURCE)/designs/$(ECO1).json
+ECO1_PATCHES  := eco/eco1/rtl.patch eco/eco1/test.patch
+ECO1_HASHES   := eco/eco1/rtl_1_1.sha256
+
+.PHONY: eco1-source eco1-source-selftest
+eco1-source:
+	@scripts/eco/patched_copy.sh $(ECO1_SOURCE) $(ECO1_HASHES) $(ECO1) $(ECO1_PATCHES)
+
+# The copy must be refused for a patch that does not apply, one that needs
+# an offset, and an RTL patch without its tue_top part.
+ECO1_SELFTEST = $(BUILD_DIR)/$(ECO1)/source_selftest
+eco1-source-selftest:
+	@mkdir -p $(ECO1_SELFTEST)
+	@sed '/^diff --git a\/rtl\/tue_top.sv/,$$d' eco/eco1/rtl.patch > $(ECO1_SELFTEST)/no_top.patch
+	@for patch_file in tests/cases/eco/stale_context.patch tests/cases/eco/moved_hunk.patch \
+	                   $(ECO1_SELFTEST)/no_top.patch; do \
+	  if scripts/eco/patched_copy.sh $(ECO1_SELFTEST)/copy $(ECO1_HASHES) $(ECO1) $$patch_file \
+	       > $(ECO1_SELFTEST)/copy.log 2>&1; then \
+	    echo "ERROR eco1-source-selftest: $$patch_file was taken"; exit 1; \
+	  fi; \
+	  echo "eco1-source-selftest: $$(basename $$patch_file) refused: $$(grep -m1 '^ERROR' $(ECO1_SELFTEST)/copy.log)"; \
+	done
+
+# ============================================================================
+# ECO 1 layout
+# ============================================================================
+# Release 1.1's top is the frozen top's routed database with the cones of the
+# changed compare points replaced. The module, its constraints and its flow
+# settings stay those of tue_top; every result goes to build/tue_top_eco1,
+# each step saving its database under build/tue_top_eco1/eco.
+#   synth-tue_top_eco1   synthesis of the patched copy
 #   eco-compare   compare points that differ between the two syntheses, the
 #                 patch, and the frozen list of removed cells held to the one
-#                 in signoff/tue_top.toml
+#                 in signoff/tue_top_eco1.toml
 #   eco-patch     cones replaced, new registers on the scan chains
-#   eco-equiv     patched netlist proved equal to the new synthesis
+#   eco-equiv     patched netlist proved equal to the ECO's synthesis
 #   eco-place     new cells placed with every other cell locked
 #   eco-repair    setup and hold repair on the changed nets only
 #   eco-route     incremental routing and fill
-#   finish-tue_top  extraction, reports, GDS and the chain table
-ECO_DIR    = $(call level_dir,tue_top)/eco
+#   finish-tue_top_eco1  extraction, reports, GDS and the chain table
+ECO1_DIR    = $(call level_dir,$(ECO1))
+ECO_DIR     = $(ECO1_DIR)/eco
+ECO_BASE    = $(call level_dir,tue_top)/results
 ECO_WINDOW ?= 4
 eco_scripts = scripts/eco/compare.py scripts/eco/netlist.py scripts/eco/logic.py scripts/eco/frozen_list.py
-eco_flow = ECO_DIR=$(ECO_DIR) ECO_BASE_RESULTS=$(BASE_RESULTS) ECO_PATCH=$(ECO_DIR)/patch.tcl \
-  ECO_WINDOW=$(ECO_WINDOW) $(call flow,tue_top) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) run
+eco_flow = ECO_DIR=$(ECO_DIR) ECO_BASE_RESULTS=$(ECO_BASE) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+  ECO_WINDOW=$(ECO_WINDOW) $(call flow,tue_top,$(ECO1)) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) run
 eco_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
   $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef)
 
-.PHONY: eco-compare eco-patch eco-equiv eco-equiv-selftest eco-place eco-repair eco-route
-eco-compare: base-tue_top synth-tue_top
-	$(call stage,tue_top,eco_compare,synth,\
-	  $(BASE_DIR)/tue_top/synth/synth.v $(BASE_RESULTS)/6_final.v $(eco_scripts) signoff/tue_top.toml,\
+.PHONY: synth-$(ECO1) eco-compare eco-patch eco-equiv eco-equiv-selftest eco-place eco-repair eco-route finish-$(ECO1)
+
+# The source list is read after eco1-source has made the copy.
+synth-$(ECO1): eco1-source $(addprefix abstract-,$(PARTITIONS))
+	$(call stage,$(ECO1),synth,,\
+	  $(ECO1_DESIGN) $(call source_list,$(ECO1_DESIGN)) \
+	  tools/synth.tcl $(call config_files,tue_top) $(abspath $(CONSTRAINTS_DIR))/tue_top.sdc $(abstract_files),\
+	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $(SYNTH_SETTINGS),\
+	  $(ECO1_DIR)/synth/synth.v,\
+	  mkdir -p $(ECO1_DIR)/synth && \
+	  $(call flow,tue_top,$(ECO1)) $(addprefix print-,$(flow_vars)) > $(ECO1_DIR)/synth/flow.vars && \
+	  $(call synthesize,tue_top,$(ECO1_DESIGN),$(ECO1_DIR)/synth,$(ECO1_DIR)/synth/flow.vars))
+
+eco-compare: frozen-views synth-$(ECO1)
+	$(call stage,$(ECO1),eco_compare,synth,\
+	  $(call level_dir,tue_top)/synth/synth.v $(ECO_BASE)/6_final.v $(eco_scripts) signoff/$(ECO1).toml,\
 	  $(FLOW_HOME),\
 	  $(ECO_DIR)/patch.tcl,\
 	  mkdir -p $(ECO_DIR) && $(PYTHON) scripts/eco/compare.py --top tue_top \
 	    $(addprefix --lef ,$(eco_lefs)) \
-	    $$(sed -n 's/^SLOW_LIB_FILES: //p' $(call level_dir,tue_top)/synth/flow.vars | xargs -n1 printf -- '--liberty %s ') \
-	    --base-synth $(BASE_DIR)/tue_top/synth/synth.v --new-synth $(call level_dir,tue_top)/synth/synth.v \
-	    --base-layout $(BASE_RESULTS)/6_final.v --out $(ECO_DIR) && \
-	  $(PYTHON) scripts/eco/frozen_list.py --removed $(ECO_DIR)/cells_removed.txt --config signoff/tue_top.toml)
+	    $$(sed -n 's/^SLOW_LIB_FILES: //p' $(ECO1_DIR)/synth/flow.vars | xargs -n1 printf -- '--liberty %s ') \
+	    --base-synth $(call level_dir,tue_top)/synth/synth.v --new-synth $(ECO1_DIR)/synth/synth.v \
+	    --base-layout $(ECO_BASE)/6_final.v --out $(ECO_DIR) && \
+	  $(PYTHON) scripts/eco/frozen_list.py --removed $(ECO_DIR)/cells_removed.txt --config signoff/$(ECO1).toml)
 
 # The except list check must fail on a configuration that lacks one cell.
 .PHONY: frozen-list-selftest
@@ -288,60 +318,60 @@ frozen-list-selftest:
 	@echo "frozen-list-selftest: the missing cell was found"
 
 eco-patch: eco-compare
-	$(call stage,tue_top,eco_patch,eco_compare,\
-	  flow/eco/patch.tcl $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(call config_files,tue_top),\
+	$(call stage,$(ECO1),eco_patch,eco_compare,\
+	  flow/eco/patch.tcl $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(call config_files,tue_top),\
 	  $(call pnr_settings,tue_top),\
 	  $(ECO_DIR)/1_patch.odb,\
-	  cp $(BASE_RESULTS)/6_final.sdc $(ECO_DIR)/base.sdc && $(call eco_flow,patch))
+	  cp $(ECO_BASE)/6_final.sdc $(ECO_DIR)/base.sdc && $(call eco_flow,patch))
 
 eco-equiv: eco-patch
-	$(call stage,tue_top,eco_equiv,eco_patch,\
+	$(call stage,$(ECO1),eco_equiv,eco_patch,\
 	  tools/equiv_eco.sh tools/equiv_eco.yaml scripts/equiv_netlist.tcl,\
 	  $(EQUIV_SETTINGS),\
 	  $(ECO_DIR)/equiv/report.json,\
-	  $(call equiv_eco,tue_top,$(ECO_DIR)/1_patch.odb))
+	  $(call equiv_eco,tue_top,$(ECO1),$(ECO1_DESIGN),$(ECO_DIR)/1_patch.odb))
 
 # The same proof must fail on a copy with one gate changed.
 eco-equiv-selftest: eco-patch
-	@$(call equiv_eco,tue_top,$(ECO_DIR)/1_patch.odb,--changed)
+	@$(call equiv_eco,tue_top,$(ECO1),$(ECO1_DESIGN),$(ECO_DIR)/1_patch.odb,--changed)
 
 eco-place: eco-equiv
-	$(call stage,tue_top,eco_place,eco_equiv,\
+	$(call stage,$(ECO1),eco_place,eco_equiv,\
 	  flow/eco/place.tcl $(call config_files,tue_top),\
 	  $(call pnr_settings,tue_top) window=$(ECO_WINDOW),\
 	  $(ECO_DIR)/2_place.odb,\
 	  $(call eco_flow,place))
 
 eco-repair: eco-place
-	$(call stage,tue_top,eco_repair,eco_place,\
+	$(call stage,$(ECO1),eco_repair,eco_place,\
 	  flow/eco/repair.tcl flow/scripts/stage_report.tcl $(call config_files,tue_top),\
 	  $(call pnr_settings,tue_top),\
 	  $(ECO_DIR)/3_repair.odb,\
 	  $(call eco_flow,repair))
 
 eco-route: eco-repair
-	$(call stage,tue_top,eco_route,eco_repair,\
+	$(call stage,$(ECO1),eco_route,eco_repair,\
 	  flow/eco/route.tcl $(call config_files,tue_top),\
 	  $(call pnr_settings,tue_top),\
-	  $(call level_dir,tue_top)/results/6_1_fill.odb,\
+	  $(ECO1_DIR)/results/6_1_fill.odb,\
 	  $(call eco_flow,route))
 
-finish-tue_top: eco-route $(addprefix finish-,$(PARTITIONS))
-	$(call stage,tue_top,finish,eco_route,\
+finish-$(ECO1): eco-route $(addprefix finish-,$(PARTITIONS))
+	$(call stage,$(ECO1),finish,eco_route,\
 	  $(call layout_files,tue_top) $(partition_gds) scripts/scan_chains.tcl,\
 	  $(call pnr_settings,tue_top),\
-	  $(addprefix $(call level_dir,tue_top)/results/6_final,.odb .def .v .spef .gds),\
-	  cp $(ECO_DIR)/base.sdc $(call level_dir,tue_top)/results/6_1_fill.sdc && \
-	  cp $(ECO_DIR)/base.sdc $(call level_dir,tue_top)/results/6_final.sdc && \
-	  $(call flow,tue_top) do-6_report do-gds && \
+	  $(addprefix $(ECO1_DIR)/results/6_final,.odb .def .v .spef .gds),\
+	  cp $(ECO_DIR)/base.sdc $(ECO1_DIR)/results/6_1_fill.sdc && \
+	  cp $(ECO_DIR)/base.sdc $(ECO1_DIR)/results/6_final.sdc && \
+	  $(call flow,tue_top,$(ECO1)) do-6_report do-gds && \
 	  cat $(ECO_DIR)/cells_patch.txt $(ECO_DIR)/cells_repair.txt | grep -v '^#' > $(ECO_DIR)/cells_added.txt && \
-	  mkdir -p $(call level_dir,tue_top)/scan && \
-	  DESIGN_ODB=$(call level_dir,tue_top)/results/6_final.odb CHAINS=$(call level_dir,tue_top)/scan/chains_eco.txt \
+	  mkdir -p $(ECO1_DIR)/scan && \
+	  DESIGN_ODB=$(ECO1_DIR)/results/6_final.odb CHAINS=$(ECO1_DIR)/scan/chains_eco.txt \
 	    $(call layout_script,scripts/scan_chains.tcl))
 
 # Worst paths through the ECO's cells, on the flow's extraction
 .PHONY: eco-paths
-eco-paths: finish-tue_top
+eco-paths: finish-$(ECO1)
 	@$(call eco_flow,paths) > $(ECO_DIR)/paths.log 2>&1; status=$$?; \
 	grep -E '^eco paths|ERROR' $(ECO_DIR)/paths.log || tail -n 20 $(ECO_DIR)/paths.log; exit $$status
 
@@ -358,22 +388,25 @@ ABSTRACT_FROM ?= finish
 abstract_stage = $(ABSTRACT_FROM)
 abstract_stem  = $(if $(filter finish,$(ABSTRACT_FROM)),6_final,3_place)
 
+# $(call abstract_rules,LEVEL[,FOLDER]): the views of an ECO of LEVEL come
+# from build/FOLDER and keep the level's name.
 define abstract_rules
-.PHONY: abstract-$(1)
-abstract-$(1): $(call abstract_stage,$(1))-$(1)
-	$$(call stage,$(1),abstract,$(call abstract_stage,$(1)),\
+.PHONY: abstract-$(or $(2),$(1))
+abstract-$(or $(2),$(1)): $(call abstract_stage,$(1))-$(or $(2),$(1))
+	$$(call stage,$(or $(2),$(1)),abstract,$(call abstract_stage,$(1)),\
 	  $$(call layout_files,$(1)) flow/scripts/write_views.tcl,\
 	  $$(call pnr_settings,$(1)) $(call abstract_stem,$(1)) views=slow+typical+fast,\
-	  $(call level_dir,$(1))/abstract/$(1)_typical.lib,\
+	  $(call level_dir,$(or $(2),$(1)))/abstract/$(1)_typical.lib,\
 	  for corner in slow typical fast; do \
-	    TIMING_VIEW=1 $$(call flow,$(1)) CORNERS=$$$$corner \
-	      VIEW_SOURCE=$(call abstract_stem,$(1)) VIEW_DIR=$(call level_dir,$(1))/abstract \
+	    TIMING_VIEW=1 $$(call flow,$(1),$(2)) CORNERS=$$$$corner \
+	      VIEW_SOURCE=$(call abstract_stem,$(1)) VIEW_DIR=$(call level_dir,$(or $(2),$(1)))/abstract \
 	      RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	      run || exit 1; \
 	  done)
 endef
 
 $(foreach block,$(LEVELS),$(eval $(call abstract_rules,$(block))))
+$(eval $(call abstract_rules,tue_top,$(ECO1)))
 
 # ============================================================================
 # Simulation and equivalence
@@ -390,21 +423,40 @@ PICTURE_WIDTH ?= 1200
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff-ci
 
-.PHONY: check-tools bench mutants ci ci-layout ci-early
+.PHONY: check-tools bench bench-tue_top bench-$(ECO1) mutants ci ci-layout ci-early
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do \
 	  command -v $$tool > /dev/null || { echo "ERROR: $$tool is not installed"; exit 1; }; \
 	done
 
-# Each sign-off run gets a folder of its own, because a run empties it.
-bench:
-	$(SIGNOFF) run signoff/tue_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_OUT)/bench
+# Each sign-off run gets a folder of its own, because a run empties it. The
+# frozen top's bench runs as released; ECO 1 carries the released RTL, so
+# coverage and mutants run on it.
+bench: bench-tue_top bench-$(ECO1)
 
-mutants: bench
-	$(SIGNOFF) run signoff/tue_top.toml --only mutants -j $(SIGNOFF_JOBS) \
+bench-tue_top:
+	$(SIGNOFF) run signoff/tue_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/bench-tue_top
+
+bench-$(ECO1): eco1-source
+	$(SIGNOFF) run signoff/$(ECO1).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/bench-$(ECO1)
+
+mutants: bench-$(ECO1)
+	$(SIGNOFF) run signoff/$(ECO1).toml --only mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/mutants
+
+# Four-state simulation of each design file
+SIM_DIR = $(abspath $(BUILD_DIR))/sim
+.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(ECO1)
+sim-four-state: sim-four-state-tue_top sim-four-state-$(ECO1)
+
+sim-four-state-tue_top:
+	$(call four_state,designs/tue_top.json,$(SIM_DIR)/tue_top)
+
+sim-four-state-$(ECO1): eco1-source
+	$(call four_state,$(ECO1_DESIGN),$(SIM_DIR)/$(ECO1))
 
 # DEF of a placed level, for the checks that OpenROAD and sign-off run
 define def_rules
@@ -416,17 +468,14 @@ def-$(1): place-$(1)
 
 # The picture is drawn by KLayout from the DEF and the LEF views, of the
 # finished layout when there is one, else of the placement. At the top the
-# register files are placed from the partitions' own DEF, and the cells that
-# the ECO added are marked when its list exists. The copy in doc/ is the one
-# that the documents show.
+# register files are placed from the partitions' own DEF. The copy in doc/ is
+# the one that the documents show.
 picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def-$(1))
 	@mkdir -p $(call level_dir,$(1))/logs
 	DESIGN_DEF=$$(call picture_def,$(1)) \
 	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	PARTITION_LEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef))" \
 	PARTITION_DEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(block))))" \
-	$(if $(filter tue_top,$(1)),MARK_CELLS=$$(wildcard $(call level_dir,$(1))/eco/cells_added.txt) \
-	  MARK_LABEL="cells added by the ECO") \
 	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
 	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1 \
 	  || { grep -v 'No mapping for layer' $(call level_dir,$(1))/logs/picture.log | tail -n 5; exit 1; }
@@ -435,6 +484,21 @@ picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def
 endef
 
 picture_def = $(firstword $(wildcard $(call level_dir,$(1))/results/6_final.def) $(call level_dir,$(1))/results/3_place.def)
+
+# The picture of ECO 1 marks the cells that it added.
+.PHONY: picture-$(ECO1)
+picture-$(ECO1):
+	@mkdir -p $(ECO1_DIR)/logs
+	DESIGN_DEF=$(ECO1_DIR)/results/6_final.def \
+	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	PARTITION_LEFS="$(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef)" \
+	PARTITION_DEFS="$(foreach block,$(PARTITIONS),$(block)=$(call picture_def,$(block)))" \
+	MARK_CELLS=$(ECO_DIR)/cells_added.txt MARK_LABEL="cells added by ECO 1" \
+	PICTURE_PNG=$(ECO1_DIR)/$(ECO1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
+	  $(PYTHON) scripts/picture.py > $(ECO1_DIR)/logs/picture.log 2>&1 \
+	  || { grep -v 'No mapping for layer' $(ECO1_DIR)/logs/picture.log | tail -n 5; exit 1; }
+	@tail -n 1 $(ECO1_DIR)/logs/picture.log
+	cp $(ECO1_DIR)/$(ECO1).png doc/layout_top_eco1.png
 
 $(foreach level,$(LEVELS),$(eval $(call def_rules,$(level))))
 
@@ -452,6 +516,17 @@ congestion-tue_top:
 	CONGESTION_PNG=$(CONGESTION_DIR)/congestion_top.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(PYTHON) scripts/congestion.py
 	cp $(CONGESTION_DIR)/congestion_top.png doc/congestion_top.png
+
+# Global-route overflow of the finished frozen top and of ECO 1, each from a
+# fresh global route of its final placement without repair
+.PHONY: overflow-tue_top overflow-$(ECO1)
+overflow-tue_top overflow-$(ECO1): overflow-%:
+	@$(call flow,tue_top,$*) RUN_SCRIPT=$(CURDIR)/flow/eco/overflow.tcl RUN_LOG_NAME_STEM=overflow run \
+	  > $(call level_dir,$*)/logs/overflow.log 2>&1; status=$$?; \
+	  line=$$(grep 'GRT-9010\|GRT-0101\|gcell edges exceed' $(call level_dir,$*)/logs/overflow.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ -z "$$line" ]; then \
+	    tail -n 10 $(call level_dir,$*)/logs/overflow.log; echo "ERROR overflow-$*: no overflow figure"; exit 1; \
+	  fi; echo "overflow-$*: $$line"
 
 # Constraints and taps of every level before routing
 early-tue_bank: def-tue_bank
@@ -510,14 +585,17 @@ ci-layout: place-tue_bank
 	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
 
 # The README's test command
-ci: check-tools bench mutants sim-four-state ci-layout ci-early
+ci: check-tools eco1-source-selftest bench mutants sim-four-state ci-layout ci-early
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Every level to GDS, then the sign-off command on each, one run at a time,
-# partitions first, and the project's own checks of every level.
-.PHONY: signoff signoff-tue_bank signoff-tue_norm signoff-tue_top scan-shift
+# Every level to GDS, the frozen top and ECO 1 included, then the sign-off
+# command on each, one run at a time, partitions first, and the project's own
+# checks of every level.
+TOPS := tue_top $(ECO1)
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS) $(ECO1)) scan-shift
 
 # A run that renews the figures of runs/signoff.csv is made with
 # SIGNOFF_FLAGS=--record, and the release run with SIGNOFF_FLAGS=--release.
@@ -529,54 +607,63 @@ signoff-tue_bank signoff-tue_norm: signoff-%: finish-%
 signoff-tue_top: finish-tue_top signoff-tue_bank signoff-tue_norm
 	$(SIGNOFF) run signoff/tue_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tue_top
 
-# The top is an ECO on its routed database, so its scan shift and layout
-# checks read that database, with the chains traced there. The partitions
-# are read as placed.
-SCAN_ODB_tue_bank = results/3_place.odb
-SCAN_ODB_tue_norm = results/3_place.odb
-SCAN_ODB_tue_top  = results/6_final.odb
+signoff-$(ECO1): finish-$(ECO1) eco1-source signoff-tue_bank signoff-tue_norm
+	$(SIGNOFF) run signoff/$(ECO1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(ECO1)
 
-scan-shift: place-tue_bank place-tue_norm finish-tue_top
+# Scan shift through every chain. The partitions and the frozen top are read
+# as placed. ECO 1 is read from its final database, whose chains differ from
+# those of the stitch, under the module name tue_top.
+scan_odb = $(if $(filter $(ECO1),$(1)),results/6_final.odb,results/3_place.odb)
+
+scan-shift: place-tue_bank place-tue_norm place-tue_top finish-$(ECO1)
 	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
 	  scan-chains-selftest LEVEL=tue_bank
-	for level in $(LEVELS); do \
-	  case $$level in \
-	    tue_bank) odb=$(SCAN_ODB_tue_bank);; \
-	    tue_norm) odb=$(SCAN_ODB_tue_norm);; \
-	    tue_top)  odb=$(SCAN_ODB_tue_top);; \
-	  esac; \
+	$(foreach level,$(LEVELS) $(ECO1),\
 	  $(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
-	    scan-shift scan-shift-cut LEVEL=$$level SCAN_ODB=$$odb || exit 1; \
-	done
+	    scan-shift scan-shift-cut LEVEL=$(level) DESIGN=$(firstword $(subst _eco, ,$(level))) \
+	    SCAN_ODB=$(call scan_odb,$(level)) &&) true
 
-signoff: signoff-tue_top views-order views-order-selftest flat-timing clock-tree scan-shift sim-four-state \
-  eco-equiv-selftest release-files-selftest frozen-list-selftest
+signoff: $(addprefix signoff-,tue_top $(ECO1)) views-order views-order-selftest flat-timing clock-tree \
+  scan-shift sim-four-state eco-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
-	  CHECK_ODB_tue_top=$(SCAN_ODB_tue_top) \
-	  selftest $(addprefix check-,$(LEVELS)) $(addprefix check-placed-,$(LEVELS))
+	  CHECK_ODB_$(ECO1)=$(call scan_odb,$(ECO1)) \
+	  selftest $(addprefix check-,$(LEVELS) $(ECO1)) $(addprefix check-placed-,$(LEVELS) $(ECO1))
 
 # ============================================================================
 # Flat timing
 # ============================================================================
-# The top with its partitions, from each level's final netlist and SPEF, the
+# Each top with its partitions, from each level's final netlist and SPEF, the
 # partitions' parasitics read at every copy, at the slow and the fast corner.
 FLAT_DIR = $(abspath $(BUILD_DIR))/flat
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast
-flat-timing: flat-timing-slow flat-timing-fast
+.PHONY: flat-timing flat-libs
+flat-timing: $(foreach top,$(TOPS),flat-timing-$(top)-slow flat-timing-$(top)-fast)
 
-flat-timing-slow flat-timing-fast: flat-timing-%:
+flat-libs:
 	@mkdir -p $(FLAT_DIR)
-	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/tue_bank.mk \
-	  PROJECT_ROOT=$(CURDIR) print-$(if $(filter slow,$*),SLOW,FAST)_LIB_FILES \
-	  | sed -n 's/^[A-Z_]*: //p' > $(FLAT_DIR)/$*.libs
-	CORNER=$* LIBS="$$(cat $(FLAT_DIR)/$*.libs)" \
-	TOP_NETLIST=$(call level_dir,tue_top)/results/6_final.v TOP_SPEF=$(call level_dir,tue_top)/results/6_final.spef \
+	@for corner in slow fast; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/tue_bank.mk \
+	    PROJECT_ROOT=$(CURDIR) print-$${corner^^}_LIB_FILES \
+	    | sed -n 's/^[A-Z_]*: //p' > $(FLAT_DIR)/$$corner.libs; \
+	  [ -s $(FLAT_DIR)/$$corner.libs ] || { echo "ERROR: no $$corner Liberty list"; exit 1; }; \
+	done
+
+# $(call flat_rules,TOP_FOLDER,CORNER)
+define flat_rules
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2): flat-libs
+	@mkdir -p $(FLAT_DIR)/$(1)
+	CORNER=$(2) LIBS="$$$$(cat $(FLAT_DIR)/$(2).libs)" \
+	TOP_NETLIST=$(call level_dir,$(1))/results/6_final.v TOP_SPEF=$(call level_dir,$(1))/results/6_final.spef \
 	BANK_NETLIST=$(call level_dir,tue_bank)/results/6_final.v BANK_SPEF=$(call level_dir,tue_bank)/results/6_final.spef \
 	NORM_NETLIST=$(call level_dir,tue_norm)/results/6_final.v NORM_SPEF=$(call level_dir,tue_norm)/results/6_final.spef \
 	TOP_SDC=$(CURDIR)/constraints/tue_top.sdc \
-	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) |^flat_timing' $(FLAT_DIR)/$*.log || tail -n 20 $(FLAT_DIR)/$*.log; exit $$status
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)/$(2).log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL) |^flat_timing' $(FLAT_DIR)/$(1)/$(2).log || tail -n 20 $(FLAT_DIR)/$(1)/$(2).log; \
+	  exit $$$$status
+endef
+
+$(foreach top,$(TOPS),$(foreach corner,slow fast,$(eval $(call flat_rules,$(top),$(corner)))))
 
 # ============================================================================
 # Hand-off views
@@ -608,6 +695,11 @@ handoff_signoff_corner_fast    = FF
 
 handoff_lib_lists = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner).libs)
 
+# The top is handed off as ECO 1, from its own folders under build/ and
+# sign-off's run of its configuration, with the level's own file names.
+HANDOFF_TOP ?= $(ECO1)
+handoff_from = $(if $(filter tue_top,$(1)),$(HANDOFF_TOP),$(1))
+
 # At the top the partitions are read as macros, from their hand-off Liberty.
 handoff_partition_libs = $(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(HANDOFF_DIR)/$(block)/$(block)_$(2).lib))
 
@@ -625,17 +717,17 @@ handoff-libs:
 
 define handoff_rules
 .PHONY: handoff-views-$(1)
-handoff-views-$(1): abstract-$(1) handoff-libs $(if $(filter tue_top,$(1)),$(addprefix handoff-views-,$(PARTITIONS)))
-	@[ -f $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SPEF_CORNER).spef ] \
+handoff-views-$(1): abstract-$(call handoff_from,$(1)) handoff-libs $(if $(filter tue_top,$(1)),$(addprefix handoff-views-,$(PARTITIONS)))
+	@[ -f $(HANDOFF_SIGNOFF)/$(call handoff_from,$(1))/parasitics/$(HANDOFF_SPEF_CORNER).spef ] \
 	  || { echo "ERROR: $(1) has no sign-off extraction, run make signoff first"; exit 1; }
 	@rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
-	cp $(call level_dir,$(1))/results/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(call level_dir,$(1))/results/6_final.v   $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SPEF_CORNER).spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp $(call level_dir,$(1))/abstract/$(1).lef \
-	   $(foreach corner,$(HANDOFF_CORNERS),$(call level_dir,$(1))/abstract/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	DESIGN_ODB=$(call level_dir,$(1))/results/6_final.odb CHAINS=$(HANDOFF_DIR)/$(1)/$(1)_chains.txt \
+	cp $(call level_dir,$(call handoff_from,$(1)))/results/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(call level_dir,$(call handoff_from,$(1)))/results/6_final.v   $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(HANDOFF_SIGNOFF)/$(call handoff_from,$(1))/parasitics/$(HANDOFF_SPEF_CORNER).spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(call level_dir,$(call handoff_from,$(1)))/abstract/$(1).lef \
+	   $(foreach corner,$(HANDOFF_CORNERS),$(call level_dir,$(call handoff_from,$(1)))/abstract/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	DESIGN_ODB=$(call level_dir,$(call handoff_from,$(1)))/results/6_final.odb CHAINS=$(HANDOFF_DIR)/$(1)/$(1)_chains.txt \
 	  $(call layout_script,scripts/scan_chains.tcl) > $(HANDOFF_WORK)/$(1)/chains.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_WORK)/$(1)/chains.log; exit 1; }
 	@commit=$$$$($(PYTHON) scripts/handoff/manifest.py --commit) || exit 1; \
@@ -645,7 +737,7 @@ handoff-views-$(1): abstract-$(1) handoff-libs $(if $(filter tue_top,$(1)),$(add
 	  LEVEL=$(1) MODE=$$$$mode CORNER=$(corner) COMMIT=$$$$commit SDC=$(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
 	  NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
 	  LIBS="$$$$(cat $(HANDOFF_WORK)/$(corner).libs) $(call handoff_partition_libs,$(1),$(corner))" \
-	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$$$$mode/$(handoff_signoff_corner_$(corner))/effective.sdc \
+	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(call handoff_from,$(1))/timing/$$$$mode/$(handoff_signoff_corner_$(corner))/effective.sdc \
 	  OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$$${mode}_$(corner).sdc \
 	    sta -no_init -exit scripts/handoff/write_sdc.tcl > $$$$log 2>&1; \
 	  status=$$$$?; grep -E '^(PASS|FAIL) ' $$$$log || tail -n 20 $$$$log; \
@@ -663,6 +755,7 @@ handoff-check: handoff-libs
 	$(PYTHON) scripts/handoff/check.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
 	  --work $(HANDOFF_WORK)/check --result $(HANDOFF_WORK)/check.txt \
 	  --constraints $(abspath $(CONSTRAINTS_DIR)) --levels $(LEVELS) --partitions $(PARTITIONS) \
+	  --signoff-name tue_top=$(HANDOFF_TOP) \
 	  $(addprefix --libs ,$(handoff_lib_lists)) --jobs $(THREADS)
 
 # Bad inputs from tests/cases/handoff, applied to the bank's hand-off views
@@ -676,28 +769,24 @@ handoff-selftest: handoff-libs
 # Clock trees
 # ============================================================================
 # Insertion delay and skew at every sink of each level, the register files'
-# and, at the top, the partitions' registers included, at the slow corner.
+# and, at each top, the partitions' registers included, at the slow corner.
 clock_netlists_tue_bank = $(call level_dir,tue_bank)/results/6_final.v
 clock_netlists_tue_norm = $(call level_dir,tue_norm)/results/6_final.v
-clock_netlists_tue_top  = $(clock_netlists_tue_bank) $(clock_netlists_tue_norm) \
-                          $(call level_dir,tue_top)/results/6_final.v
 clock_spefs_tue_bank    = =$(call level_dir,tue_bank)/results/6_final.spef
 clock_spefs_tue_norm    = =$(call level_dir,tue_norm)/results/6_final.spef
-clock_spefs_tue_top     = =$(call level_dir,tue_top)/results/6_final.spef \
-                          $(foreach bank,0 1 2 3,u_bank$(bank)=$(call level_dir,tue_bank)/results/6_final.spef) \
-                          u_norm=$(call level_dir,tue_norm)/results/6_final.spef
+$(foreach top,$(TOPS),$(eval clock_netlists_$(top) = $(clock_netlists_tue_bank) $(clock_netlists_tue_norm) \
+  $(call level_dir,$(top))/results/6_final.v))
+$(foreach top,$(TOPS),$(eval clock_spefs_$(top) = =$(call level_dir,$(top))/results/6_final.spef \
+  $(foreach bank,0 1 2 3,u_bank$(bank)=$(call level_dir,tue_bank)/results/6_final.spef) \
+  u_norm=$(call level_dir,tue_norm)/results/6_final.spef))
 
 .PHONY: clock-tree
-clock-tree: flat-timing-slow
-	for level in $(LEVELS); do \
-	  case $$level in \
-	    tue_bank) netlists="$(clock_netlists_tue_bank)"; spefs="$(clock_spefs_tue_bank)";; \
-	    tue_norm) netlists="$(clock_netlists_tue_norm)"; spefs="$(clock_spefs_tue_norm)";; \
-	    tue_top)  netlists="$(clock_netlists_tue_top)";  spefs="$(clock_spefs_tue_top)";; \
-	  esac; \
-	  LEVEL=$$level LIBS="$$(cat $(FLAT_DIR)/slow.libs)" NETLISTS="$$netlists" SPEFS="$$spefs" \
-	  SDC=$(CURDIR)/constraints/$$level.sdc \
-	    sta -no_init -exit scripts/clock_tree.tcl > $(FLAT_DIR)/clock_$$level.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) |^clock_tree' $(FLAT_DIR)/clock_$$level.log || tail -n 20 $(FLAT_DIR)/clock_$$level.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+clock-tree: flat-libs
+	$(foreach level,$(LEVELS) $(ECO1),\
+	  LEVEL=$(firstword $(subst _eco, ,$(level))) LIBS="$$(cat $(FLAT_DIR)/slow.libs)" \
+	  NETLISTS="$(clock_netlists_$(level))" SPEFS="$(clock_spefs_$(level))" \
+	  SDC=$(CURDIR)/constraints/$(firstword $(subst _eco, ,$(level))).sdc \
+	    sta -no_init -exit scripts/clock_tree.tcl > $(FLAT_DIR)/clock_$(level).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |^clock_tree' $(FLAT_DIR)/clock_$(level).log \
+	    || tail -n 20 $(FLAT_DIR)/clock_$(level).log; \
+	  [ $$status -eq 0 ] || exit 1;) true

@@ -19,25 +19,6 @@ def   = "build/tue_top/results/6_final.def"
 gds   = "build/tue_top/results/6_final.gds"
 
 # ============================================================================
-# Frozen base
-# ============================================================================
-# Release 1.1's top is an ECO on release 1.0's routed top, rebuilt from the
-# release commit. The names under except are the routed cells of the
-# replaced cones, from the comparison of the two syntheses that the ECO makes
-# before it patches (build/tue_top/eco/cells_removed.txt), which the ECO
-# holds to this list.
-
-[frozen]
-start  = "build/base/tue_top/results/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-  "_09802_", "_09803_", "_09804_", "_09805_", "_11766_", "_11768_",
-  "_11769_", "_11770_", "_11771_", "_11772_", "_11773_", "_11774_",
-  "_11965_", "rebuffer1828", "rebuffer3219", "rebuffer3238", "rebuffer3240", "rebuffer3699",
-]
-reason = "the ECO removes the routed cells of the cones that it replaces"
-
-# ============================================================================
 # Modes
 # ============================================================================
 

@@ -19,7 +19,7 @@ b102c3c63661b2209c13f8a09386db011d5ebaa36fda17eb86fd141c8497305d  tue_norm/resul
 50080887498b7fca2f47a6f11f0291e161c60da94dcf1a9939c5b2a639981bc5  tue_norm/abstract/tue_norm_slow.lib
 2cf82755d867cb3f972626eb3007d5a932f1535f8d623ef0918851882667eb41  tue_norm/abstract/tue_norm_typical.lib
 5281aa2773ddefe97de6a49c69be1641223be39c0691db4c6cf78dac14b54af4  tue_norm/abstract/tue_norm_fast.lib
-d650a3cdacbb7c199f11b29f160f6fa69144b7cf5f78339ce2a7d96d0a5ade39  base/tue_top/results/6_final.odb
-cf1591682902281ce3512e8926273bea93b60515bbcba82efb3adb7088eb2267  base/tue_top/results/6_final.def
-7198d2e5417b2f87804ee4fc3cafbae04447836c87a60c1122ae39a678b722bf  base/tue_top/results/6_final.v
-a19cc79529ce321c75c9d97bbc894abb3ec94a6bde741e3efdf220f1301c2510  base/tue_top/results/6_final.gds
+d650a3cdacbb7c199f11b29f160f6fa69144b7cf5f78339ce2a7d96d0a5ade39  tue_top/results/6_final.odb
+cf1591682902281ce3512e8926273bea93b60515bbcba82efb3adb7088eb2267  tue_top/results/6_final.def
+7198d2e5417b2f87804ee4fc3cafbae04447836c87a60c1122ae39a678b722bf  tue_top/results/6_final.v
+a19cc79529ce321c75c9d97bbc894abb3ec94a6bde741e3efdf220f1301c2510  tue_top/results/6_final.gds

@@ -8,7 +8,7 @@ include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
-LEVELS    := tue_bank tue_norm tue_top
+LEVELS    := tue_bank tue_norm tue_top tue_top_eco1
 
 # The checks run in the tool that the flow runs as OpenROAD.
 OPENROAD_EXE := $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(PNR_TOOL_VARS)))
@@ -16,6 +16,10 @@ OPENROAD_EXE := $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(PNR_TOOL_V
 settings_names := DESIGN_NAME CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER
 
 level_dir = $(abspath $(BUILD_DIR))/$(1)
+
+# An ECO of a level (tue_top_eco1) has a folder of its own and the level's
+# settings.
+level_config = $(CURDIR)/flow/$(firstword $(subst _eco, ,$(1))).mk
 
 # Database of each level under build/LEVEL, from CHECK_ODB_LEVEL when given.
 # A level changed by an ECO is checked on the patched database, and its chain
@@ -45,7 +49,7 @@ check-$(1): check-floorplan-$(1) check-vt-$(1)
 check-floorplan-$(1):
 	@mkdir -p $(call level_dir,$(1))/checks
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk PROJECT_ROOT=$(CURDIR) \
+	  DESIGN_CONFIG=$(call level_config,$(1)) PROJECT_ROOT=$(CURDIR) \
 	  $(addprefix print-,$(settings_names)) > $(call level_dir,$(1))/checks/settings.txt
 	@mkdir -p $(call chains_dir,$(1))
 	@DESIGN_ODB=$(call check_odb,$(1)) CHAINS=$(call chains_dir,$(1))/chains.txt \
@@ -75,7 +79,7 @@ define placed_rules
 check-placed-$(1):
 	@mkdir -p $(call level_dir,$(1))/checks
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk PROJECT_ROOT=$(CURDIR) \
+	  DESIGN_CONFIG=$(call level_config,$(1)) PROJECT_ROOT=$(CURDIR) \
 	  $(addprefix print-,$(placed_settings)) > $(call level_dir,$(1))/checks/placed_settings.txt
 	$(call run_check,$(1),placed,\
 	  DESIGN_ODB=$(or $(PLACED_ODB),$(call check_odb,$(1))) \

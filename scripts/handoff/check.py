@@ -44,6 +44,8 @@ def parse_arguments():
     parser.add_argument("--levels", required=True, nargs="+")
     parser.add_argument("--partitions", nargs="*", default=[], help="levels that the top reads as macros")
     parser.add_argument("--top", default="tue_top")
+    parser.add_argument("--signoff-name", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off configuration whose run judged a level, where it has another name")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes with a hand-off SDC")
     parser.add_argument("--partial", action="store_true",
                         help="leave out the modes that sign-off reports beyond --modes (self-test only)")
@@ -193,6 +195,13 @@ def main():
         kit = None
         errors.append(f"handoff_check error=\"{error}\"")
 
+    signoff_names = {}
+    for pair in arguments.signoff_name:
+        level, _, name = pair.partition("=")
+        if not level or not name:
+            errors.append(f"handoff_check error=\"--signoff-name {pair} is not LEVEL=NAME\"")
+        signoff_names[level] = name
+
     # Runs of every level, mode and corner that sign-off reports
     runs = []
     for level in arguments.levels:
@@ -210,7 +219,8 @@ def main():
         for problem in problems:
             errors.append(f"handoff_check level={level} error=\"{problem}\"")
 
-        report_path = arguments.signoff / level / "report.json"
+        judged = signoff_names.get(level, level)
+        report_path = arguments.signoff / judged / "report.json"
         try:
             report, pairs = signoff_figures(report_path, arguments.modes, arguments.partial)
         except (OSError, ValueError) as error:
@@ -243,7 +253,7 @@ def main():
                 errors.append(f"{label} error=\"corner {corner} has no known role\"")
                 continue
             served.setdefault(mode, []).append(role)
-            signoff_sdc = arguments.signoff / level / "timing" / mode / corner / "effective.sdc"
+            signoff_sdc = arguments.signoff / judged / "timing" / mode / corner / "effective.sdc"
             try:
                 mismatches = compare_references(folder / f"{level}_{mode}_{role}.sdc", signoff_sdc, corner)
             except OSError as error:

@@ -9,10 +9,12 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
 LEVEL     ?= tue_bank
+DESIGN    ?= $(LEVEL)
 SEED      ?= 1
 
-# Database under build/LEVEL. A level changed by an ECO is read from the
-# patched database, whose chains differ from those of the stitch.
+# Database under build/LEVEL, of the module DESIGN. An ECO of a level has a
+# folder of its own and keeps the module's name; it is read from the patched
+# database, whose chains differ from those of the stitch.
 SCAN_ODB  ?= results/3_place.odb
 
 OPENROAD_EXE := $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(PNR_TOOL_VARS)))
@@ -20,16 +22,16 @@ OPENROAD_EXE := $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(PNR_TOOL_V
 level_dir := $(abspath $(BUILD_DIR))/$(LEVEL)
 design    := $(level_dir)/$(SCAN_ODB)
 scan_dir  := $(level_dir)/scan/$(basename $(notdir $(SCAN_ODB)))
-netlist   := $(scan_dir)/$(LEVEL).v
+netlist   := $(scan_dir)/$(DESIGN).v
 chains    := $(scan_dir)/chains.txt
 
 # The top instantiates the partitions, whose placed netlists are written by
 # their own runs first.
 macro_models := rtl/macro/fakeregfile_128x64.sv \
-  $(if $(filter tue_top,$(LEVEL)),$(foreach block,tue_bank tue_norm,$(abspath $(BUILD_DIR))/$(block)/scan/3_place/$(block).v))
+  $(if $(filter tue_top,$(DESIGN)),$(foreach block,tue_bank tue_norm,$(abspath $(BUILD_DIR))/$(block)/scan/3_place/$(block).v))
 
 # $(call bench,FOLDER,OPTIONS)
-bench = python3 tests/scan/scan_shift.py --level $(LEVEL) --netlist $(netlist) \
+bench = python3 tests/scan/scan_shift.py --level $(DESIGN) --netlist $(netlist) \
   --chains $(chains) --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
   $(addprefix --macro ,$(macro_models)) --out $(1) $(2)
 
