@@ -190,13 +190,18 @@ Run                Coverage                                                     
                    0, 127, 128 and 255 at the block boundary
 ``leak``           50 updates with leak shifts 4, 7, 15 and 0 in the leaking    interface specification 6.1
                    updates, MU, LEAK and CTRL written in mid-update, large      and 8, review R2, S4
-                   taps written before each leaking update; 64 writes of MU,
-                   the leak shift, INTERVAL and CTRL racing the pair with
-                   k = 0, with the pair sent from 2 cycles before to 13
-                   cycles after the write (LEAK in leaking updates on large
-                   taps, INTERVAL between 0 and 1 at counts 16, 48, 80 or
-                   112); fails unless each field meets all three cases of the
-                   ordering table
+                   taps written before each leaking update. Then 128 writes
+                   racing the pair with k = 0, with the pair sent from 2
+                   cycles before to 13 cycles after the write. They change
+                   MU, CTRL, the leak shift (in leaking updates) and INTERVAL
+                   from 0 to 1, 0 to 3, 3 to 0, 1 to 2 and 2 to 1, each at a
+                   count at which the old and the new value leak differently
+                   (16, 48, 80 or 112, and 32 or 96 for 1 to 2 and 2 to 1).
+                   A large tap is written in every bank before each LEAK
+                   write. Fails unless each write meets all three cases of
+                   the ordering table, and unless the taps of every bank
+                   tell the leak of each INTERVAL race from the opposite
+                   choice
 ``interval``       551 updates checked for their leak, most of them the pairs   interface specification 6.1,
                    0 and 64 alone (two cycles, every bank on both lanes), on    7.1 and 9, review E1
                    taps written large. INTERVAL 1 from the power-on reset,
@@ -342,6 +347,10 @@ The points below are not checked by this testbench:
   capture is not simulated at all,
 - read values of an access still in flight when a core reset acts, because
   the sweep clears every tap,
+- INTERVAL writes racing the pair with k = 0 for the seven changes that the
+  ``leak`` run leaves out (1 to 0, 0 to 2, 2 to 0, 1 to 3, 3 to 1, 2 to 3 and
+  3 to 2), although the changes that it runs move each INTERVAL bit both
+  ways,
 - a STATUS error bit set and cleared in one cycle is accepted either way,
   because the edge on which a set lands is not visible at the ports.
 

@@ -7,7 +7,22 @@ load_design 6_final.odb 6_final.sdc
 
 # A fresh global route of the final placement with the flow's own settings
 # and no repair, so that the figure of a frozen top and that of its ECO can
-# be set side by side. The database is not written.
+# be set side by side. The global router passes over nets that already have
+# wires, so the signal wires are taken off in memory first. The database is
+# not written.
+set stripped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "overflow: wires of $stripped nets taken off"
+
 source_step_tcl PRE GLOBAL_ROUTE
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
