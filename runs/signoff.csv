@@ -47,18 +47,41 @@ tue_top,bench_latency_max,15
 tue_top,bench_latency_min,15
 tue_top,bench_products,8
 tue_top,bench_update_cycles,132.94
-tue_top,cell_area_um2,1813.71
+tue_top,cell_area_um2,1807.34
 tue_top,core_area_um2,36646.5
 tue_top,die_area_um2,37840
 tue_top,excepted_endpoints,12
 tue_top,exceptions,7
-tue_top,hold_slack_ns,0.01045
+tue_top,hold_slack_ns,0.010376
 tue_top,latency_spread,0
 tue_top,max_delays_ns,0.47
 tue_top,period_ns,0.941
-tue_top,power_mw,217.226
-tue_top,setup_slack_ns,0.133348
-tue_top,synth_cells,6655
-tue_top,timed_endpoints,18411
+tue_top,power_mw,217.212
+tue_top,setup_slack_ns,0.133833
+tue_top,synth_cells,6703
+tue_top,timed_endpoints,18386
 tue_top,update_cycles_at_8_products,132.94
-tue_top,wire_length_um,170319
+tue_top,wire_length_um,168171
+tue_top_eco1,bench_latency_bank0,15
+tue_top_eco1,bench_latency_bank1,15
+tue_top_eco1,bench_latency_bank2,15
+tue_top_eco1,bench_latency_bank3,15
+tue_top_eco1,bench_latency_max,15
+tue_top_eco1,bench_latency_min,15
+tue_top_eco1,bench_products,8
+tue_top_eco1,bench_update_cycles,132.94
+tue_top_eco1,cell_area_um2,1813.71
+tue_top_eco1,core_area_um2,36646.5
+tue_top_eco1,die_area_um2,37840
+tue_top_eco1,excepted_endpoints,12
+tue_top_eco1,exceptions,7
+tue_top_eco1,hold_slack_ns,0.01045
+tue_top_eco1,latency_spread,0
+tue_top_eco1,max_delays_ns,0.47
+tue_top_eco1,period_ns,0.941
+tue_top_eco1,power_mw,217.226
+tue_top_eco1,setup_slack_ns,0.133348
+tue_top_eco1,synth_cells,6655
+tue_top_eco1,timed_endpoints,18411
+tue_top_eco1,update_cycles_at_8_products,132.94
+tue_top_eco1,wire_length_um,170319
