@@ -8,7 +8,8 @@ Openbill-TUE design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added cases S1 to S4,
-and the plan of release 1.1 added cases E1 to E4 (section 4).
+the plan of release 1.1 added cases E1 to E4 (section 4), and the plan of
+release 1.1.1 added cases E5 to E10 (section 5).
 Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow check that covers it. Run names
 are the plusargs of the top-level testbench (``+test=NAME``).
@@ -131,5 +132,46 @@ E4    Once ``rtl/`` holds 1.1, the base must      serious   The base is built by
                                                             synthesis and freezes ports, pins, pin
                                                             order, outline and placement against the
                                                             base, with the removed cells listed from a
-                                                            netlist comparison.
+                                                            netlist comparison. Release 1.1.1
+                                                            replaces this fix (E5).
+====  ==========================================  ========  ===========================================  ======================
+
+5 Release 1.1.1
+===============
+
+Release 1.1.1 keeps release 1.0's top frozen in the checkout and carries the
+leak interval as ECO 1, a patch applied to a copy, with a sign-off
+configuration of its own. Its plan was read against the requirements for
+ECOs, and then against the Makefile, the ECO and hand-off scripts and the
+sign-off command's manual. The table below lists the cases found.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+E5    With 1.1 in ``rtl/`` the frozen top can     serious   ``rtl/``, ``tb/``, ``model/`` and the top's  P29 and S30, S31 with
+      only be rebuilt from git history (a                   design file and configuration hold 1.0.      ``frozen``; P29's ECO
+      source export without history fails),                 ECO 1's RTL and test changes are patches     views equal P28's; the
+      and no configuration signs off the                    in ``eco/eco1`` applied to a copy, and       frozen top built from
+      frozen top.                                           ``tue_top_eco1`` has the same locked         a source export
+                                                            limits, ``[frozen]`` and its own goals.
+E6    A patch of ``tue_regs`` and                 serious   The RTL patch is every ``rtl/`` change from  ``eco1-source`` hash
+      ``tue_capture`` alone leaves the new                  1.0 to 1.1, ``tue_top.sv`` included, and     check and its
+      input unconnected, and ``equiv`` still                the patched copy must hash to release        self-test, ``interval``
+      passes against the wrong synthesis.                   1.1's ``rtl/``.                              on ``tue_top_eco1``
+E7    A clean checkout has no patched copy,       serious   ``eco1-source`` makes the copy afresh with   CI on a clean
+      the four-state run stays on 1.0, and a                no offset or fuzz, and the ECO's synthesis,  checkout,
+      stale copy or a fuzzy patch can slip                  bench, mutants, gate-level runs and          ``eco1-source-selftest``
+      through.                                              four-state run depend on it.
+E8    ``record`` fails for ``tue_top_eco1``,      serious   The ``tue_top`` rows return to release       release runs S32 to
+      while the ``tue_top`` rows hold 1.1's                 1.0's figures and the ``tue_top_eco1`` rows  S35
+      figures for a configuration that judges               come from the recorded run S31.
+      1.0.
+E9    The ECO, scan and hand-off steps take the   serious   The module, constraints and hand-off names   ``make handoff`` against
+      level name as module, constraints and                 stay ``tue_top``, every ECO result lives     S31, ``scan-shift``
+      folder name, so they either find no                   under ``build/tue_top_eco1``, and each step  with chain 20 at 1,452
+      module or read the frozen top's                       takes both names.                            flops, SPEF equal to
+      extraction, Liberty and chains.                                                                    P28's
+E10   Goals bounded by the comparison's lists     serious   Fixed bounds with reasons: moved and         goals of S31
+      fail on release 1.1's own figures (67                 resized 0, removed 18, added 67, rerouted
+      cells added, 367 nets rerouted).                      367.
 ====  ==========================================  ========  ===========================================  ======================

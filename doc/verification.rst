@@ -156,10 +156,16 @@ reported as a mismatch.
 5 Runs
 ======
 
-The table below lists the runs. Each ends within 400,000 ``clk`` cycles
-(1,200,000 for ``access``) or fails on its watchdog. Sign-off's bench check
-takes at most twelve runs, so the two seeds of ``random`` run one after the
-other in one simulation, with a power-on reset between them.
+The table below lists the runs of release 1.1. The checkout holds release
+1.0's testbench, model and run list for the frozen top, and ECO 1 carries the
+changes of release 1.1 as a test patch (``eco/eco1/test.patch``) that the
+build applies to a copy with the RTL patch. The ``interval`` run, the
+INTERVAL races of ``leak`` and the LEAK read-back of ``registers`` are part
+of that patch, and release 1.0's bench has two ``random`` runs of one seed
+each in their place. Each run ends within 400,000 ``clk`` cycles (1,200,000
+for ``access``) or fails on its watchdog. Sign-off's bench check takes at
+most twelve runs, so the two seeds of ``random`` run one after the other in
+one simulation, with a power-on reset between them.
 
 =================  ===========================================================  ==============================
 Run                Coverage                                                     Source
@@ -271,8 +277,9 @@ built from the repository root::
         -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
         model/tue_model_pkg.sv tb/tue_tb_pkg.sv tb/tue_tb.sv
 
+(for ECO 1, from ``build/tue_top_eco1/source`` after ``make eco1-source``),
 and each run is started as
-``tue_tb +test=NAME [+seed=N] [+seeds=N] +period_ns=0.941``, where ``+seeds``
+``tue_tb +test=NAME [+seed=N] [+seeds=N] +period_ns=0.941``, where ``+seeds`` (ECO 1's testbench)
 repeats ``random`` for that many seeds from ``+seed``. The library file gives
 the kit's clock-gate cell. The commands of the simulator are kept in
 ``tools/``.
@@ -284,11 +291,21 @@ outside CI and takes every level to GDS first.
 ====================  ==================  ==========================================================
 Target                Run by              What it runs
 ====================  ==================  ==========================================================
-``bench``             ``make ci``         every run of section 5 on the RTL through the sign-off
-                                          command, with its lock, design and coverage checks
-``mutants``           ``make ci``         the sign-off mutation check over the runs of section 5
-``sim-four-state``    ``make ci``,        every run of section 5 on the RTL in the simulator, with
-                      ``make signoff``    every register and memory starting unknown
+``eco1-source``       every consumer of   ECO 1's copy made afresh: both patches applied with no
+                      ECO 1's sources     offset or fuzz, the patched ``rtl/`` held to release
+                                          1.1's SHA-256, with a stale patch, a moved hunk and an
+                                          RTL patch without ``tue_top.sv`` that must be refused
+                                          (``eco1-source-selftest``, ``make ci``)
+``bench``             ``make ci``         the frozen top's bench (release 1.0's runs) with lock and
+                                          design checks (``bench-tue_top``), and every run of
+                                          section 5 on ECO 1's copy with its lock, design and
+                                          coverage checks (``bench-tue_top_eco1``), each through
+                                          the sign-off command
+``mutants``           ``make ci``         the sign-off mutation check of ``tue_top_eco1`` over the
+                                          runs of section 5
+``sim-four-state``    ``make ci``,        every run of both design files on the RTL in the
+                      ``make signoff``    simulator, with every register and memory starting
+                                          unknown
 ``ci-layout``         ``make ci``         the placed tap bank: the layout checks below, the chain
                                           tracer's self-test, scan shift through its chains with
                                           the first chain cut in a copy, and its placed netlist
@@ -302,39 +319,42 @@ Target                Run by              What it runs
                                           typical to slow (tables equal at every corner, wires
                                           and ideal clocks, are counted apart), with a self-test
                                           in which one corner's view stands in for others
-``signoff-LEVEL``     ``make signoff``    the whole sign-off run of each level, partitions first,
-                                          whose gate-level check repeats every run of section 5 on
-                                          the synthesized and the final netlist, from three random
+``signoff-NAME``      ``make signoff``    the whole sign-off run of each configuration, partitions
+                                          first, then ``tue_top`` and ``tue_top_eco1``, whose
+                                          gate-level check repeats every bench run on the
+                                          synthesized and the final netlist, from three random
                                           starts and from all ones
-``flat-timing``       ``make signoff``    the top with every partition's final netlist and
-                                          parasitics, at the slow and the fast corner
-``clock-tree``        ``make signoff``    insertion delay and skew of every level's clocks at the
-                                          slow corner
+``flat-timing``       ``make signoff``    each top, the frozen one and ECO 1, with every
+                                          partition's final netlist and parasitics, at the slow
+                                          and the fast corner
+``clock-tree``        ``make signoff``    insertion delay and skew of the clocks of every level
+                                          and of ECO 1 at the slow corner
 ``scan-shift``        ``make signoff``    scan shift through every chain of the placed partitions
-                                          and the routed top, with the chain table traced from the
-                                          same database, and a copy with the first chain cut,
-                                          which must fail on that chain alone
-``eco-equiv``         ``make signoff``    the patched top (before placement) proved equal to the
-                                          new synthesis in functional mode, with a copy with one
+                                          and frozen top, and of ECO 1's routed top, with the
+                                          chain table traced from the same database, and a copy
+                                          with the first chain cut, which must fail on that chain
+                                          alone
+``frozen-views``      ``make signoff``    the partitions' and the frozen top's views held to
+                                          release 1.0's SHA-256 before ECO 1 starts, with a wrong
+                                          hash that must be found (``frozen-views-selftest``)
+``eco-compare``       ``make signoff``    the routed cells that ECO 1 removes held to the
+                                          ``[frozen]`` except list of ``tue_top_eco1``, with a
+                                          list short of one cell that must fail
+                                          (``frozen-list-selftest``)
+``eco-equiv``         ``make signoff``    ECO 1's patched top (before placement) proved equal to
+                                          its synthesis in functional mode, with a copy with one
                                           gate changed that must be found unequal
                                           (``eco-equiv-selftest``)
-``base-tue_top``      ``make signoff``    release 1.0's top built again from its release commit,
-                                          and its views and the partitions' held to release 1.0's
-                                          SHA-256, with a wrong hash that must be found
-                                          (``release-files-selftest``)
-``eco-compare``       ``make signoff``    the routed cells that the ECO removes held to the
-                                          ``[frozen]`` except list of the top's sign-off
-                                          configuration, with a list short of one cell that must
-                                          fail (``frozen-list-selftest``)
-``eco-paths``         on request          the worst setup and hold paths through the ECO's cells
+``eco-paths``         on request          the worst setup and hold paths through ECO 1's cells
 layout checks         ``make signoff``    floorplan, scan chain, Vt, constraint, macro and supply
-                                          checks of the placed partitions and the routed top
-                                          (``check-LEVEL``, ``check-placed-LEVEL``), with their
-                                          self-test
-``handoff``           on request          gathers the views of every level from the routed
-                                          layouts and times every level, mode and corner with
-                                          its hand-off SDC alone against the sign-off run, within
-                                          1 ps; ``handoff-selftest`` feeds it bad SDCs
+                                          checks of the placed partitions and frozen top and of
+                                          ECO 1's routed top (``check-NAME``,
+                                          ``check-placed-NAME``), with their self-test
+``handoff``           on request          gathers the views of the partitions and of ECO 1 from
+                                          their routed layouts and times every level, mode and
+                                          corner with its hand-off SDC alone against the sign-off
+                                          run of its configuration, within 1 ps;
+                                          ``handoff-selftest`` feeds it bad SDCs
 ====================  ==================  ==========================================================
 
 8 Not covered

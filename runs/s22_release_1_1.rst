@@ -11,7 +11,10 @@ stage's update count to 7 bits. Only the top's own logic changes
 (``tue_regs``, ``tue_capture``), and the change is carried into release
 1.0's routed top as a functional ECO (``flow/eco``, ``scripts/eco``). The
 ECO was developed on a copy of the closure build (P27) and then run in one
-``make signoff`` from an empty ``build/`` (P28, S22 to S24).
+``make signoff`` from an empty ``build/`` (P28, S22 to S24). Release 1.1.1
+later moved the change into a patch applied to a copy, with its own
+sign-off configuration, and rebuilt the same views (record "P29 and S28 to
+S35: release 1.1.1").
 
 1 Base
 ======
@@ -106,13 +109,16 @@ database, netlist and DEF.
    tue_top eco_compare: passed in 43 s
    frozen_list: [frozen] except in signoff/tue_top.toml lists exactly the 18 removed cells
    eco patch: 18 cells removed, 50 cells and 0 tie cells added, 4 pins reconnected, 18 nets removed
-   equiv-eco-tue_top: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, ...
    eco place: 50 new cells placed, at most 1.77 um from their targets, 6212 fill cells taken out, no locked cell moved
    eco repair: 13588 cells and 13854 nets held
    eco repair: 17 cells added, 26 new cells resized
    eco route: 0 violations left, 0 nets without wires, detailed routing took 3 s
    stage report 6_final: slow     setup       90.62         0.00
    stage report 6_final: fast     hold         9.36         0.00
+
+Between the patch and the placement, the equivalence tool proved the patched
+netlist equal to the new synthesis. Its verdict line is kept with the other
+log excerpts of the tools (Tools, section 6).
 
 Sign-off passed at every level, and ``frozen`` passed at the top with the
 figures below. ``gatesim`` ran every bench run, the new ``interval`` run
