@@ -7,7 +7,7 @@ Openbill-TUE integration notes
 ==============================
 
 Openbill-TUE is delivered as one hard block, ``tue_top``, a strip of
-440 x 86 um (runs P22 and P28) that holds four copies of the tap bank ``tue_bank``,
+440 x 86 um (runs P22, P28 and P29) that holds four copies of the tap bank ``tue_bank``,
 the step normalizer ``tue_norm`` and 17 register files. It is placed between
 the equalizer on its north side and the FFT and capture buffer on its south
 side, with the AXI4-Lite master, the resets and the test controls reaching
@@ -16,15 +16,18 @@ given in the Openbill-TUE interface specification. These notes give what the
 chip must provide around the block and what the block was checked against.
 
 Every figure names the run that produced it. Layout runs are numbered P and
-sign-off runs S. Release 1.1 rests on one ``make signoff`` from an empty
-build folder: layouts P28, signed off in S22 (``tue_bank``), S23
-(``tue_norm``) and S24 (``tue_top``), and passed again with the release bars
-in S25 to S27 on the same layouts. Its partitions are those of release 1.0,
-byte for byte, and its top is release 1.0's routed top with the change of
-section 1.3 made as an ECO. Release 1.0 rested on the closure run, layouts
-P22, signed off in S13 to S15 and with the release bars in S16 to S18.
-Figures of P22 that the ECO cannot change (the partitions' timing, clocks,
-power and pins) are still given from those runs.
+sign-off runs S. The block is delivered as release 1.1.1, which rests on one
+``make signoff`` from an empty build folder: layouts P29, signed off in S28
+(``tue_bank``), S29 (``tue_norm``), S30 (``tue_top``, the frozen top of
+release 1.0) and S31 (``tue_top_eco1``, the delivered top), and passed
+again with the release bars in S32 to S35 on the same layouts. The delivered
+top is release 1.0's routed top with the change of section 1.3 made as ECO 1,
+and the partitions are those of release 1.0, byte for byte. Every view of
+P29 equals release 1.1's (P28, signed off in S22 to S27). Release 1.0
+rested on the closure run, layouts P22, signed off in S13 to S15 and with
+the release bars in S16 to S18. Figures of P22 that the ECO cannot change
+(the partitions' timing, clocks, power and pins) are still given from those
+runs.
 
 1 Hand-off views
 ================
@@ -53,7 +56,9 @@ constraints  ``LEVEL_shift_CORNER.sdc``    ``shift`` at CORNER only     block ti
 scan chains  ``LEVEL_chains.txt``          all                          chain lengths and inversion (section 6.1)
 ===========  ============================  ===========================  ==========================================
 
-The chip needs the views of ``tue_top`` only. Its GDS contains the layouts
+The chip needs the views of ``tue_top`` only. They are those of ECO 1,
+built under ``build/tue_top_eco1`` and judged by the configuration
+``tue_top_eco1``, and keep the level's name. Its GDS contains the layouts
 of the partitions. The partitions' views are delivered as well, because the
 top's netlist and SPEF are hierarchical, and timing of the top with real
 parasitics reads each partition's netlist and SPEF at every copy, as
@@ -90,7 +95,8 @@ Liberty files of the corner (at the top, the partitions' hand-off views) and
 the hand-off SDC of that mode and corner. Two rules must hold:
 
 - The worst setup and hold slack lie within 1 ps of the sign-off run's
-  figures in ``build/signoff/LEVEL/report.json``.
+  figures in ``build/signoff/LEVEL/report.json`` (for the top, the run of
+  ``tue_top_eco1``).
 - The SDC counts its budgets from the registers that sign-off's constraints
   of the same mode and corner name (``effective.sdc`` under
   ``build/signoff/LEVEL/timing``).
@@ -158,70 +164,67 @@ each. Their arcs are read at every corner with a 10% derate. Every figure
 that rests on them is an estimate: timing of paths through the register
 files, power and IR drop.
 
-1.2 Files of release 1.1
-------------------------
+1.2 Files of release 1.1.1
+--------------------------
 
-The table below lists the hand-off files of release 1.1 as
+The table below lists the hand-off files of release 1.1.1 as
 ``build/handoff/MANIFEST.txt`` gives them. They were built by ``make
-handoff`` at commit e7dfa61 from the layouts of run P28, after its
-``make signoff``, and the manifest also holds each file's SHA-256. It marks
-the commit ``-dirty``, because that run's record had rewritten
-``runs/signoff.csv`` in its clone, a file that no view reads. The last
-column compares each file with release 1.0's hand-off (P22). The GDS files
-are compared with their time stamps set to zero and the SPEF files without
-their ``*DATE`` line. The SDCs and chain tables are new files in release
-1.1, which delivers one SDC for each mode and corner.
+handoff`` at commit ea1efc3 from the layouts of run P29, after its ``make
+signoff``, and the manifest also holds each file's SHA-256. The last column
+compares each file with release 1.1's hand-off (P28). The GDS files are
+compared with their time stamps set to zero and the SPEF files without
+their ``*DATE`` line. Each SDC differs from release 1.1's in its header's
+commit line alone. Against release 1.0's hand-off (P22), the partitions'
+views and the top's LEF are the same, the top's GDS, netlist, SPEF and
+Liberty views changed with the ECO, and the SDCs and chain tables are new
+in release 1.1, which delivers one SDC for each mode and corner.
 
-=======================================  ============  =========
+=======================================  ============  ===========
 File                                     Size (bytes)  Change
-=======================================  ============  =========
+=======================================  ============  ===========
 ``tue_bank/tue_bank.gds``                  25,612,116  same
 ``tue_bank/tue_bank.lef``                     137,105  same
 ``tue_bank/tue_bank.spef``                 26,110,809  same
 ``tue_bank/tue_bank.v``                     1,772,364  same
-``tue_bank/tue_bank_chains.txt``                  615  new
+``tue_bank/tue_bank_chains.txt``                  615  same
 ``tue_bank/tue_bank_fast.lib``              2,346,166  same
-``tue_bank/tue_bank_func_fast.sdc``           397,726  new
-``tue_bank/tue_bank_func_slow.sdc``           392,323  new
-``tue_bank/tue_bank_func_typical.sdc``        392,338  new
-``tue_bank/tue_bank_shift_fast.sdc``          398,516  new
-``tue_bank/tue_bank_shift_slow.sdc``          393,113  new
-``tue_bank/tue_bank_shift_typical.sdc``       393,128  new
+``tue_bank/tue_bank_func_fast.sdc``           397,720  commit line
+``tue_bank/tue_bank_func_slow.sdc``           392,317  commit line
+``tue_bank/tue_bank_func_typical.sdc``        392,332  commit line
+``tue_bank/tue_bank_shift_fast.sdc``          398,510  commit line
+``tue_bank/tue_bank_shift_slow.sdc``          393,107  commit line
+``tue_bank/tue_bank_shift_typical.sdc``       393,122  commit line
 ``tue_bank/tue_bank_slow.lib``              2,372,019  same
 ``tue_bank/tue_bank_typical.lib``           2,402,493  same
 ``tue_norm/tue_norm.gds``                  25,698,386  same
 ``tue_norm/tue_norm.lef``                      84,420  same
 ``tue_norm/tue_norm.spef``                 24,541,276  same
 ``tue_norm/tue_norm.v``                     2,004,243  same
-``tue_norm/tue_norm_chains.txt``                  529  new
+``tue_norm/tue_norm_chains.txt``                  529  same
 ``tue_norm/tue_norm_fast.lib``              1,622,259  same
-``tue_norm/tue_norm_func_fast.sdc``           238,347  new
-``tue_norm/tue_norm_func_slow.sdc``           238,347  new
-``tue_norm/tue_norm_func_typical.sdc``        237,219  new
-``tue_norm/tue_norm_shift_fast.sdc``          238,849  new
-``tue_norm/tue_norm_shift_slow.sdc``          238,849  new
-``tue_norm/tue_norm_shift_typical.sdc``       237,721  new
+``tue_norm/tue_norm_func_fast.sdc``           238,341  commit line
+``tue_norm/tue_norm_func_slow.sdc``           238,341  commit line
+``tue_norm/tue_norm_func_typical.sdc``        237,213  commit line
+``tue_norm/tue_norm_shift_fast.sdc``          238,843  commit line
+``tue_norm/tue_norm_shift_slow.sdc``          238,843  commit line
+``tue_norm/tue_norm_shift_typical.sdc``       237,715  commit line
 ``tue_norm/tue_norm_slow.lib``              1,501,288  same
 ``tue_norm/tue_norm_typical.lib``           1,552,791  same
-``tue_top/tue_top.gds``                    75,183,492  changed
+``tue_top/tue_top.gds``                    75,183,492  same
 ``tue_top/tue_top.lef``                       189,780  same
-``tue_top/tue_top.spef``                   21,351,862  changed
-``tue_top/tue_top.v``                       1,310,299  changed
-``tue_top/tue_top_chains.txt``                    466  new
-``tue_top/tue_top_fast.lib``                3,278,319  changed
-``tue_top/tue_top_func_fast.sdc``             505,480  new
-``tue_top/tue_top_func_slow.sdc``             505,480  new
-``tue_top/tue_top_func_typical.sdc``          498,844  new
-``tue_top/tue_top_shift_fast.sdc``            506,717  new
-``tue_top/tue_top_shift_slow.sdc``            506,717  new
-``tue_top/tue_top_shift_typical.sdc``         500,081  new
-``tue_top/tue_top_slow.lib``                3,205,798  changed
-``tue_top/tue_top_typical.lib``             3,287,868  changed
-=======================================  ============  =========
-
-Every view of the partitions is release 1.0's. The top's GDS, netlist, SPEF
-and Liberty views change with the ECO, and its LEF does not, since the ECO
-kept the outline, the pins and the obstructions.
+``tue_top/tue_top.spef``                   21,351,862  same
+``tue_top/tue_top.v``                       1,310,299  same
+``tue_top/tue_top_chains.txt``                    466  same
+``tue_top/tue_top_fast.lib``                3,278,319  same
+``tue_top/tue_top_func_fast.sdc``             505,474  commit line
+``tue_top/tue_top_func_slow.sdc``             505,474  commit line
+``tue_top/tue_top_func_typical.sdc``          498,838  commit line
+``tue_top/tue_top_shift_fast.sdc``            506,711  commit line
+``tue_top/tue_top_shift_slow.sdc``            506,711  commit line
+``tue_top/tue_top_shift_typical.sdc``         500,075  commit line
+``tue_top/tue_top_slow.lib``                3,205,798  same
+``tue_top/tue_top_typical.lib``             3,287,868  same
+=======================================  ============  ===========
 
 1.3 Changes in release 1.1
 --------------------------
@@ -261,6 +264,19 @@ layout picture of the README marks them. The five new flops were stitched
 into chain 20 next to their nearest flops, so chain 20 holds 1,452 flops and
 no longer inverts (section 6.1). The hand-off's ``tue_top_chains.txt`` gives
 the chains as traced from the final database.
+
+1.4 Release 1.1.1
+-----------------
+
+Release 1.1.1 delivers the views of release 1.1 and changes how they are
+built. The checkout holds release 1.0's sources, from which ``make``
+rebuilds the frozen top, and ECO 1 (``eco/eco1``) holds the change of
+section 1.3 as a patch of the RTL and one of the testbench, applied to a
+copy. ECO 1's stages read the frozen top's routed database and write under
+``build/tue_top_eco1``, and ``signoff/tue_top_eco1.toml`` signs the result
+off with the top's limits, its ``[frozen]`` table and goals that bound the
+ECO's edits. The top's database, DEF, netlist and SPEF of P29 equal P28's,
+and its GDS does with time stamps set to zero.
 
 2 Clocks
 ========
@@ -518,8 +534,8 @@ well.
 Scan is mux-D full scan. Every flop is a scan flop except the eight flops of
 the two reset synchronizers. No chain crosses a partition boundary or a clock
 domain. The table below gives the chains of release 1.1 as traced from the
-final databases of P28, with their bits on the top's ``scan_in`` and
-``scan_out``. The partitions' chains are those of release 1.0. The ECO put
+final databases of P28 and again of P29, with their bits on the top's
+``scan_in`` and ``scan_out``. The partitions' chains are those of release 1.0. The ECO put
 the five new flops of the top into chain 20.
 
 =================  ======  =================  ======  ======================  =====================
@@ -550,8 +566,8 @@ flops of two clocks and a missing scan pin. Its self-test feeds it edited
 copies of the placed bank (``tests/cases/scan``). The partitions are traced
 on their placed databases and the top on its routed one, which the ECO
 patches. On P22 every traced table equals the stitch's list of its level.
-On P28 the top's table gives chain 20 with 1,452 flops, no longer inverting,
-where release 1.0's held 1,447 and inverted.
+On P28 and P29 the top's table gives chain 20 with 1,452 flops, no longer
+inverting, where release 1.0's held 1,447 and inverted.
 
 The shift test (``make scan-shift``) writes the netlist of the same database,
 simulates it at 10 ns, shifts 128 random bits through every chain and
@@ -595,30 +611,33 @@ simulation. The table below lists what was run on the delivered layouts.
 ===============================  ================================================  ==================
 Check                            Result                                            Run
 ===============================  ================================================  ==================
-sign-off, whole run              PASS at every level, ``frozen`` passing at the    S22, S23, S24
-                                 top
-sign-off, release bars           PASS at every level                               S25, S26, S27
-setup, SS                        bank +27.5 ps, norm +23.8 ps, top +133.3 ps       S22, S23, S24
-hold, FF                         bank +14.5 ps, norm +10.1 ps, top +10.45 ps       S22, S23, S24
+sign-off, whole run              PASS for the partitions, the frozen top and       S28 to S31
+                                 ECO 1, ``frozen`` and the goals passing on ECO 1
+sign-off, release bars           PASS for all four configurations                  S32 to S35
+setup, SS                        bank +27.5 ps, norm +23.8 ps, top +133.3 ps       S28, S29, S31
+hold, FF                         bank +14.5 ps, norm +10.1 ps, top +10.45 ps       S28, S29, S31
 flat timing, both levels         setup +18.8 ps at SS, hold +9.4 ps at FF          ``flat-timing``,
-                                                                                   P28
-hand-off SDCs                    18 of 18 level, mode and corner results within    ``handoff``, P28
-                                 1 ps of sign-off, at most 0.001 ps apart
-DRC, kit deck                    no marker in the judged rules, on the sampled     S22, S23, S24
+                                                                                   P29
+hand-off SDCs                    18 of 18 level, mode and corner results within    ``handoff``, P29
+                                 1 ps of sign-off (S28, S29, S31), at most
+                                 0.001 ps apart
+DRC, kit deck                    no marker in the judged rules, on the sampled     S28 to S31
                                  windows of each die
-LVS                              no open or short, metal and vias traced to the    S22, S23, S24
+LVS                              no open or short, metal and vias traced to the    S28 to S31
                                  cells' pins
-gate-level simulation            every bench run passes on the final netlist,      S22, S23, S24
+gate-level simulation            every bench run passes on the final netlist,      S28 to S31
                                  from three random starts and from all ones,
-                                 the ECO's top included
-final netlist to synthesis       proved equal, the patched top to the new          S22, S23, S24,
+                                 ECO 1 with its own bench
+final netlist to synthesis       proved equal, ECO 1's patched top to its          S28 to S31,
                                  synthesis also before placement                   ``eco-equiv``
-final netlist to RTL             proved at the top, proved in part and matched     S22, S23, S24
+final netlist to RTL             proved at the top, proved in part and matched     S28 to S31
                                  over random cycles in the partitions
-partitions and ECO base          every view equal to release 1.0's (P22)           ``base-tue_top``,
-                                                                                   P28
-scan shift                       every chain passes, the top on its patched        ``scan-shift``,
-                                 database                                          P28
+partitions and frozen top        every view equal to release 1.0's (P22)           ``frozen-views``,
+                                                                                   P29
+ECO 1 against release 1.1        database, DEF, netlist, SPEF equal to P28's,      P29
+                                 GDS with time stamps set to zero
+scan shift                       every chain passes, ECO 1 on its final database   ``scan-shift``,
+                                                                                   P29
 ===============================  ================================================  ==================
 
 The following was not run, was not applicable or rests on an estimate:
@@ -642,19 +661,19 @@ The following was not run, was not applicable or rests on an estimate:
   7,156 buffers on the nets into and over the partitions and global routing
   then failed. Coupling delay and noise on the top's nets are unchecked.
 - **Antenna.** Not applicable, because the kit has no antenna rules (S13 to
-  S27).
+  S35).
 - **Rebuilt views.** Not applicable, because no committed view is compared
   with a fresh build. The hand-off views are built, not committed.
-  ``make handoff`` ran on the layouts of P28 at commit e7dfa61.
+  ``make handoff`` ran on the layouts of P29 at commit ea1efc3.
 - **Planted faults.** Not applicable, because no fault was listed for
-  sign-off to plant (S22 to S27).
-- **Figure record.** The release 1.1 run (S22 to S24) wrote every level's
-  figures to the run record, and the release runs (S25 to S27) compared
-  against them.
-- **Frozen parts.** The top's configuration freezes ports, pins, pin order,
-  outline and placement against release 1.0's top (S24). The partitions'
-  configurations freeze nothing; their views are held to release 1.0's by
-  ``base-tue_top`` instead.
+  sign-off to plant (S22 to S35).
+- **Figure record.** The release 1.1.1 run (S28 to S31) wrote every
+  configuration's figures to the run record, and the release runs (S32 to
+  S35) compared against them.
+- **Frozen parts.** ``tue_top_eco1`` freezes ports, pins, pin order,
+  outline and placement against the frozen top (S31). The other
+  configurations freeze nothing; the partitions' and the frozen top's views
+  are held to release 1.0's by ``frozen-views`` instead.
 - **Test.** No test patterns were generated, no fault coverage is known, and
   capture was not simulated. The shift test ran on placed netlists, and at
   the top it covers chains 20 to 22 only. The partitions' chains were

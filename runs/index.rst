@@ -66,6 +66,10 @@ P27    ``tue_top``   eco        +90.62    0          +9.36     n/a       0    31
 P28    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s22_release_1_1.rst
 P28    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s22_release_1_1.rst
 P28    ``tue_top``   eco        +90.62    0          +9.36     n/a       0    31,595           s22_release_1_1.rst
+P29    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s28_release_1_1_1.rst
+P29    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s28_release_1_1_1.rst
+P29    ``tue_top``   finish     +132.49   0          +9.35     806       0    31,588           s28_release_1_1_1.rst
+P29    ``tue_top``   eco        +90.62    0          +9.36     n/a       0    31,595           s28_release_1_1_1.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -92,7 +96,10 @@ change was not committed. P24 and P25 are hold ECOs on a rebuild of P22's
 top (identical database) at 15 and 25 ps of margin, routed incrementally
 (stage ``eco``). P26 is a whole ``make signoff`` run at commit 20d1334,
 whose databases are byte-identical to P22's. The partitions of P20 and P22
-are the same layouts, built from the same files.
+are the same layouts, built from the same files. P29 is the whole ``make
+signoff`` run of release 1.1.1 at commit ea1efc3. It builds the partitions
+and release 1.0's top from the checkout, equal to P22's, and ECO 1 on that
+top (stage ``eco``), equal to P28's.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -127,5 +134,9 @@ S24    ``tue_top``   P28     PASS, ``frozen`` against release 1.0's top, figures
 S25    ``tue_bank``  P28     PASS with the release bars                                       s22_release_1_1.rst
 S26    ``tue_norm``  P28     PASS with the release bars                                       s22_release_1_1.rst
 S27    ``tue_top``   P28     PASS with the release bars                                       s22_release_1_1.rst
+S28    ``tue_bank``  P29     PASS, figures recorded                                           s28_release_1_1_1.rst
+S29    ``tue_norm``  P29     PASS, figures recorded                                           s28_release_1_1_1.rst
+S30    ``tue_top``   P29     PASS, the frozen top, figures recorded                           s28_release_1_1_1.rst
+S31    ``tue_top``   P29     PASS, ECO 1 (``tue_top_eco1``), ``frozen`` and goals, recorded   s28_release_1_1_1.rst
 =====  ============  ======  ===============================================================  ========================
 
