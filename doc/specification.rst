@@ -671,3 +671,9 @@ cycle for cycle. The change was made as an ECO on release 1.0's routed top,
 which kept its partitions, pins and placement. At the top it gave setup
 +133.3 ps at SS, hold +10.45 ps at FF and an IR drop of 1.45% (run S24),
 against +133.8 ps, +10.4 ps and 1.45% in the closure run (S15).
+
+Since release 1.1.1 the RTL in the repository is release 1.0's, which
+builds the frozen top, and the change is ECO 1, a patch of that RTL and of
+its testbench that the build applies to a copy. The design this document
+describes is the patched one. Release 1.1.1 gave the same figures (runs
+S30 for the frozen top and S31 for ECO 1).
