@@ -138,5 +138,9 @@ S28    ``tue_bank``  P29     PASS, figures recorded                             
 S29    ``tue_norm``  P29     PASS, figures recorded                                           s28_release_1_1_1.rst
 S30    ``tue_top``   P29     PASS, the frozen top, figures recorded                           s28_release_1_1_1.rst
 S31    ``tue_top``   P29     PASS, ECO 1 (``tue_top_eco1``), ``frozen`` and goals, recorded   s28_release_1_1_1.rst
+S32    ``tue_bank``  P29     PASS with the release bars                                       s28_release_1_1_1.rst
+S33    ``tue_norm``  P29     PASS with the release bars                                       s28_release_1_1_1.rst
+S34    ``tue_top``   P29     PASS with the release bars, the frozen top                       s28_release_1_1_1.rst
+S35    ``tue_top``   P29     PASS with the release bars, ECO 1 (``tue_top_eco1``)             s28_release_1_1_1.rst
 =====  ============  ======  ===============================================================  ========================
 

@@ -183,17 +183,30 @@ header's commit line alone (the Openbill-TUE integration notes, section
 8 Release runs
 ==============
 
-``signoff run signoff/NAME.toml --release`` runs on the layouts of P29 at
-the release commit, one configuration at a time, with ``record`` compared
-against the figures of S28 to S31, are listed as S32 to S35 in
-``runs/index.rst``.
+``signoff run signoff/NAME.toml --release`` ran on the layouts of P29 at
+commit a4ed3dd, one configuration at a time, in a checkout with the
+specification's limits beside it, so ``lock`` compared. Each passed, and
+``record`` held every figure to S28 to S31:
+
+.. code-block:: text
+
+   SIGNOFF PASS tue_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tue_norm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tue_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       6 of 6 items passed, 57 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS tue_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The four runs took 465, 412, 899 and 1,042 s (S32 to S35).
 
 9 Not run
 =========
 
 - ``lock`` was not applicable in the clean clone, which has no copy of the
   specification's limits beside it. It compared and passed in the release
-  runs.
+  runs. CI at commit a4ed3dd passed in 593 s on a clean clone with an empty
+  ``HOME``.
 - Stage hashes include absolute paths, so a checkout at another path
   rebuilds every stage. The outputs came out equal.
 - The early sign-off check runs on the frozen top only; ECO 1 has no placed
