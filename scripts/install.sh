@@ -11,6 +11,7 @@ debian_packages=(
   "make make"
   "git git"
   "sha256sum coreutils"
+  "patch patch"
 )
 
 missing=()
