@@ -43,11 +43,13 @@ define four_state
 	  $(1) > $(2)/files.f
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	  $(1) > $(2)/runs.txt
+	@python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+	  $(1) > $(2)/period.txt
 	@failed=0; \
 	while IFS= read -r run; do \
 	  name=$$(echo "$$run" | tr ' +=' '___'); \
 	  ( cd $(2) && $(POPPY) sim -f files.f -v $(SIM_CELLS) --top tue_tb --timescale 1ns/1ps \
-	      $$run +period_ns=0.941 > $$name.log 2>&1 ); status=$$?; \
+	      $$run +period_ns=$$(cat $(2)/period.txt) > $$name.log 2>&1 ); status=$$?; \
 	  last=$$(tail -n 1 $(2)/$$name.log); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS four-state $(notdir $(1)) $$run"; \
 	  else echo "FAIL four-state $(notdir $(1)) $$run: $$last"; failed=1; fi; \
