@@ -19,9 +19,21 @@ if {$mode ni {func shift layout}} {
 
 set_units -time ps -capacitance fF
 
+# == Speed grade =============================================================
+
+# The flow and sign-off give the functional period in ps as CLK_PERIOD, 941
+# for the released grade and 888 for the 1,125 MHz grade.
+if {[info exists ::CLK_PERIOD]} {
+    set clk_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 941
+}
+
 # == Clock ===================================================================
 
-set period            [expr {$mode eq "shift" ? 10000 : 941}]
+set period            [expr {$mode eq "shift" ? 10000 : $clk_period}]
 set setup_uncertainty 28
 set hold_uncertainty  8
 set usable            [expr {$period - $setup_uncertainty}]
@@ -65,11 +77,20 @@ set_timing_derate -late  1.10 -cell_delay $register_files
 source /opt/signoff/sdc.tcl
 set registers [at_mean_arrival clk]
 
-set forward_in   550
-set return_out   540
+# Budgets of each grade, from the partition timing budgets document
+if {$clk_period == 941} {
+    set forward_in 550
+    set return_out 540
+    set reset_in   470
+} elseif {$clk_period == 888} {
+    set forward_in 520
+    set return_out 520
+    set reset_in   440
+} else {
+    error "tue_bank.sdc: no budgets for a period of $clk_period ps"
+}
 set crossing     200
 set channel      5
-set reset_in     470
 
 # -- Forward bus -------------------------------------------------------------
 

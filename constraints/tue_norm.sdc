@@ -19,9 +19,21 @@ if {$mode ni {func shift layout}} {
 
 set_units -time ps -capacitance fF
 
+# == Speed grade =============================================================
+
+# The flow and sign-off give the functional period in ps as CLK_PERIOD, 941
+# for the released grade and 888 for the 1,125 MHz grade.
+if {[info exists ::CLK_PERIOD]} {
+    set clk_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 941
+}
+
 # == Clock ===================================================================
 
-set period            [expr {$mode eq "shift" ? 10000 : 941}]
+set period            [expr {$mode eq "shift" ? 10000 : $clk_period}]
 set setup_uncertainty 28
 set hold_uncertainty  8
 
@@ -64,9 +76,18 @@ set_timing_derate -late  1.10 -cell_delay $register_files
 source /opt/signoff/sdc.tcl
 set registers [at_mean_arrival clk]
 
-set pair_in      580
-set pair_out     560
-set reset_in     470
+# Budgets of each grade, from the partition timing budgets document
+if {$clk_period == 941} {
+    set pair_in  580
+    set pair_out 560
+    set reset_in 470
+} elseif {$clk_period == 888} {
+    set pair_in  560
+    set pair_out 530
+    set reset_in 440
+} else {
+    error "tue_norm.sdc: no budgets for a period of $clk_period ps"
+}
 
 set pair_inputs  [get_ports {in_valid in_k in_x in_err in_mu in_tag}]
 set pair_outputs [get_ports {out_valid out_k out_x out_err out_tag}]

@@ -20,14 +20,26 @@ if {$mode ni {func shift layout}} {
 
 set_units -time ps -capacitance fF
 
+# == Speed grade =============================================================
+
+# The flow and sign-off give the period of clk in ps as CLK_PERIOD, 941
+# for the released grade and 888 for the 1,125 MHz grade.
+if {[info exists ::CLK_PERIOD]} {
+    set clk_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 941
+}
+
 # == Clocks ==================================================================
 
 if {$mode eq "shift"} {
     set core_period 10000
     set bus_period  10000
 } else {
-    set core_period 941
-    set bus_period  1882
+    set core_period $clk_period
+    set bus_period  [expr {2 * $clk_period}]
 }
 
 # clk and aclk come from one source with rising edges aligned, so the paths
@@ -151,15 +163,16 @@ set_output_delay {*}$bus  -min 0                 [get_ports {scan_out[22]}]
 # == Asynchronous resets =====================================================
 
 # rst_n may fall at any time and reaches only the set pins of its synchronizer,
-# which the placer puts by its loads. Half a clk period keeps the assertion two
-# or three clk edges after the fall.
+# which the placer puts by its loads. 470 ps, half the released clk period and
+# under one period of either grade, keeps the assertion two or three clk edges
+# after the fall.
 set_max_delay -ignore_clock_latency 470 -from [get_ports rst_n]
 # The synchronizer resolves the release of rst_n, so a hold check means nothing.
 set_false_path -hold -from [get_ports rst_n]
 
 # aresetn may fall at any time and reaches only the set pins of its
-# synchronizer, which the placer puts by its loads. Half a clk period keeps
-# the assertion two or three aclk edges after the fall.
+# synchronizer, which the placer puts by its loads. 470 ps, as for rst_n,
+# keeps the assertion two or three aclk edges after the fall.
 set_max_delay -ignore_clock_latency 470 -from [get_ports aresetn]
 # The synchronizer resolves the release of aresetn, so a hold check means nothing.
 set_false_path -hold -from [get_ports aresetn]
