@@ -15,6 +15,11 @@ LEVELS     := $(PARTITIONS) tue_top
 SHELL := /bin/bash
 
 include tools/tools.mk
+include flow/grades.mk
+
+# Folders that the whole flow builds from rtl/: the released levels and the
+# partitions of the 1,125 MHz grade
+FLOW_FOLDERS := $(LEVELS) tue_bank_1125 tue_norm_1125
 
 # Every stage already takes THREADS threads.
 .NOTPARALLEL:
@@ -72,45 +77,50 @@ endef
 # ============================================================================
 # Stock flow
 # ============================================================================
-# $(call flow,LEVEL[,FOLDER]) runs the flow's Makefile with the level's
-# settings and every result under build/LEVEL, or under build/FOLDER when
-# given (an ECO of the level).
+# $(call flow,FOLDER) runs the flow's Makefile with the settings of the
+# folder's module and grade (flow/grades.mk) and every result under
+# build/FOLDER.
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(module_$(1)).mk \
+  GRADE=$(grade_$(1)) \
   PROJECT_ROOT=$(CURDIR) \
   CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
-  LEVEL_BUILD_DIR=$(call level_dir,$(or $(2),$(1))) \
-  WORK_HOME=$(call level_dir,$(or $(2),$(1))) \
-  RESULTS_DIR=$(call level_dir,$(or $(2),$(1)))/results \
-  LOG_DIR=$(call level_dir,$(or $(2),$(1)))/logs/flow \
-  REPORTS_DIR=$(call level_dir,$(or $(2),$(1)))/reports \
-  OBJECTS_DIR=$(call level_dir,$(or $(2),$(1)))/objects \
+  LEVEL_BUILD_DIR=$(call level_dir,$(1)) \
+  WORK_HOME=$(call level_dir,$(1)) \
+  RESULTS_DIR=$(call level_dir,$(1))/results \
+  LOG_DIR=$(call level_dir,$(1))/logs/flow \
+  REPORTS_DIR=$(call level_dir,$(1))/reports \
+  OBJECTS_DIR=$(call level_dir,$(1))/objects \
   $(PNR_TOOL_VARS)
 
 flow_vars := SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL \
              SYNTH_DONT_USE_CELLS SYNTH_BLACKBOXES
 
 # Hook scripts named after another level (pins_norm.tcl) or, at the top,
-# after the partitions (pdn_partition.tcl) are left out of a level's inputs,
+# after the partitions (pdn_partition.tcl) are left out of a folder's inputs,
 # and so are the scripts that run after the layout (views, ECO).
 level_scripts = $(filter-out \
-  $(foreach other,$(filter-out $(1),$(LEVELS)),flow/scripts/%_$(subst tue_,,$(other)).tcl) \
-  $(if $(filter $(PARTITIONS),$(1)),,flow/scripts/%_partition.tcl) \
+  $(foreach other,$(filter-out $(module_$(1)),$(LEVELS)),flow/scripts/%_$(subst tue_,,$(other)).tcl) \
+  $(if $(filter $(PARTITIONS),$(module_$(1))),,flow/scripts/%_partition.tcl) \
   flow/scripts/write_views.tcl flow/scripts/eco_hold.tcl, \
   $(wildcard flow/scripts/*.tcl))
 
 # Hooks that a level's settings name outside flow/scripts
 level_hooks_tue_top = tools/grt_pre_top.tcl
 
-config_files = flow/common.mk flow/$(1).mk tools/tools.mk $(level_hooks_$(1))
-pnr_settings = $(FLOW_HOME) $(PNR_SETTINGS) $(PNR_TOOL_VARS)
-abstract_files = $(foreach block,$(PARTITIONS),$(addprefix $(call level_dir,$(block))/abstract/$(block),.lef _slow.lib _fast.lib))
-partition_gds  = $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/results/6_final.gds)
+config_files = flow/common.mk flow/grades.mk flow/$(module_$(1)).mk tools/tools.mk $(level_hooks_$(module_$(1)))
+pnr_settings = $(FLOW_HOME) $(PNR_SETTINGS) $(PNR_TOOL_VARS) grade=$(grade_$(1))
+level_sdc    = $(abspath $(CONSTRAINTS_DIR))/$(module_$(1)).sdc
 
-# The top's layout reads the partitions' views, so they count as its inputs.
-layout_files = $(call config_files,$(1)) $(call level_scripts,$(1)) \
-               $(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
-               $(if $(filter tue_top,$(1)),$(abstract_files))
+# Partition views and GDS of a grade, which a top of that grade reads
+abstract_files = $(foreach block,$(PARTITIONS),$(addprefix $(call level_dir,$(call grade_folder,$(block),$(1)))/abstract/$(block),.lef _slow.lib _fast.lib))
+partition_gds  = $(foreach block,$(PARTITIONS),$(call level_dir,$(call grade_folder,$(block),$(1)))/results/6_final.gds)
+partition_abstracts = $(foreach block,$(PARTITIONS),abstract-$(call grade_folder,$(block),$(1)))
+partition_finishes  = $(foreach block,$(PARTITIONS),finish-$(call grade_folder,$(block),$(1)))
+
+# A top's layout reads its grade's partition views, so they count as its inputs.
+layout_files = $(call config_files,$(1)) $(call level_scripts,$(1)) $(call level_sdc,$(1)) \
+               $(if $(filter tue_top,$(module_$(1))),$(call abstract_files,$(grade_$(1))))
 
 # ============================================================================
 # Levels
@@ -118,16 +128,17 @@ layout_files = $(call config_files,$(1)) $(call level_scripts,$(1)) \
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) clean-$(1)
 
-synth-$(1): $(if $(filter tue_top,$(1)),$(addprefix abstract-,$(PARTITIONS)))
+synth-$(1): $(if $(filter tue_top,$(module_$(1))),$(call partition_abstracts,$(grade_$(1))))
 	$$(call stage,$(1),synth,,\
-	  $(DESIGNS_DIR)/$(1).json $$(call source_list,$(DESIGNS_DIR)/$(1).json) \
-	  tools/synth.tcl $$(call config_files,$(1)) $(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
-	  $(if $(filter tue_top,$(1)),$(abstract_files)),\
-	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $$(SYNTH_SETTINGS),\
+	  $(DESIGNS_DIR)/$(module_$(1)).json $$(call source_list,$(DESIGNS_DIR)/$(module_$(1)).json) \
+	  tools/synth.tcl $$(call config_files,$(1)) $(call level_sdc,$(1)) \
+	  $(if $(filter tue_top,$(module_$(1))),$(call abstract_files,$(grade_$(1)))),\
+	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $$(SYNTH_SETTINGS) grade=$(grade_$(1)),\
 	  $(call level_dir,$(1))/synth/synth.v,\
 	  mkdir -p $(call level_dir,$(1))/synth && \
 	  $$(call flow,$(1)) $(addprefix print-,$(flow_vars)) > $(call level_dir,$(1))/synth/flow.vars && \
-	  $$(call synthesize,$(1),$(DESIGNS_DIR)/$(1).json,$(call level_dir,$(1))/synth,$(call level_dir,$(1))/synth/flow.vars))
+	  CLK_PERIOD=$(clk_period_$(grade_$(1))) \
+	  $$(call synthesize,$(module_$(1)),$(DESIGNS_DIR)/$(module_$(1)).json,$(call level_dir,$(1))/synth,$(call level_dir,$(1))/synth/flow.vars))
 
 floorplan-$(1): synth-$(1)
 	$$(call stage,$(1),floorplan,,\
@@ -147,7 +158,11 @@ clean-$(1):
 	rm -rf $(call level_dir,$(1))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach folder,$(FLOW_FOLDERS),$(eval $(call level_rules,$(folder))))
+
+# Synthesis of the normalizer at 888 ps gave 32.8% SLVT cells at the leak
+# price of 0.08, above the limit of 28%, and 20.8% at 0.12.
+synth-tue_norm_1125: SYNTH_LEAK_PRICE = 0.12
 
 # ============================================================================
 # Clock tree, routing and finishing
@@ -182,19 +197,19 @@ route-$(1): grt-$(1)
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+$(foreach folder,$(FLOW_FOLDERS),$(eval $(call route_rules,$(folder))))
 
 define finish_rules
-finish-$(1): route-$(1) $(if $(filter tue_top,$(1)),$(addprefix finish-,$(PARTITIONS)))
+finish-$(1): route-$(1) $(if $(filter tue_top,$(module_$(1))),$(call partition_finishes,$(grade_$(1))))
 	$$(call stage,$(1),finish,route,\
-	  $$(call layout_files,$(1)) $(if $(filter tue_top,$(1)),$(partition_gds)),\
+	  $$(call layout_files,$(1)) $(if $(filter tue_top,$(module_$(1))),$(call partition_gds,$(grade_$(1)))),\
 	  $$(call pnr_settings,$(1)),\
 	  $(addprefix $(call level_dir,$(1))/results/6_final,.odb .def .v .spef .gds),\
 	  $$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+$(foreach folder,$(FLOW_FOLDERS),$(eval $(call finish_rules,$(folder))))
 
 .PHONY: cts route finish
 cts:    $(addprefix cts-,$(LEVELS))
@@ -278,21 +293,21 @@ ECO_BASE    = $(call level_dir,tue_top)/results
 ECO_WINDOW ?= 4
 eco_scripts = scripts/eco/compare.py scripts/eco/netlist.py scripts/eco/logic.py scripts/eco/frozen_list.py
 eco_flow = ECO_DIR=$(ECO_DIR) ECO_BASE_RESULTS=$(ECO_BASE) ECO_PATCH=$(ECO_DIR)/patch.tcl \
-  ECO_WINDOW=$(ECO_WINDOW) $(call flow,tue_top,$(ECO1)) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) run
+  ECO_WINDOW=$(ECO_WINDOW) $(call flow,$(ECO1)) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) run
 eco_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
-  $(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef)
+  $(filter %.lef,$(call abstract_files,1062))
 
 .PHONY: synth-$(ECO1) eco-compare eco-patch eco-equiv eco-equiv-selftest eco-place eco-repair eco-route finish-$(ECO1)
 
 # The source list is read after eco1-source has made the copy.
-synth-$(ECO1): eco1-source $(addprefix abstract-,$(PARTITIONS))
+synth-$(ECO1): eco1-source $(call partition_abstracts,1062)
 	$(call stage,$(ECO1),synth,,\
 	  $(ECO1_DESIGN) $(call source_list,$(ECO1_DESIGN)) \
-	  tools/synth.tcl $(call config_files,tue_top) $(abspath $(CONSTRAINTS_DIR))/tue_top.sdc $(abstract_files),\
-	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $(SYNTH_SETTINGS),\
+	  tools/synth.tcl $(call config_files,$(ECO1)) $(call level_sdc,$(ECO1)) $(call abstract_files,1062),\
+	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $(SYNTH_SETTINGS) grade=1062,\
 	  $(ECO1_DIR)/synth/synth.v,\
 	  mkdir -p $(ECO1_DIR)/synth && \
-	  $(call flow,tue_top,$(ECO1)) $(addprefix print-,$(flow_vars)) > $(ECO1_DIR)/synth/flow.vars && \
+	  $(call flow,$(ECO1)) $(addprefix print-,$(flow_vars)) > $(ECO1_DIR)/synth/flow.vars && \
 	  $(call synthesize,tue_top,$(ECO1_DESIGN),$(ECO1_DIR)/synth,$(ECO1_DIR)/synth/flow.vars))
 
 eco-compare: frozen-views synth-$(ECO1)
@@ -319,8 +334,8 @@ frozen-list-selftest:
 
 eco-patch: eco-compare
 	$(call stage,$(ECO1),eco_patch,eco_compare,\
-	  flow/eco/patch.tcl $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(call config_files,tue_top),\
-	  $(call pnr_settings,tue_top),\
+	  flow/eco/patch.tcl $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(call config_files,$(ECO1)),\
+	  $(call pnr_settings,$(ECO1)),\
 	  $(ECO_DIR)/1_patch.odb,\
 	  cp $(ECO_BASE)/6_final.sdc $(ECO_DIR)/base.sdc && $(call eco_flow,patch))
 
@@ -337,36 +352,86 @@ eco-equiv-selftest: eco-patch
 
 eco-place: eco-equiv
 	$(call stage,$(ECO1),eco_place,eco_equiv,\
-	  flow/eco/place.tcl $(call config_files,tue_top),\
-	  $(call pnr_settings,tue_top) window=$(ECO_WINDOW),\
+	  flow/eco/place.tcl $(call config_files,$(ECO1)),\
+	  $(call pnr_settings,$(ECO1)) window=$(ECO_WINDOW),\
 	  $(ECO_DIR)/2_place.odb,\
 	  $(call eco_flow,place))
 
 eco-repair: eco-place
 	$(call stage,$(ECO1),eco_repair,eco_place,\
-	  flow/eco/repair.tcl flow/scripts/stage_report.tcl $(call config_files,tue_top),\
-	  $(call pnr_settings,tue_top),\
+	  flow/eco/repair.tcl flow/scripts/stage_report.tcl $(call config_files,$(ECO1)),\
+	  $(call pnr_settings,$(ECO1)),\
 	  $(ECO_DIR)/3_repair.odb,\
 	  $(call eco_flow,repair))
 
 eco-route: eco-repair
 	$(call stage,$(ECO1),eco_route,eco_repair,\
-	  flow/eco/route.tcl $(call config_files,tue_top),\
-	  $(call pnr_settings,tue_top),\
+	  flow/eco/route.tcl $(call config_files,$(ECO1)),\
+	  $(call pnr_settings,$(ECO1)),\
 	  $(ECO1_DIR)/results/6_1_fill.odb,\
 	  $(call eco_flow,route))
 
-finish-$(ECO1): eco-route $(addprefix finish-,$(PARTITIONS))
+finish-$(ECO1): eco-route $(call partition_finishes,1062)
 	$(call stage,$(ECO1),finish,eco_route,\
-	  $(call layout_files,tue_top) $(partition_gds) scripts/scan_chains.tcl,\
-	  $(call pnr_settings,tue_top),\
+	  $(call layout_files,$(ECO1)) $(call partition_gds,1062) scripts/scan_chains.tcl,\
+	  $(call pnr_settings,$(ECO1)),\
 	  $(addprefix $(ECO1_DIR)/results/6_final,.odb .def .v .spef .gds),\
 	  cp $(ECO_DIR)/base.sdc $(ECO1_DIR)/results/6_1_fill.sdc && \
 	  cp $(ECO_DIR)/base.sdc $(ECO1_DIR)/results/6_final.sdc && \
-	  $(call flow,tue_top,$(ECO1)) do-6_report do-gds && \
+	  $(call flow,$(ECO1)) do-6_report do-gds && \
 	  cat $(ECO_DIR)/cells_patch.txt $(ECO_DIR)/cells_repair.txt | grep -v '^#' > $(ECO_DIR)/cells_added.txt && \
 	  mkdir -p $(ECO1_DIR)/scan && \
 	  DESIGN_ODB=$(ECO1_DIR)/results/6_final.odb CHAINS=$(ECO1_DIR)/scan/chains_eco.txt \
+	    $(call layout_script,scripts/scan_chains.tcl))
+
+# ============================================================================
+# 1,125 MHz grade top
+# ============================================================================
+# The grade's top is a timing ECO on ECO 1's routed top, read with the
+# grade's partition views and constraints at 888 ps: setup repair by sizing
+# only, hold repair, and incremental routing, into build/tue_top_1125. Its
+# design file names ECO 1's patched copy with the grade's clocks.
+GRADE_TOP        := $(tue_top_folder_1125)
+GRADE_TOP_DIR     = $(call level_dir,$(GRADE_TOP))
+GRADE_ECO_DIR     = $(GRADE_TOP_DIR)/eco
+GRADE_DESIGN      = $(GRADE_TOP_DIR)/source/designs/$(GRADE_TOP).json
+GRADE_SETUP_MARGIN ?= 10
+
+# ECO 1's views must equal release 1.1's (P28), listed in
+# flow/eco/release_1_1.sha256, before the grade's top may start from them.
+.PHONY: frozen-eco1
+frozen-eco1: finish-$(ECO1)
+	@set -o pipefail; $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
+	  --list flow/eco/release_1_1.sha256 --label "release 1.1" | grep -v '^PASS'
+
+.PHONY: grade-source eco-timing finish-$(GRADE_TOP)
+
+grade-source: eco1-source
+	@$(PYTHON) scripts/eco/grade_design.py --design $(ECO1_DESIGN) --out $(GRADE_DESIGN) \
+	  --clock clk=$(clk_period_1125) --clock aclk=$$((2 * $(clk_period_1125)))
+
+eco-timing: frozen-eco1 $(call partition_abstracts,1125)
+	$(call stage,$(GRADE_TOP),eco_timing,,\
+	  $(ECO1_DIR)/results/6_final.odb $(ECO1_DIR)/results/6_final.spef flow/eco/timing.tcl \
+	  flow/scripts/stage_report.tcl $(call layout_files,$(GRADE_TOP)),\
+	  $(call pnr_settings,$(GRADE_TOP)) setup_margin=$(GRADE_SETUP_MARGIN),\
+	  $(GRADE_TOP_DIR)/results/6_1_fill.odb,\
+	  mkdir -p $(GRADE_ECO_DIR) $(GRADE_TOP_DIR)/results && \
+	  ln -sf $(ECO1_DIR)/results/6_final.odb $(GRADE_ECO_DIR)/base.odb && \
+	  cp $(call level_sdc,$(GRADE_TOP)) $(GRADE_ECO_DIR)/grade.sdc && \
+	  echo '# none.sdc : no constraints until the parasitics are read' > $(GRADE_ECO_DIR)/none.sdc && \
+	  ECO_DIR=$(GRADE_ECO_DIR) ECO_BASE_RESULTS=$(ECO1_DIR)/results ECO_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) \
+	    $(call flow,$(GRADE_TOP)) RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=eco_timing run)
+
+finish-$(GRADE_TOP): eco-timing $(call partition_finishes,1125)
+	$(call stage,$(GRADE_TOP),finish,eco_timing,\
+	  $(call layout_files,$(GRADE_TOP)) $(call partition_gds,1125) scripts/scan_chains.tcl,\
+	  $(call pnr_settings,$(GRADE_TOP)),\
+	  $(addprefix $(GRADE_TOP_DIR)/results/6_final,.odb .def .v .spef .gds),\
+	  cp $(GRADE_TOP_DIR)/results/6_1_fill.sdc $(GRADE_TOP_DIR)/results/6_final.sdc && \
+	  $(call flow,$(GRADE_TOP)) do-6_report do-gds && \
+	  mkdir -p $(GRADE_TOP_DIR)/scan && \
+	  DESIGN_ODB=$(GRADE_TOP_DIR)/results/6_final.odb CHAINS=$(GRADE_TOP_DIR)/scan/chains_eco.txt \
 	    $(call layout_script,scripts/scan_chains.tcl))
 
 # Worst paths through the ECO's cells, on the flow's extraction
@@ -388,25 +453,23 @@ ABSTRACT_FROM ?= finish
 abstract_stage = $(ABSTRACT_FROM)
 abstract_stem  = $(if $(filter finish,$(ABSTRACT_FROM)),6_final,3_place)
 
-# $(call abstract_rules,LEVEL[,FOLDER]): the views of an ECO of LEVEL come
-# from build/FOLDER and keep the level's name.
+# $(call abstract_rules,FOLDER): the views keep the module's name.
 define abstract_rules
-.PHONY: abstract-$(or $(2),$(1))
-abstract-$(or $(2),$(1)): $(call abstract_stage,$(1))-$(or $(2),$(1))
-	$$(call stage,$(or $(2),$(1)),abstract,$(call abstract_stage,$(1)),\
+.PHONY: abstract-$(1)
+abstract-$(1): $(call abstract_stage,$(1))-$(1)
+	$$(call stage,$(1),abstract,$(call abstract_stage,$(1)),\
 	  $$(call layout_files,$(1)) flow/scripts/write_views.tcl,\
 	  $$(call pnr_settings,$(1)) $(call abstract_stem,$(1)) views=slow+typical+fast,\
-	  $(call level_dir,$(or $(2),$(1)))/abstract/$(1)_typical.lib,\
+	  $(call level_dir,$(1))/abstract/$(module_$(1))_typical.lib,\
 	  for corner in slow typical fast; do \
-	    TIMING_VIEW=1 $$(call flow,$(1),$(2)) CORNERS=$$$$corner \
-	      VIEW_SOURCE=$(call abstract_stem,$(1)) VIEW_DIR=$(call level_dir,$(or $(2),$(1)))/abstract \
+	    TIMING_VIEW=1 $$(call flow,$(1)) CORNERS=$$$$corner \
+	      VIEW_SOURCE=$(call abstract_stem,$(1)) VIEW_DIR=$(call level_dir,$(1))/abstract \
 	      RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	      run || exit 1; \
 	  done)
 endef
 
-$(foreach block,$(LEVELS),$(eval $(call abstract_rules,$(block))))
-$(eval $(call abstract_rules,tue_top,$(ECO1)))
+$(foreach folder,$(FLOW_FOLDERS) $(ECO1) $(GRADE_TOP),$(eval $(call abstract_rules,$(folder))))
 
 # ============================================================================
 # Simulation and equivalence
@@ -443,20 +506,31 @@ bench-$(ECO1): eco1-source
 	$(SIGNOFF) run signoff/$(ECO1).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/bench-$(ECO1)
 
+# The 1,125 MHz grade's design files, its top's naming ECO 1's patched copy
+.PHONY: design-grade
+design-grade: grade-source
+	@for name in $(GRADE_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$name.toml --only lock,design -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/design-$$name || exit 1; \
+	done
+
 mutants: bench-$(ECO1)
 	$(SIGNOFF) run signoff/$(ECO1).toml --only mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/mutants
 
 # Four-state simulation of each design file
 SIM_DIR = $(abspath $(BUILD_DIR))/sim
-.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(ECO1)
-sim-four-state: sim-four-state-tue_top sim-four-state-$(ECO1)
+.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP)
+sim-four-state: sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP)
 
 sim-four-state-tue_top:
 	$(call four_state,designs/tue_top.json,$(SIM_DIR)/tue_top)
 
 sim-four-state-$(ECO1): eco1-source
 	$(call four_state,$(ECO1_DESIGN),$(SIM_DIR)/$(ECO1))
+
+sim-four-state-$(GRADE_TOP): grade-source
+	$(call four_state,$(GRADE_DESIGN),$(SIM_DIR)/$(GRADE_TOP))
 
 # DEF of a placed level, for the checks that OpenROAD and sign-off run
 define def_rules
@@ -474,8 +548,8 @@ picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def
 	@mkdir -p $(call level_dir,$(1))/logs
 	DESIGN_DEF=$$(call picture_def,$(1)) \
 	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	PARTITION_LEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef))" \
-	PARTITION_DEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(block))))" \
+	PARTITION_LEFS="$(if $(filter tue_top,$(1)),$(filter %.lef,$(call abstract_files,$(grade_$(1)))))" \
+	PARTITION_DEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(call grade_folder,$(block),$(grade_$(1))))))" \
 	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
 	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1 \
 	  || { grep -v 'No mapping for layer' $(call level_dir,$(1))/logs/picture.log | tail -n 5; exit 1; }
@@ -485,22 +559,28 @@ endef
 
 picture_def = $(firstword $(wildcard $(call level_dir,$(1))/results/6_final.def) $(call level_dir,$(1))/results/3_place.def)
 
-# The picture of ECO 1 marks the cells that it added.
-.PHONY: picture-$(ECO1)
-picture-$(ECO1):
-	@mkdir -p $(ECO1_DIR)/logs
-	DESIGN_DEF=$(ECO1_DIR)/results/6_final.def \
+# The picture of a top made by an ECO marks the cells that the ECO added.
+# $(call eco_picture_rules,FOLDER,CELL_LIST,LABEL,PICTURE)
+define eco_picture_rules
+.PHONY: picture-$(1)
+picture-$(1):
+	@mkdir -p $(call level_dir,$(1))/logs
+	DESIGN_DEF=$(call level_dir,$(1))/results/6_final.def \
 	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	PARTITION_LEFS="$(foreach block,$(PARTITIONS),$(call level_dir,$(block))/abstract/$(block).lef)" \
-	PARTITION_DEFS="$(foreach block,$(PARTITIONS),$(block)=$(call picture_def,$(block)))" \
-	MARK_CELLS=$(ECO_DIR)/cells_added.txt MARK_LABEL="cells added by ECO 1" \
-	PICTURE_PNG=$(ECO1_DIR)/$(ECO1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
-	  $(PYTHON) scripts/picture.py > $(ECO1_DIR)/logs/picture.log 2>&1 \
-	  || { grep -v 'No mapping for layer' $(ECO1_DIR)/logs/picture.log | tail -n 5; exit 1; }
-	@tail -n 1 $(ECO1_DIR)/logs/picture.log
-	cp $(ECO1_DIR)/$(ECO1).png doc/layout_top_eco1.png
+	PARTITION_LEFS="$(filter %.lef,$(call abstract_files,$(grade_$(1))))" \
+	PARTITION_DEFS="$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(call grade_folder,$(block),$(grade_$(1)))))" \
+	MARK_CELLS=$(2) MARK_LABEL="$(3)" \
+	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
+	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1 \
+	  || { grep -v 'No mapping for layer' $(call level_dir,$(1))/logs/picture.log | tail -n 5; exit 1; }
+	@tail -n 1 $(call level_dir,$(1))/logs/picture.log
+	cp $(call level_dir,$(1))/$(1).png $(4)
+endef
 
-$(foreach level,$(LEVELS),$(eval $(call def_rules,$(level))))
+$(eval $(call eco_picture_rules,$(ECO1),$(ECO_DIR)/cells_added.txt,cells added by ECO 1,doc/layout_top_eco1.png))
+$(eval $(call eco_picture_rules,$(GRADE_TOP),$(GRADE_ECO_DIR)/cells_added.txt,hold buffers added at 888 ps,doc/layout_top_1125.png))
+
+$(foreach folder,$(FLOW_FOLDERS),$(eval $(call def_rules,$(folder))))
 
 # Gcell usage of the top after global routing: a table from the layout
 # tool, then a summary by region and layer and a heat map
@@ -521,7 +601,7 @@ congestion-tue_top:
 # fresh global route of its final placement without repair
 .PHONY: overflow-tue_top overflow-$(ECO1)
 overflow-tue_top overflow-$(ECO1): overflow-%:
-	@$(call flow,tue_top,$*) RUN_SCRIPT=$(CURDIR)/flow/eco/overflow.tcl RUN_LOG_NAME_STEM=overflow run \
+	@$(call flow,$*) RUN_SCRIPT=$(CURDIR)/flow/eco/overflow.tcl RUN_LOG_NAME_STEM=overflow run \
 	  > $(call level_dir,$*)/logs/overflow.log 2>&1; status=$$?; \
 	  line=$$(grep 'GRT-9010\|GRT-0101\|gcell edges exceed' $(call level_dir,$*)/logs/overflow.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ -z "$$line" ]; then \
@@ -585,23 +665,25 @@ ci-layout: place-tue_bank
 	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
 
 # The README's test command
-ci: check-tools eco1-source-selftest bench mutants sim-four-state ci-layout ci-early
+ci: check-tools eco1-source-selftest bench mutants design-grade sim-four-state ci-layout ci-early
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Every level to GDS, the frozen top and ECO 1 included, then the sign-off
-# command on each, one run at a time, partitions first, and the project's own
-# checks of every level.
-TOPS := tue_top $(ECO1)
+# Every level of both grades to GDS, the frozen top and ECO 1 included, then
+# the sign-off command on each, one run at a time, partitions first, and the
+# project's own checks of every level.
+TOPS         := tue_top $(ECO1) $(GRADE_TOP)
+GRADE_LEVELS := $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(GRADE_TOP)
+SIGNOFF_NAMES := $(LEVELS) $(ECO1) $(GRADE_LEVELS)
 
-.PHONY: signoff $(addprefix signoff-,$(LEVELS) $(ECO1)) scan-shift
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_NAMES)) scan-shift
 
 # A run that renews the figures of runs/signoff.csv is made with
 # SIGNOFF_FLAGS=--record, and the release run with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-signoff-tue_bank signoff-tue_norm: signoff-%: finish-%
+signoff-tue_bank signoff-tue_norm signoff-tue_bank_1125 signoff-tue_norm_1125: signoff-%: finish-%
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$*
 
 signoff-tue_top: finish-tue_top signoff-tue_bank signoff-tue_norm
@@ -610,30 +692,65 @@ signoff-tue_top: finish-tue_top signoff-tue_bank signoff-tue_norm
 signoff-$(ECO1): finish-$(ECO1) eco1-source signoff-tue_bank signoff-tue_norm
 	$(SIGNOFF) run signoff/$(ECO1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(ECO1)
 
-# Scan shift through every chain. The partitions and the frozen top are read
-# as placed. ECO 1 is read from its final database, whose chains differ from
-# those of the stitch, under the module name tue_top.
-scan_odb = $(if $(filter $(ECO1),$(1)),results/6_final.odb,results/3_place.odb)
+signoff-$(GRADE_TOP): finish-$(GRADE_TOP) grade-source signoff-tue_bank_1125 signoff-tue_norm_1125
+	$(SIGNOFF) run signoff/$(GRADE_TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(GRADE_TOP)
 
-scan-shift: place-tue_bank place-tue_norm place-tue_top finish-$(ECO1)
+# Scan shift through every chain. The partitions and the frozen top are read
+# as placed. The tops made by an ECO are read from their final databases,
+# whose chains differ from those of the stitch, under the module name tue_top.
+scan_odb = $(if $(filter $(ECO1) $(GRADE_TOP),$(1)),results/6_final.odb,results/3_place.odb)
+
+scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) finish-$(ECO1) finish-$(GRADE_TOP)
 	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
 	  scan-chains-selftest LEVEL=tue_bank
-	$(foreach level,$(LEVELS) $(ECO1),\
+	$(foreach level,$(LEVELS) $(ECO1) $(GRADE_LEVELS),\
 	  $(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
-	    scan-shift scan-shift-cut LEVEL=$(level) DESIGN=$(firstword $(subst _eco, ,$(level))) \
-	    SCAN_ODB=$(call scan_odb,$(level)) &&) true
+	    scan-shift scan-shift-cut LEVEL=$(level) SCAN_ODB=$(call scan_odb,$(level)) &&) true
 
-signoff: $(addprefix signoff-,tue_top $(ECO1)) views-order views-order-selftest flat-timing clock-tree \
-  scan-shift sim-four-state eco-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest
+# Both lists of released views are checked again at the end, after every
+# stage of the run.
+signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP)) frozen-views frozen-eco1 \
+  views-order views-order-selftest flat-timing clock-tree clock-tree-selftest gds-partitions \
+  gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest frozen-views-selftest \
+  frozen-list-selftest eco1-source-selftest
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
-	  CHECK_ODB_$(ECO1)=$(call scan_odb,$(ECO1)) \
-	  selftest $(addprefix check-,$(LEVELS) $(ECO1)) $(addprefix check-placed-,$(LEVELS) $(ECO1))
+	  CHECK_ODB_$(ECO1)=$(call scan_odb,$(ECO1)) CHECK_ODB_$(GRADE_TOP)=$(call scan_odb,$(GRADE_TOP)) \
+	  selftest $(addprefix check-,$(SIGNOFF_NAMES)) $(addprefix check-placed-,$(SIGNOFF_NAMES)) \
+	  $(addprefix check-vt-final-,$(SIGNOFF_NAMES))
+
+# ============================================================================
+# Partitions in the tops' GDS
+# ============================================================================
+# The partitions of both grades have the same pins and outline, so the cells
+# that the GDS merge put into each top must be held to its grade's partition
+# GDS.
+GDS_CHECK_DIR = $(abspath $(BUILD_DIR))/checks/gds_partitions
+
+# $(call gds_partitions,TOP_FOLDER,GRADE,LOG)
+gds_partitions = $(PYTHON) scripts/checks/gds_partitions.py --top $(call level_dir,$(1))/results/6_final.gds \
+  --top-cell tue_top $(foreach block,$(PARTITIONS),--partition $(block)=$(call level_dir,$(call grade_folder,$(block),$(2)))/results/6_final.gds) \
+  --count tue_bank=4 --count tue_norm=1 > $(3) 2>&1
+
+.PHONY: gds-partitions gds-partitions-selftest
+gds-partitions:
+	@mkdir -p $(GDS_CHECK_DIR)
+	@$(foreach top,$(TOPS),\
+	  $(call gds_partitions,$(top),$(grade_$(top)),$(GDS_CHECK_DIR)/$(top).log); status=$$?; \
+	  cat $(GDS_CHECK_DIR)/$(top).log; [ $$status -eq 0 ] || exit 1;) true
+
+# The grade's top must fail against the released partitions' GDS.
+gds-partitions-selftest:
+	@mkdir -p $(GDS_CHECK_DIR)
+	@if $(call gds_partitions,$(GRADE_TOP),1062,$(GDS_CHECK_DIR)/selftest.log); then \
+	  cat $(GDS_CHECK_DIR)/selftest.log; echo "ERROR gds-partitions-selftest: the released partitions went unnoticed"; exit 1; \
+	fi; grep '^FAIL' $(GDS_CHECK_DIR)/selftest.log; echo "gds-partitions-selftest: the released partitions were found"
 
 # ============================================================================
 # Flat timing
 # ============================================================================
-# Each top with its partitions, from each level's final netlist and SPEF, the
-# partitions' parasitics read at every copy, at the slow and the fast corner.
+# Each top with its grade's partitions, from each level's final netlist and
+# SPEF, the partitions' parasitics read at every copy, at the slow and the
+# fast corner and the grade's period.
 FLAT_DIR = $(abspath $(BUILD_DIR))/flat
 
 .PHONY: flat-timing flat-libs
@@ -648,15 +765,18 @@ flat-libs:
 	  [ -s $(FLAT_DIR)/$$corner.libs ] || { echo "ERROR: no $$corner Liberty list"; exit 1; }; \
 	done
 
+# $(call flat_partition,MODULE,TOP_FOLDER): final views of the top's partition
+flat_partition = $(call level_dir,$(call grade_folder,$(1),$(grade_$(2))))/results/6_final
+
 # $(call flat_rules,TOP_FOLDER,CORNER)
 define flat_rules
 .PHONY: flat-timing-$(1)-$(2)
 flat-timing-$(1)-$(2): flat-libs
 	@mkdir -p $(FLAT_DIR)/$(1)
-	CORNER=$(2) LIBS="$$$$(cat $(FLAT_DIR)/$(2).libs)" \
+	CORNER=$(2) LIBS="$$$$(cat $(FLAT_DIR)/$(2).libs)" CLK_PERIOD=$(clk_period_$(grade_$(1))) \
 	TOP_NETLIST=$(call level_dir,$(1))/results/6_final.v TOP_SPEF=$(call level_dir,$(1))/results/6_final.spef \
-	BANK_NETLIST=$(call level_dir,tue_bank)/results/6_final.v BANK_SPEF=$(call level_dir,tue_bank)/results/6_final.spef \
-	NORM_NETLIST=$(call level_dir,tue_norm)/results/6_final.v NORM_SPEF=$(call level_dir,tue_norm)/results/6_final.spef \
+	BANK_NETLIST=$(call flat_partition,tue_bank,$(1)).v BANK_SPEF=$(call flat_partition,tue_bank,$(1)).spef \
+	NORM_NETLIST=$(call flat_partition,tue_norm,$(1)).v NORM_SPEF=$(call flat_partition,tue_norm,$(1)).spef \
 	TOP_SDC=$(CURDIR)/constraints/tue_top.sdc \
 	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)/$(2).log 2>&1; \
 	  status=$$$$?; grep -E '^(PASS|FAIL) |^flat_timing' $(FLAT_DIR)/$(1)/$(2).log || tail -n 20 $(FLAT_DIR)/$(1)/$(2).log; \
@@ -681,8 +801,14 @@ $(foreach top,$(TOPS),$(foreach corner,slow fast,$(eval $(call flat_rules,$(top)
 # check then times every level, mode and corner with its own SDC and holds it
 # to sign-off's slack within 1 ps, and only then is the manifest written. The
 # sign-off runs of every level (make signoff) must come first.
-HANDOFF_DIR         = $(abspath $(BUILD_DIR))/handoff
-HANDOFF_WORK        = $(abspath $(BUILD_DIR))/handoff_check
+# Each speed grade is handed off in a folder of its own, HANDOFF_GRADE
+# selecting it, with the levels' own file names.
+HANDOFF_GRADE      ?= 1062
+handoff_name_1062  := handoff
+handoff_name_1125  := handoff_1125
+HANDOFF_DIR         = $(abspath $(BUILD_DIR))/$(handoff_name_$(HANDOFF_GRADE))
+HANDOFF_WORK        = $(abspath $(BUILD_DIR))/$(handoff_name_$(HANDOFF_GRADE))_check
+HANDOFF_PERIOD      = $(clk_period_$(HANDOFF_GRADE))
 HANDOFF_SIGNOFF     = $(abspath $(BUILD_DIR))/signoff
 HANDOFF_MODES      := func shift
 HANDOFF_SPEF_CORNER = SS
@@ -695,15 +821,14 @@ handoff_signoff_corner_fast    = FF
 
 handoff_lib_lists = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner).libs)
 
-# The top is handed off as ECO 1, from its own folders under build/ and
-# sign-off's run of its configuration, with the level's own file names.
-HANDOFF_TOP ?= $(ECO1)
-handoff_from = $(if $(filter tue_top,$(1)),$(HANDOFF_TOP),$(1))
+# Each level comes from its grade's folders under build/ and sign-off's run
+# of that folder's configuration. The released top is ECO 1.
+handoff_from = $(call grade_folder,$(1),$(HANDOFF_GRADE))
 
 # At the top the partitions are read as macros, from their hand-off Liberty.
 handoff_partition_libs = $(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(HANDOFF_DIR)/$(block)/$(block)_$(2).lib))
 
-.PHONY: handoff handoff-libs handoff-check handoff-selftest
+.PHONY: handoff handoff-grade handoff-libs handoff-check handoff-selftest
 
 # The kit's Liberty of each corner, with the register file's typical view
 handoff-libs:
@@ -735,6 +860,7 @@ handoff-views-$(1): abstract-$(call handoff_from,$(1)) handoff-libs $(if $(filte
 	  $(foreach corner,$(HANDOFF_CORNERS),\
 	  log=$(HANDOFF_WORK)/$(1)/write_$$$${mode}_$(corner).log; \
 	  LEVEL=$(1) MODE=$$$$mode CORNER=$(corner) COMMIT=$$$$commit SDC=$(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
+	  CLK_PERIOD=$(HANDOFF_PERIOD) \
 	  NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
 	  LIBS="$$$$(cat $(HANDOFF_WORK)/$(corner).libs) $(call handoff_partition_libs,$(1),$(corner))" \
 	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(call handoff_from,$(1))/timing/$$$$mode/$(handoff_signoff_corner_$(corner))/effective.sdc \
@@ -747,15 +873,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-handoff: $(addprefix handoff-views-,$(LEVELS))
-	$(MAKE) --no-print-directory handoff-check
+handoff:
+	$(MAKE) --no-print-directory handoff-grade HANDOFF_GRADE=1062
+	$(MAKE) --no-print-directory handoff-grade HANDOFF_GRADE=1125
+
+handoff-grade: $(addprefix handoff-views-,$(LEVELS))
+	$(MAKE) --no-print-directory handoff-check HANDOFF_GRADE=$(HANDOFF_GRADE)
 	$(PYTHON) scripts/handoff/manifest.py $(HANDOFF_DIR)
 
 handoff-check: handoff-libs
 	$(PYTHON) scripts/handoff/check.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
 	  --work $(HANDOFF_WORK)/check --result $(HANDOFF_WORK)/check.txt \
 	  --constraints $(abspath $(CONSTRAINTS_DIR)) --levels $(LEVELS) --partitions $(PARTITIONS) \
-	  --signoff-name tue_top=$(HANDOFF_TOP) \
+	  $(foreach level,$(LEVELS),--signoff-name $(level)=$(call handoff_from,$(level))) \
 	  $(addprefix --libs ,$(handoff_lib_lists)) --jobs $(THREADS)
 
 # Bad inputs from tests/cases/handoff, applied to the bank's hand-off views
@@ -769,24 +899,42 @@ handoff-selftest: handoff-libs
 # Clock trees
 # ============================================================================
 # Insertion delay and skew at every sink of each level, the register files'
-# and, at each top, the partitions' registers included, at the slow corner.
-clock_netlists_tue_bank = $(call level_dir,tue_bank)/results/6_final.v
-clock_netlists_tue_norm = $(call level_dir,tue_norm)/results/6_final.v
-clock_spefs_tue_bank    = =$(call level_dir,tue_bank)/results/6_final.spef
-clock_spefs_tue_norm    = =$(call level_dir,tue_norm)/results/6_final.spef
-$(foreach top,$(TOPS),$(eval clock_netlists_$(top) = $(clock_netlists_tue_bank) $(clock_netlists_tue_norm) \
-  $(call level_dir,$(top))/results/6_final.v))
-$(foreach top,$(TOPS),$(eval clock_spefs_$(top) = =$(call level_dir,$(top))/results/6_final.spef \
-  $(foreach bank,0 1 2 3,u_bank$(bank)=$(call level_dir,tue_bank)/results/6_final.spef) \
-  u_norm=$(call level_dir,tue_norm)/results/6_final.spef))
+# and, at each top, its grade's partition registers included, at the slow
+# corner. The top's tree was balanced on the released partitions' insertion
+# delays, so each partition of the 1,125 MHz grade must keep the released
+# one's, first and last sink, within CLOCK_TOLERANCE ps.
+CLOCK_TOLERANCE ?= 10
+CLOCK_FOLDERS := $(LEVELS) $(ECO1) $(GRADE_LEVELS)
 
-.PHONY: clock-tree
+clock_reference_tue_bank_1125 := tue_bank
+clock_reference_tue_norm_1125 := tue_norm
+
+$(foreach block,$(FLOW_FOLDERS),$(eval clock_netlists_$(block) = $(call level_dir,$(block))/results/6_final.v))
+$(foreach block,$(FLOW_FOLDERS),$(eval clock_spefs_$(block) = =$(call level_dir,$(block))/results/6_final.spef))
+$(foreach top,$(TOPS),$(eval clock_netlists_$(top) = $(call flat_partition,tue_bank,$(top)).v \
+  $(call flat_partition,tue_norm,$(top)).v $(call level_dir,$(top))/results/6_final.v))
+$(foreach top,$(TOPS),$(eval clock_spefs_$(top) = =$(call level_dir,$(top))/results/6_final.spef \
+  $(foreach bank,0 1 2 3,u_bank$(bank)=$(call flat_partition,tue_bank,$(top)).spef) \
+  u_norm=$(call flat_partition,tue_norm,$(top)).spef))
+
+# $(call clock_tree,FOLDER,LOG,REFERENCE_LOG)
+define clock_tree
+	LEVEL=$(module_$(1)) LIBS="$$(cat $(FLAT_DIR)/slow.libs)" CLK_PERIOD=$(clk_period_$(grade_$(1))) \
+	NETLISTS="$(clock_netlists_$(1))" SPEFS="$(clock_spefs_$(1))" \
+	REFERENCE_LOG=$(3) TOLERANCE_PS=$(CLOCK_TOLERANCE) \
+	SDC=$(CURDIR)/constraints/$(module_$(1)).sdc \
+	  sta -no_init -exit scripts/clock_tree.tcl > $(2) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) |^clock_tree' $(2) || tail -n 20 $(2)
+endef
+
+.PHONY: clock-tree clock-tree-selftest
 clock-tree: flat-libs
-	$(foreach level,$(LEVELS) $(ECO1),\
-	  LEVEL=$(firstword $(subst _eco, ,$(level))) LIBS="$$(cat $(FLAT_DIR)/slow.libs)" \
-	  NETLISTS="$(clock_netlists_$(level))" SPEFS="$(clock_spefs_$(level))" \
-	  SDC=$(CURDIR)/constraints/$(firstword $(subst _eco, ,$(level))).sdc \
-	    sta -no_init -exit scripts/clock_tree.tcl > $(FLAT_DIR)/clock_$(level).log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) |^clock_tree' $(FLAT_DIR)/clock_$(level).log \
-	    || tail -n 20 $(FLAT_DIR)/clock_$(level).log; \
+	$(foreach level,$(CLOCK_FOLDERS),\
+	  $(call clock_tree,$(level),$(FLAT_DIR)/clock_$(level).log,$(if $(clock_reference_$(level)),$(FLAT_DIR)/clock_$(clock_reference_$(level)).log)); \
 	  [ $$status -eq 0 ] || exit 1;) true
+
+# The comparison must fail against a reference 20 ps later than the bank's.
+clock-tree-selftest: flat-libs
+	@$(call clock_tree,tue_bank_1125,$(FLAT_DIR)/clock_selftest.log,$(CURDIR)/tests/cases/clock/reference_late.log); \
+	if [ $$status -eq 0 ]; then echo "ERROR clock-tree-selftest: the late reference went unnoticed"; exit 1; fi; \
+	echo "clock-tree-selftest: the late reference was found"

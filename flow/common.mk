@@ -9,6 +9,18 @@ export LEVEL_BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN_NAME)
 export CONSTRAINTS_DIR ?= $(PROJECT_ROOT)/constraints
 export FLOW_SCRIPTS    := $(FLOW_CONFIG_DIR)/scripts
 
+include $(FLOW_CONFIG_DIR)/grades.mk
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+# The constraints read the clk period from CLK_PERIOD.
+export GRADE ?= 1062
+export CLK_PERIOD := $(clk_period_$(GRADE))
+ifeq ($(CLK_PERIOD),)
+  $(error GRADE $(GRADE) is not one of $(GRADES))
+endif
+
 # ============================================================================
 # Platform
 # ============================================================================

@@ -31,3 +31,16 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # Routing
 # ============================================================================
 export MAX_ROUTING_LAYER = M6
+
+# ============================================================================
+# 1,125 MHz grade
+# ============================================================================
+# At 888 ps the repair in timing-driven placement took the normalizer from
+# 20.7% SLVT cells to 32.9%, and 28.0% remained after routing, on the
+# limit. Slack above the margin is given back for leakage after global
+# routing (grt_post.tcl), which swaps SLVT cells off the paths that do not
+# need them.
+ifeq ($(GRADE),1125)
+export RECOVER_POWER_PERCENT = 100
+export RECOVER_POWER_MARGIN  = 20
+endif

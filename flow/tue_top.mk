@@ -9,16 +9,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 # ============================================================================
 # Partitions
 # ============================================================================
-# Each partition comes in as its abstract: LEF and one Liberty view a corner.
+# Each partition comes in as its abstract: LEF and one Liberty view a corner,
+# from the partition's folder of the grade.
 export PARTITIONS      = tue_bank tue_norm
 export PARTITION_BUILD = $(abspath $(LEVEL_BUILD_DIR)/..)
 
-export ADDITIONAL_LEFS         += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block).lef)
-export ADDITIONAL_LIBS         += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_slow.lib)
-export ADDITIONAL_SLOW_LIBS    += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_slow.lib)
-export ADDITIONAL_FAST_LIBS    += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_fast.lib)
-export ADDITIONAL_TYPICAL_LIBS += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/abstract/$(block)_typical.lib)
-export ADDITIONAL_GDS          += $(foreach block,$(PARTITIONS),$(PARTITION_BUILD)/$(block)/results/6_final.gds)
+partition_dir = $(PARTITION_BUILD)/$(call grade_folder,$(1),$(GRADE))
+
+export ADDITIONAL_LEFS         += $(foreach block,$(PARTITIONS),$(call partition_dir,$(block))/abstract/$(block).lef)
+export ADDITIONAL_LIBS         += $(foreach block,$(PARTITIONS),$(call partition_dir,$(block))/abstract/$(block)_slow.lib)
+export ADDITIONAL_SLOW_LIBS    += $(foreach block,$(PARTITIONS),$(call partition_dir,$(block))/abstract/$(block)_slow.lib)
+export ADDITIONAL_FAST_LIBS    += $(foreach block,$(PARTITIONS),$(call partition_dir,$(block))/abstract/$(block)_fast.lib)
+export ADDITIONAL_TYPICAL_LIBS += $(foreach block,$(PARTITIONS),$(call partition_dir,$(block))/abstract/$(block)_typical.lib)
+export ADDITIONAL_GDS          += $(foreach block,$(PARTITIONS),$(call partition_dir,$(block))/results/6_final.gds)
 
 # ============================================================================
 # Floorplan

@@ -42,9 +42,29 @@ set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Reference insertion delays of each clock, from the clock-tree log of the
+# level that this one stands in for
+set reference [dict create]
+if {[info exists ::env(REFERENCE_LOG)] && $::env(REFERENCE_LOG) ne ""} {
+  if {![file isfile $::env(REFERENCE_LOG)] || ![info exists ::env(TOLERANCE_PS)]} {
+    fail "reference $::env(REFERENCE_LOG) or TOLERANCE_PS is missing"
+  }
+  set channel [open $::env(REFERENCE_LOG)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^clock_tree \S+ (\S+): insertion ([0-9.]+) to ([0-9.]+) ps} $line -> name first last]} {
+      dict set reference $name [list $first $last]
+    }
+  }
+  close $channel
+  if {[dict size $reference] == 0} {
+    fail "no insertion delay in $::env(REFERENCE_LOG)"
+  }
+}
+
 # Latency and skew of every clock over all its sinks, register files and
 # partition registers included
 set found 0
+set off 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   sta::redirect_string_begin
@@ -56,6 +76,24 @@ foreach clock [all_clocks] {
   puts [format "clock_tree %s %s: insertion %.1f to %.1f ps, skew %.1f ps" \
     $::env(LEVEL) $name $minimum $maximum $skew]
   incr found
+  if {[dict size $reference] > 0} {
+    if {![dict exists $reference $name]} {
+      fail "clock $name has no reference in $::env(REFERENCE_LOG)"
+    }
+    lassign [dict get $reference $name] first last
+    set first_change [expr {$minimum - $first}]
+    set last_change  [expr {$maximum - $last}]
+    set within [expr {abs($first_change) <= $::env(TOLERANCE_PS) && abs($last_change) <= $::env(TOLERANCE_PS)}]
+    puts [format "clock_tree %s %s: %+.1f ps at the first sink and %+.1f ps at the last against %s, limit %s ps%s" \
+      $::env(LEVEL) $name $first_change $last_change [file tail $::env(REFERENCE_LOG)] $::env(TOLERANCE_PS) \
+      [expr {$within ? "" : ", exceeded"}]]
+    if {!$within} {
+      incr off
+    }
+  }
+}
+if {$off > 0} {
+  fail "$off clocks of $::env(LEVEL) differ from the reference by more than $::env(TOLERANCE_PS) ps"
 }
 if {$found == 0} {
   fail "no clock in $::env(LEVEL)"

@@ -15,4 +15,15 @@ if {[llength $bare] > 0} {
   utl::error FLW 990 "Input ports without a buffer after global routing: [lmap port $bare {$port getName}]"
 }
 
+# Leakage recovery, where a level's settings ask for it: cells off the
+# critical paths move to a higher Vt of the same footprint, so that the
+# routes found above still fit.
+if {[info exists ::env(RECOVER_POWER_PERCENT)] && $::env(RECOVER_POWER_PERCENT) > 0} {
+  global_route -start_incremental
+  repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -match_cell_footprint \
+    -setup_margin $::env(RECOVER_POWER_MARGIN) -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 report_stage 5_1_grt

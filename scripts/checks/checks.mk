@@ -5,10 +5,11 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include flow/grades.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
-LEVELS    := tue_bank tue_norm tue_top tue_top_eco1
+LEVELS    := $(FOLDERS)
 
 # The checks run in the tool that the flow runs as OpenROAD.
 OPENROAD_EXE := $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(PNR_TOOL_VARS)))
@@ -17,9 +18,8 @@ settings_names := DESIGN_NAME CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_
 
 level_dir = $(abspath $(BUILD_DIR))/$(1)
 
-# An ECO of a level (tue_top_eco1) has a folder of its own and the level's
-# settings.
-level_config = $(CURDIR)/flow/$(firstword $(subst _eco, ,$(1))).mk
+# Each folder takes the settings of its module and grade (flow/grades.mk).
+level_config = $(CURDIR)/flow/$(module_$(1)).mk GRADE=$(grade_$(1))
 
 # Database of each level under build/LEVEL, from CHECK_ODB_LEVEL when given.
 # A level changed by an ECO is checked on the patched database, and its chain
@@ -63,6 +63,12 @@ check-floorplan-$(1):
 
 check-vt-$(1):
 	$(call run_check,$(1),vt_share,DESIGN_ODB=$(call check_odb,$(1)))
+
+# The repairs after placement choose from every Vt, so the share is measured
+# on the final database too.
+.PHONY: check-vt-final-$(1)
+check-vt-final-$(1):
+	$(call run_check,$(1),vt_share,DESIGN_ODB=$(call level_dir,$(1))/results/6_final.odb)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

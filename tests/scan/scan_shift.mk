@@ -5,17 +5,22 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include flow/grades.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
 LEVEL     ?= tue_bank
-DESIGN    ?= $(LEVEL)
 SEED      ?= 1
 
-# Database under build/LEVEL, of the module DESIGN. An ECO of a level has a
-# folder of its own and keeps the module's name; it is read from the patched
-# database, whose chains differ from those of the stitch.
+# Database under build/LEVEL, a folder of flow/grades.mk, with the module and
+# grade given there. An ECO of a level keeps the module's name; it is read
+# from the patched database, whose chains differ from those of the stitch.
+DESIGN    := $(module_$(LEVEL))
+GRADE     := $(grade_$(LEVEL))
 SCAN_ODB  ?= results/3_place.odb
+ifeq ($(DESIGN),)
+  $(error LEVEL $(LEVEL) is not one of $(FOLDERS))
+endif
 
 OPENROAD_EXE := $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(PNR_TOOL_VARS)))
 
@@ -25,10 +30,10 @@ scan_dir  := $(level_dir)/scan/$(basename $(notdir $(SCAN_ODB)))
 netlist   := $(scan_dir)/$(DESIGN).v
 chains    := $(scan_dir)/chains.txt
 
-# The top instantiates the partitions, whose placed netlists are written by
-# their own runs first.
+# The top instantiates its grade's partitions, whose placed netlists are
+# written by their own runs first.
 macro_models := rtl/macro/fakeregfile_128x64.sv \
-  $(if $(filter tue_top,$(DESIGN)),$(foreach block,tue_bank tue_norm,$(abspath $(BUILD_DIR))/$(block)/scan/3_place/$(block).v))
+  $(if $(filter tue_top,$(DESIGN)),$(foreach block,tue_bank tue_norm,$(abspath $(BUILD_DIR))/$(call grade_folder,$(block),$(GRADE))/scan/3_place/$(block).v))
 
 # $(call bench,FOLDER,OPTIONS)
 bench = python3 tests/scan/scan_shift.py --level $(DESIGN) --netlist $(netlist) \
