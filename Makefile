@@ -406,9 +406,16 @@ frozen-eco1: finish-$(ECO1)
 
 .PHONY: grade-source eco-timing finish-$(GRADE_TOP)
 
+# The grade's partitions take the released design files with the grade's
+# clock, so that the bench and the power workload run at 888 ps.
+grade_design = $(call level_dir,$(1))/source/designs/$(1).json
+
 grade-source: eco1-source
 	@$(PYTHON) scripts/eco/grade_design.py --design $(ECO1_DESIGN) --out $(GRADE_DESIGN) \
 	  --clock clk=$(clk_period_1125) --clock aclk=$$((2 * $(clk_period_1125)))
+	@$(foreach block,$(PARTITIONS),\
+	  $(PYTHON) scripts/eco/grade_design.py --design $(DESIGNS_DIR)/$(block).json \
+	    --out $(call grade_design,$(call grade_folder,$(block),1125)) --clock clk=$(clk_period_1125) &&) true
 
 eco-timing: frozen-eco1 $(call partition_abstracts,1125)
 	$(call stage,$(GRADE_TOP),eco_timing,,\
@@ -683,7 +690,10 @@ SIGNOFF_NAMES := $(LEVELS) $(ECO1) $(GRADE_LEVELS)
 # SIGNOFF_FLAGS=--record, and the release run with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-signoff-tue_bank signoff-tue_norm signoff-tue_bank_1125 signoff-tue_norm_1125: signoff-%: finish-%
+signoff-tue_bank signoff-tue_norm: signoff-%: finish-%
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$*
+
+signoff-tue_bank_1125 signoff-tue_norm_1125: signoff-%: finish-% grade-source
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$*
 
 signoff-tue_top: finish-tue_top signoff-tue_bank signoff-tue_norm

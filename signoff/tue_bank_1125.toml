@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/tue_bank_1125.limits.toml"
-design  = "designs/tue_bank.json"
+design  = "build/tue_bank_1125/source/designs/tue_bank_1125.json"
 
 # ============================================================================
 # Files

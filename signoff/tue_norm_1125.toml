@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/tue_norm_1125.limits.toml"
-design  = "designs/tue_norm.json"
+design  = "build/tue_norm_1125/source/designs/tue_norm_1125.json"
 
 # ============================================================================
 # Files
