@@ -8,8 +8,9 @@ Openbill-TUE design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added cases S1 to S4,
-the plan of release 1.1 added cases E1 to E4 (section 4), and the plan of
-release 1.1.1 added cases E5 to E10 (section 5).
+the plan of release 1.1 added cases E1 to E4 (section 4), the plan of
+release 1.1.1 added cases E5 to E10 (section 5), and the plan of release
+1.2 added cases E11 to E15 (section 6).
 Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow check that covers it. Run names
 are the plusargs of the top-level testbench (``+test=NAME``).
@@ -174,4 +175,42 @@ E9    The ECO, scan and hand-off steps take the   serious   The module, constrai
 E10   Goals bounded by the comparison's lists     serious   Fixed bounds with reasons: moved and         goals of S31
       fail on release 1.1's own figures (67                 resized 0, removed 18, added 67, rerouted
       cells added, 367 nets rerouted).                      367.
+====  ==========================================  ========  ===========================================  ======================
+
+6 Release 1.2
+=============
+
+Release 1.2 adds the 1,125 MHz grade (``clk`` at 888 ps) beside the released
+one, with release 1.1's function, pins, outline and latency. Its plan was
+read against the Makefile, the flow settings, the layout checks, the
+testbench and model, the run records and the sign-off command's manual. The
+table below lists the cases found.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+E11   The grade's top reads the released          serious   ``flow/grades.mk`` gives each folder its     ``gds-partitions`` and
+      partitions: the flow, stamps, flat timing             module and grade and each grade its          its self-test, flat
+      and checks take ``build/tue_bank`` or                 partition folders. The top's macros name     timing of
+      strip a suffix, and with equal pins and               the grade's views and reports, and a check   ``tue_top_1125`` (P32)
+      outline no check sees the swap.                       holds the partition cells in each top's GDS
+                                                            to its grade's partition GDS.
+E12   An added pipeline stage fails the locked    serious   No stage is added. The grade's partitions    bench and gatesim of
+      testbench at 16 cycles and breaks the                 close at 888 ps from ``rtl/`` by synthesis   S39 to S45
+      drop-in.                                              and layout alone, so no retiming patch is
+                                                            needed.
+E13   The SLVT share is measured at placement,    serious   ``check-vt-final`` measures every level's    ``check-vt-final`` of
+      before the repairs that close the grade.              final database in ``make signoff``. The      P32
+                                                            normalizer's repairs took it to 28.0%, and
+                                                            its flow now gives slack above 20 ps back
+                                                            for leakage after global routing.
+E14   Laying the top out again risks a route      serious   ``tue_top_1125`` is a timing ECO on ECO 1's  ``frozen`` and goals
+      that failed under small changes.                      routed top: sizing and hold repair, every    of S45, ``clock-tree``
+                                                            placed cell locked, incremental routing.     of P32
+                                                            Each grade partition keeps its insertion
+                                                            delay within 10 ps of the released one.
+E15   The new names have no record rows, and ECO  minor     Rows come from the recorded run before the   release runs S46 to
+      1's views have no hash list.                          release runs. A committed SHA-256 list       S52, ``frozen-eco1``
+                                                            holds ECO 1's views to P28's, checked by     of P32
+                                                            ``frozen-eco1`` in ``make signoff``.
 ====  ==========================================  ========  ===========================================  ======================

@@ -11,7 +11,8 @@ bank (``tue_bank``) and one step normalizer (``tue_norm``) as partitions, in a
 strip of 440 x 86 um. Every path between the top and a partition is split
 here into the top's part and the partition's budget, which the partition's
 constraints carry as input and output delays. The figures hold at the slow
-corner (SS, 0.63 V, 100 C) and the functional clock of 941 ps.
+corner (SS, 0.63 V, 100 C) and the functional clock of 941 ps. Section 9
+gives the budgets of the 1,125 MHz grade, whose clock is 888 ps.
 
 1 Timing frame
 ==============
@@ -257,13 +258,48 @@ routed top before P11. The capture inputs take a delay cell as port buffer for h
 their synchronizers. The placer puts these where their loads are, not
 beside the pins (in P14, ``u_core_reset_sync`` stood in the service channel
 above ``u_bank0``, about 47 um from its pin). Each is
-bounded to 470 ps, half a clk period, by ``set_max_delay
+bounded to 470 ps, half the released clk period, by ``set_max_delay
 -ignore_clock_latency``, so that the assertion takes effect two or three
 edges after the pin falls. Its hold check is cut, because the synchronizer
 resolves the release.
 
-9 Limitations
-=============
+9 The 1,125 MHz grade
+=====================
+
+The 1,125 MHz grade runs ``clk`` at 888 ps and ``aclk`` at 1,776 ps. Its
+partitions are laid out again at that period, while the top keeps its
+floorplan and routing, so the wire lengths of section 3 and the top parts of
+sections 5 to 7 stay as they are. A path between two levels has 860 ps, and
+the budget rule of section 4 gives the budgets in the table below. The
+constraints read the period from the variable ``CLK_PERIOD`` and take the
+budgets of its grade. Delays are in ps.
+
+=========================  ========  ========  ===========  ===========  =========  ======
+Ports                      Top part  Estimate  Budget, 941  Budget, 888  Allowance  Margin
+=========================  ========  ========  ===========  ===========  =========  ======
+``fwd_in`` (bank)          345       161       input 550    input 520    340        179
+``ret_out`` (bank)         313       140       output 540   output 520   340        200
+``rst`` (both)             388       359       input 470    input 440    420        61
+``in_*`` (normalizer)      363       108       input 580    input 560    300        192
+``out_*`` (normalizer)     348       140       output 560   output 530   330        190
+=========================  ========  ========  ===========  ===========  =========  ======
+
+The crossings keep 200 ps each. At 888 ps ``fwd_out`` takes an output delay
+of 140 ps (860 - 520 - 200), ``pass_in`` an input delay of 345 ps (860 - 520
++ 5) and ``pass_out`` an output delay of 315 ps (520 - 5 - 200). The scan
+ports of the partitions take 10% of the period plus 470 ps outside shift
+(559 ps), and the top's scan ports take 5% (44 ps on ``clk``, 89 ps on
+``aclk``). The top's other port budgets are the specification's, the same
+in both grades. The reset bound of section 8 stays at 470 ps, which is
+still under one period.
+
+The reset budget keeps the smallest margin (61 ps). In the grade's layouts
+the partitions meet every budget with the slack that their sign-off runs
+report, and the top's own paths keep more than 80 ps at 888 ps (runs
+recorded in the 1,125 MHz grade's run record).
+
+10 Limitations
+==============
 
 Every figure here is a first estimate from the cell and wire figures of
 section 2, and the first synthesis and layout replace them. OpenSTA alone

@@ -44,21 +44,21 @@ figure = "cells_moved"
 max = 0
 
 # Setup met at 888 ps before repair (+56 ps by the flow's estimate), so no
-# cell was resized (run P30).
+# cell was resized (runs P30 and P31).
 [[goal]]
 figure = "cells_resized"
 max = 0
 
-# Hold buffers on the 90 ends that met hold by less than the tool's padding
-# for coupling and variation (run P30)
+# Hold buffers on the ends that met hold by less than the repair's padding
+# for coupling and variation (run P31)
 [[goal]]
 figure = "cells_added"
-max = 85
+max = 83
 
-# The nets of the hold buffers (run P30)
+# The nets of the hold buffers (run P31)
 [[goal]]
 figure = "nets_rerouted"
-max = 172
+max = 168
 
 # ============================================================================
 # Modes
