@@ -718,14 +718,15 @@ scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) finish-$(ECO1) finish-$(GRADE_TO
 	    scan-shift scan-shift-cut LEVEL=$(level) SCAN_ODB=$(call scan_odb,$(level)) &&) true
 
 # Both lists of released views are checked again at the end, after every
-# stage of the run.
+# stage of the run. The SLVT share is held on the final databases, after
+# the repairs that follow placement; CI measures it at placement.
 signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP)) frozen-views frozen-eco1 \
   views-order views-order-selftest flat-timing clock-tree clock-tree-selftest gds-partitions \
   gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest frozen-views-selftest \
   frozen-list-selftest eco1-source-selftest
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  CHECK_ODB_$(ECO1)=$(call scan_odb,$(ECO1)) CHECK_ODB_$(GRADE_TOP)=$(call scan_odb,$(GRADE_TOP)) \
-	  selftest $(addprefix check-,$(SIGNOFF_NAMES)) $(addprefix check-placed-,$(SIGNOFF_NAMES)) \
+	  selftest $(addprefix check-floorplan-,$(SIGNOFF_NAMES)) $(addprefix check-placed-,$(SIGNOFF_NAMES)) \
 	  $(addprefix check-vt-final-,$(SIGNOFF_NAMES))
 
 # ============================================================================
