@@ -604,10 +604,10 @@ congestion-tue_top:
 	  $(PYTHON) scripts/congestion.py
 	cp $(CONGESTION_DIR)/congestion_top.png doc/congestion_top.png
 
-# Global-route overflow of the finished frozen top and of ECO 1, each from a
-# fresh global route of its final placement without repair
-.PHONY: overflow-tue_top overflow-$(ECO1)
-overflow-tue_top overflow-$(ECO1): overflow-%:
+# Global-route overflow of each finished top, from a fresh global route of
+# its final placement without repair
+.PHONY: overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP)
+overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP): overflow-%:
 	@$(call flow,$*) RUN_SCRIPT=$(CURDIR)/flow/eco/overflow.tcl RUN_LOG_NAME_STEM=overflow run \
 	  > $(call level_dir,$*)/logs/overflow.log 2>&1; status=$$?; \
 	  line=$$(grep 'GRT-9010\|GRT-0101\|gcell edges exceed' $(call level_dir,$*)/logs/overflow.log | tail -n 1); \
