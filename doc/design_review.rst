@@ -196,7 +196,7 @@ E11   The grade's top reads the released          serious   ``flow/grades.mk`` g
       outline no check sees the swap.                       holds the partition cells in each top's GDS
                                                             to its grade's partition GDS.
 E12   An added pipeline stage fails the locked    serious   No stage is added. The grade's partitions    bench and gatesim of
-      testbench at 16 cycles and breaks the                 close at 888 ps from ``rtl/`` by synthesis   S39 to S45
+      testbench at 16 cycles and breaks the                 close at 888 ps from ``rtl/`` by synthesis   S40 to S46
       drop-in.                                              and layout alone, so no retiming patch is
                                                             needed.
 E13   The SLVT share is measured at placement,    serious   ``check-vt-final`` measures every level's    ``check-vt-final`` of
@@ -205,12 +205,12 @@ E13   The SLVT share is measured at placement,    serious   ``check-vt-final`` m
                                                             its flow now gives slack above 20 ps back
                                                             for leakage after global routing.
 E14   Laying the top out again risks a route      serious   ``tue_top_1125`` is a timing ECO on ECO 1's  ``frozen`` and goals
-      that failed under small changes.                      routed top: sizing and hold repair, every    of S45, ``clock-tree``
+      that failed under small changes.                      routed top: sizing and hold repair, every    of S46, ``clock-tree``
                                                             placed cell locked, incremental routing.     of P32
                                                             Each grade partition keeps its insertion
                                                             delay within 10 ps of the released one.
-E15   The new names have no record rows, and ECO  minor     Rows come from the recorded run before the   release runs S46 to
-      1's views have no hash list.                          release runs. A committed SHA-256 list       S52, ``frozen-eco1``
+E15   The new names have no record rows, and ECO  minor     Rows come from the recorded run before the   release runs S47 to
+      1's views have no hash list.                          release runs. A committed SHA-256 list       S53, ``frozen-eco1``
                                                             holds ECO 1's views to P28's, checked by     of P32
                                                             ``frozen-eco1`` in ``make signoff``.
 ====  ==========================================  ========  ===========================================  ======================

@@ -16,7 +16,12 @@ given in the Openbill-TUE interface specification. These notes give what the
 chip must provide around the block and what the block was checked against.
 
 Every figure names the run that produced it. Layout runs are numbered P and
-sign-off runs S. The block is delivered as release 1.1.1, which rests on one
+sign-off runs S. Release 1.2 adds the 1,125 MHz grade of section 8 and
+changes no view of the released grade. Both grades rest on one ``make
+signoff`` from an empty build folder, layouts P32, signed off in S40 to S46
+and with the release bars in S47 to S53. The released grade's views of P32
+equal release 1.0's and 1.1's by the SHA-256 lists that the run checks, so
+the released figures below still name their earlier runs. The released grade was delivered as release 1.1.1, which rests on one
 ``make signoff`` from an empty build folder: layouts P29, signed off in S28
 (``tue_bank``), S29 (``tue_norm``), S30 (``tue_top``, the frozen top of
 release 1.0) and S31 (``tue_top_eco1``, the delivered top), and passed
@@ -678,3 +683,56 @@ The following was not run, was not applicable or rests on an estimate:
   capture was not simulated. The shift test ran on placed netlists, and at
   the top it covers chains 20 to 22 only. The partitions' chains were
   shifted at their own level, not through the top's pins.
+
+8 The 1,125 MHz grade
+=====================
+
+Release 1.2 adds a second speed grade of the block, with ``clk`` at 888 ps
+(1.1261 GHz) and ``aclk`` at 1,776 ps, for a receiver that samples at
+144 GS/s. It carries release 1.1's function and is a drop-in for the
+released grade: the same ports, pin shapes, pin order, outline and latency
+(15 cycles in every bank), so that the chip's floorplan and the equalizer
+take either grade unchanged. Shift stays at 10 ns, and the uncertainty,
+corners, OCV and port budgets of the specification are those of the
+released grade.
+
+8.1 Views
+---------
+
+``make handoff`` gathers the released grade under ``build/handoff`` and the
+1,125 MHz grade under ``build/handoff_1125``, with the same file names and
+the same check against sign-off (section 1.1). The grade's views come from
+the folders ``tue_bank_1125``, ``tue_norm_1125`` and ``tue_top_1125`` and
+from the sign-off runs of those configurations. Its SDCs carry the 888 ps
+clock and the grade's partition budgets. A chip-level run must take the
+views of one grade throughout, because the partitions of the two grades
+have equal pins and outlines but different contents and timing.
+
+8.2 What differs
+----------------
+
+The partitions are synthesized and laid out again at 888 ps from the same
+RTL and floorplan scripts. The grade's top is release 1.1's routed top with
+the grade's partitions and 83 hold buffers added at 888 ps (P31). Its
+placement, clock tree and wiring are otherwise release 1.1's. The table
+below gives the figures that differ from sections 2 and 4.
+
+===================================  =======================  =======================
+Figure                               Released grade           1,125 MHz grade
+===================================  =======================  =======================
+``tue_bank`` insertion, SS           163.5 to 214.5 ps        172.8 to 216.3 ps
+``tue_norm`` insertion, SS           156.4 to 200.8 ps        149.5 to 195.1 ps
+``tue_top`` ``clk`` insertion, SS    266.7 to 352.1 ps        266.7 to 353.6 ps
+``tue_top`` mean at port registers   303.8 / 212.0 / 161.3    303.8 / 212.0 / 161.3
+``clk``, SS / TT / FF
+bank ``fwd_in`` / ``ret_out``        550 / 540 ps             520 / 520 ps
+normalizer ``in_*`` / ``out_*``      580 / 560 ps             560 / 530 ps
+partition ``rst``                    470 ps                   440 ps
+static IR drop at the top            1.45%                    1.51% (estimate)
+===================================  =======================  =======================
+
+The partition budgets are those of the Openbill-TUE partition timing
+budgets, section 9, and hold inside the block only. The top's port budgets,
+and so every assumption on the neighbours in section 4.3, are the same in
+both grades. The chip's tree must meet the same mean arrival at the top's
+port registers in both grades.

@@ -15,7 +15,8 @@ every 128 cycles from the equalizer's capture logic, scales each bin's error
 by a step size normalized to the bin's smoothed input power, adds the
 conjugate outer product of scaled error and input to the bin's 16 complex
 taps, and returns the updated taps to the equalizer. It is built in ASAP7 at
-1.0625 GHz and closed at SS, 0.63 V, 100 C.
+1.0625 GHz and closed at SS, 0.63 V, 100 C. A second speed grade runs at
+1.1261 GHz with the same ports, pins, outline and latency (section 17).
 
 The ports, registers and their ordering rules are given in the Openbill-TUE
 interface specification. This document gives the arithmetic, the pipeline,
@@ -72,7 +73,9 @@ Clock      Period                       Use                                     
 ``aclk``   1.882 ns (``clk`` / 2)       AXI4-Lite bridge and its port registers       10 ns
 =========  ===========================  ============================================  ==========
 
-Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. The
+1,125 MHz grade runs ``clk`` at 0.888 ns and ``aclk`` at 1.776 ns
+(section 17).
 
 3.2 Resets
 ----------
@@ -677,3 +680,42 @@ builds the frozen top, and the change is ECO 1, a patch of that RTL and of
 its testbench that the build applies to a copy. The design this document
 describes is the patched one. Release 1.1.1 gave the same figures (runs
 S30 for the frozen top and S31 for ECO 1).
+
+17 Speed grades
+===============
+
+The engine is built in two speed grades of release 1.1's design. The
+1,125 MHz grade serves a receiver that samples at 144 GS/s, which over 128
+parallel samples is a core clock of 1.125 GHz. It is a drop-in for the
+released grade, so the chip's floorplan and the equalizer take either grade
+unchanged. The table below compares the two.
+
+==========================================  =======================  =======================
+Figure                                      Released grade           1,125 MHz grade
+==========================================  =======================  =======================
+``clk``                                     0.941 ns (1.0625 GHz)    0.888 ns (1.1261 GHz)
+``aclk``                                    1.882 ns, ``clk`` / 2    1.776 ns, ``clk`` / 2
+shift clocks                                10 ns                    10 ns
+latency, acceptance to tap output           15 cycles, every bank    15 cycles, every bank
+update period                               136 cycles at most       136 cycles at most
+ports, pins, pin order, outlines            section 11               the same
+uncertainty, corners, OCV, port budgets     sections 3 and 14        the same
+SLVT share, IR drop, layers, cell ceilings  sections 12 and 14       the same
+==========================================  =======================  =======================
+
+The grade changes no RTL and adds no pipeline stage. Its partitions are
+synthesized and laid out again from the same RTL and floorplan scripts at
+0.888 ns, with the partition budgets derived at that period (Openbill-TUE
+partition timing budgets, section 9). Their pins, pin order and outline
+equal the released partitions', and each keeps its clock insertion delay at
+SS within 10 ps of the released one, because the top's clock tree was
+balanced on it. The grade's top is release 1.1's routed top with the
+grade's partitions and hold buffers added at 888 ps. Its own placement,
+wiring and clock tree are otherwise those of release 1.1. The constraints of
+every level take the ``clk`` period from the variable ``CLK_PERIOD`` (941 ps
+by default), and ``aclk`` is always twice it.
+
+At 888 ps the normalizer needs more SLVT cells than at 941 ps. Its synthesis
+prices their leakage at 0.12 instead of 0.08, and a leakage-recovery pass
+after global routing keeps its final share at 26.8% (run P31). The bank
+keeps 9.7%.

@@ -280,7 +280,8 @@ built from the repository root::
 (for ECO 1, from ``build/tue_top_eco1/source`` after ``make eco1-source``),
 and each run is started as
 ``tue_tb +test=NAME [+seed=N] [+seeds=N] +period_ns=0.941``, where ``+seeds`` (ECO 1's testbench)
-repeats ``random`` for that many seeds from ``+seed``. The library file gives
+repeats ``random`` for that many seeds from ``+seed``. The 1,125 MHz grade
+runs the same testbench on ECO 1's copy with ``+period_ns=0.888``. The library file gives
 the kit's clock-gate cell. The commands of the simulator are kept in
 ``tools/``.
 
@@ -303,7 +304,13 @@ Target                Run by              What it runs
                                           the sign-off command
 ``mutants``           ``make ci``         the sign-off mutation check of ``tue_top_eco1`` over the
                                           runs of section 5
-``sim-four-state``    ``make ci``,        every run of both design files on the RTL in the
+``design-grade``      ``make ci``         sign-off's lock and design checks of the 1,125 MHz
+                                          grade's three configurations, on design files written
+                                          from the released ones with the grade's clocks
+                                          (``grade-source``)
+``sim-four-state``    ``make ci``,        every run of the three top design files (frozen top, ECO
+                      ``make signoff``    1 and the 1,125 MHz grade, at its ``clk`` period) on the
+                                          RTL in the
                       ``make signoff``    simulator, with every register and memory starting
                                           unknown
 ``ci-layout``         ``make ci``         the placed tap bank: the layout checks below, the chain
@@ -320,23 +327,36 @@ Target                Run by              What it runs
                                           and ideal clocks, are counted apart), with a self-test
                                           in which one corner's view stands in for others
 ``signoff-NAME``      ``make signoff``    the whole sign-off run of each configuration, partitions
-                                          first, then ``tue_top`` and ``tue_top_eco1``, whose
+                                          first, then ``tue_top`` and ``tue_top_eco1``, then the
+                                          1,125 MHz grade's partitions and ``tue_top_1125``, whose
                                           gate-level check repeats every bench run on the
                                           synthesized and the final netlist, from three random
                                           starts and from all ones
-``flat-timing``       ``make signoff``    each top, the frozen one and ECO 1, with every
-                                          partition's final netlist and parasitics, at the slow
-                                          and the fast corner
+``flat-timing``       ``make signoff``    each top (the frozen one, ECO 1 and the 1,125 MHz grade)
+                                          with its grade's partition netlists and parasitics, at
+                                          the slow and the fast corner and its grade's period
 ``clock-tree``        ``make signoff``    insertion delay and skew of the clocks of every level
-                                          and of ECO 1 at the slow corner
+                                          and of both ECO tops at the slow corner, with each
+                                          partition of the 1,125 MHz grade held within 10 ps of
+                                          the released one at its first and last sink, and a
+                                          reference 20 ps late that must fail
+                                          (``clock-tree-selftest``)
+``gds-partitions``    ``make signoff``    the partition cells in each top's GDS against its
+                                          grade's partition GDS, layer by layer, and the grade's
+                                          top against the released partitions, which must fail
+                                          (``gds-partitions-selftest``)
 ``scan-shift``        ``make signoff``    scan shift through every chain of the placed partitions
-                                          and frozen top, and of ECO 1's routed top, with the
+                                          of both grades and the frozen top, and of the routed
+                                          tops of ECO 1 and the 1,125 MHz grade, with the
                                           chain table traced from the same database, and a copy
                                           with the first chain cut, which must fail on that chain
                                           alone
 ``frozen-views``      ``make signoff``    the partitions' and the frozen top's views held to
                                           release 1.0's SHA-256 before ECO 1 starts, with a wrong
                                           hash that must be found (``frozen-views-selftest``)
+``frozen-eco1``       ``make signoff``    ECO 1's synthesis, database, DEF, netlist, SPEF, GDS and
+                                          chain table held to release 1.1's (P28) before the
+                                          grade's top starts, and again at the end
 ``eco-compare``       ``make signoff``    the routed cells that ECO 1 removes held to the
                                           ``[frozen]`` except list of ``tue_top_eco1``, with a
                                           list short of one cell that must fail
@@ -346,11 +366,15 @@ Target                Run by              What it runs
                                           gate changed that must be found unequal
                                           (``eco-equiv-selftest``)
 ``eco-paths``         on request          the worst setup and hold paths through ECO 1's cells
-layout checks         ``make signoff``    floorplan, scan chain, Vt, constraint, macro and supply
+layout checks         ``make signoff``    floorplan, scan chain, constraint, macro and supply
                                           checks of the placed partitions and frozen top and of
-                                          ECO 1's routed top (``check-NAME``,
-                                          ``check-placed-NAME``), with their self-test
-``handoff``           on request          gathers the views of the partitions and of ECO 1 from
+                                          the ECO tops' routed databases (``check-floorplan-NAME``,
+                                          ``check-placed-NAME``), the SLVT share of every final
+                                          database (``check-vt-final-NAME``), with their
+                                          self-test
+``handoff``           on request          for each grade in a folder of its own (``build/handoff``
+                                          and ``build/handoff_1125``), gathers the views of the
+                                          partitions and of the grade's top from
                                           their routed layouts and times every level, mode and
                                           corner with its hand-off SDC alone against the sign-off
                                           run of its configuration, within 1 ps;

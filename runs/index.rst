@@ -70,6 +70,19 @@ P29    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,
 P29    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s28_release_1_1_1.rst
 P29    ``tue_top``   finish     +132.49   0          +9.35     806       0    31,588           s28_release_1_1_1.rst
 P29    ``tue_top``   eco        +90.62    0          +9.36     n/a       0    31,595           s28_release_1_1_1.rst
+P30    ``tue_bank``  finish     +18.63    0          +12.98    120       0    3,250 (56%)      s36_release_1_2.rst
+P30    ``tue_norm``  finish     +19.11    0          +10.47    0         0    n/a              s36_release_1_2.rst
+P30    ``tue_top``   eco        +80.41    0          +12.33    n/a       0    n/a              s36_release_1_2.rst
+P31    ``tue_bank``  finish     +18.63    0          +12.98    120       0    3,250 (56%)      s36_release_1_2.rst
+P31    ``tue_norm``  finish     +17.49    0          +11.41    0         0    2,808 (57%)      s36_release_1_2.rst
+P31    ``tue_top``   eco        +56.02    0          +12.64    n/a       0    31,600           s36_release_1_2.rst
+P32    ``tue_bank``  finish     +18.59    0          +13.37    49        0    3,242 (56%)      s36_release_1_2.rst
+P32    ``tue_norm``  finish     +17.28    0          +10.89    0         0    2,707 (55%)      s36_release_1_2.rst
+P32    ``tue_top``   finish     +132.49   0          +9.35     806       0    31,588           s36_release_1_2.rst
+P32    ``tue_top``   eco        +90.62    0          +9.36     n/a       0    31,595           s36_release_1_2.rst
+P32    ``tue_bank``  finish     +18.63    0          +12.98    120       0    3,250 (56%)      s36_release_1_2.rst
+P32    ``tue_norm``  finish     +17.49    0          +11.41    0         0    2,808 (57%)      s36_release_1_2.rst
+P32    ``tue_top``   eco        +56.02    0          +12.64    n/a       0    31,600           s36_release_1_2.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -100,6 +113,17 @@ are the same layouts, built from the same files. P29 is the whole ``make
 signoff`` run of release 1.1.1 at commit ea1efc3. It builds the partitions
 and release 1.0's top from the checkout, equal to P22's, and ECO 1 on that
 top (stage ``eco``), equal to P28's.
+
+P30 to P32 are layouts of the 1,125 MHz grade (``clk`` at 888 ps), whose
+partitions build in ``build/tue_bank_1125`` and ``build/tue_norm_1125`` and
+whose top is a timing ECO on ECO 1's routed top (stage ``eco``, in
+``build/tue_top_1125``). In P30 the normalizer had no leakage recovery and
+its final database held 28.0% SLVT cells. Its area was not kept, and the
+top's figures of P30 are those of a sign-off timing run. P31 adds the
+recovery. P32 is the whole ``make signoff`` run of release 1.2 at commit
+22177b6, which builds both grades from an empty build folder. Its first four
+rows are the released grade, equal to P29's, and the last three the
+1,125 MHz grade, equal to P31's.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -142,5 +166,23 @@ S32    ``tue_bank``  P29     PASS with the release bars                         
 S33    ``tue_norm``  P29     PASS with the release bars                                       s28_release_1_1_1.rst
 S34    ``tue_top``   P29     PASS with the release bars, the frozen top                       s28_release_1_1_1.rst
 S35    ``tue_top``   P29     PASS with the release bars, ECO 1 (``tue_top_eco1``)             s28_release_1_1_1.rst
+S36    ``tue_bank``  P30     FAIL: power and IR, workload at 0.941 ns; no record row          s36_release_1_2.rst
+S37    ``tue_bank``  P31     FAIL: no record row (1,125 MHz grade, as S38 and S39)            s36_release_1_2.rst
+S38    ``tue_norm``  P31     FAIL: no record row                                              s36_release_1_2.rst
+S39    ``tue_top``   P31     FAIL: no record row, and the partitions' runs S37 and S38        s36_release_1_2.rst
+S40    ``tue_bank``  P32     PASS, figures recorded                                           s36_release_1_2.rst
+S41    ``tue_norm``  P32     PASS, figures recorded                                           s36_release_1_2.rst
+S42    ``tue_top``   P32     PASS, the frozen top, figures recorded                           s36_release_1_2.rst
+S43    ``tue_top``   P32     PASS, ECO 1, ``frozen`` and goals, figures recorded              s36_release_1_2.rst
+S44    ``tue_bank``  P32     PASS, 1,125 MHz grade (``tue_bank_1125``), figures recorded      s36_release_1_2.rst
+S45    ``tue_norm``  P32     PASS, 1,125 MHz grade (``tue_norm_1125``), figures recorded      s36_release_1_2.rst
+S46    ``tue_top``   P32     PASS, 1,125 MHz grade (``tue_top_1125``), ``frozen``, goals      s36_release_1_2.rst
+S47    ``tue_bank``  P32     PASS with the release bars                                       s36_release_1_2.rst
+S48    ``tue_norm``  P32     PASS with the release bars                                       s36_release_1_2.rst
+S49    ``tue_top``   P32     PASS with the release bars, the frozen top                       s36_release_1_2.rst
+S50    ``tue_top``   P32     PASS with the release bars, ECO 1 (``tue_top_eco1``)             s36_release_1_2.rst
+S51    ``tue_bank``  P32     PASS with the release bars, ``tue_bank_1125``                    s36_release_1_2.rst
+S52    ``tue_norm``  P32     PASS with the release bars, ``tue_norm_1125``                    s36_release_1_2.rst
+S53    ``tue_top``   P32     PASS with the release bars, ``tue_top_1125``                     s36_release_1_2.rst
 =====  ============  ======  ===============================================================  ========================
 

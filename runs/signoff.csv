@@ -19,6 +19,26 @@ tue_bank,setup_slack_ns,0.027472
 tue_bank,synth_cells,12552
 tue_bank,timed_endpoints,12261
 tue_bank,wire_length_um,123475
+tue_bank_1125,bench_latency_bank0,15
+tue_bank_1125,bench_latency_bank1,15
+tue_bank_1125,bench_latency_bank2,15
+tue_bank_1125,bench_latency_bank3,15
+tue_bank_1125,bench_latency_max,15
+tue_bank_1125,bench_latency_min,15
+tue_bank_1125,bench_products,8
+tue_bank_1125,bench_update_cycles,132.94
+tue_bank_1125,cell_area_um2,2089.58
+tue_bank_1125,core_area_um2,5768.43
+tue_bank_1125,die_area_um2,6123
+tue_bank_1125,excepted_endpoints,0
+tue_bank_1125,exceptions,1
+tue_bank_1125,hold_slack_ns,0.013705
+tue_bank_1125,period_ns,0.888
+tue_bank_1125,power_mw,48.1332
+tue_bank_1125,setup_slack_ns,0.023936
+tue_bank_1125,synth_cells,13025
+tue_bank_1125,timed_endpoints,12261
+tue_bank_1125,wire_length_um,121800
 tue_norm,bench_latency_bank0,15
 tue_norm,bench_latency_bank1,15
 tue_norm,bench_latency_bank2,15
@@ -39,6 +59,26 @@ tue_norm,setup_slack_ns,0.023837
 tue_norm,synth_cells,15520
 tue_norm,timed_endpoints,11432
 tue_norm,wire_length_um,74059.9
+tue_norm_1125,bench_latency_bank0,15
+tue_norm_1125,bench_latency_bank1,15
+tue_norm_1125,bench_latency_bank2,15
+tue_norm_1125,bench_latency_bank3,15
+tue_norm_1125,bench_latency_max,15
+tue_norm_1125,bench_latency_min,15
+tue_norm_1125,bench_products,8
+tue_norm_1125,bench_update_cycles,132.94
+tue_norm_1125,cell_area_um2,2497
+tue_norm_1125,core_area_um2,4895.28
+tue_norm_1125,die_area_um2,5216
+tue_norm_1125,excepted_endpoints,0
+tue_norm_1125,exceptions,1
+tue_norm_1125,hold_slack_ns,0.011789
+tue_norm_1125,period_ns,0.888
+tue_norm_1125,power_mw,22.0681
+tue_norm_1125,setup_slack_ns,0.022931
+tue_norm_1125,synth_cells,16454
+tue_norm_1125,timed_endpoints,11432
+tue_norm_1125,wire_length_um,77250
 tue_top,bench_latency_bank0,15
 tue_top,bench_latency_bank1,15
 tue_top,bench_latency_bank2,15
@@ -62,6 +102,29 @@ tue_top,synth_cells,6703
 tue_top,timed_endpoints,18386
 tue_top,update_cycles_at_8_products,132.94
 tue_top,wire_length_um,168171
+tue_top_1125,bench_latency_bank0,15
+tue_top_1125,bench_latency_bank1,15
+tue_top_1125,bench_latency_bank2,15
+tue_top_1125,bench_latency_bank3,15
+tue_top_1125,bench_latency_max,15
+tue_top_1125,bench_latency_min,15
+tue_top_1125,bench_products,8
+tue_top_1125,bench_update_cycles,132.94
+tue_top_1125,cell_area_um2,1818.55
+tue_top_1125,core_area_um2,36646.5
+tue_top_1125,die_area_um2,37840
+tue_top_1125,excepted_endpoints,12
+tue_top_1125,exceptions,7
+tue_top_1125,hold_slack_ns,0.012327
+tue_top_1125,latency_spread,0
+tue_top_1125,max_delays_ns,0.47
+tue_top_1125,period_ns,0.888
+tue_top_1125,power_mw,227.14
+tue_top_1125,setup_slack_ns,0.080364
+tue_top_1125,synth_cells,6655
+tue_top_1125,timed_endpoints,18411
+tue_top_1125,update_cycles_at_8_products,132.94
+tue_top_1125,wire_length_um,170398
 tue_top_eco1,bench_latency_bank0,15
 tue_top_eco1,bench_latency_bank1,15
 tue_top_eco1,bench_latency_bank2,15
