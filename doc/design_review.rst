@@ -202,8 +202,8 @@ E12   An added pipeline stage fails the locked    serious   No stage is added. T
 E13   The SLVT share is measured at placement,    serious   ``check-vt-final`` measures every level's    ``check-vt-final`` of
       before the repairs that close the grade.              final database in ``make signoff``. The      P32
                                                             normalizer's repairs took it to 28.0%, and
-                                                            its flow now gives slack above 20 ps back
-                                                            for leakage after global routing.
+                                                            a leakage-recovery pass after global
+                                                            routing now leaves 26.8%.
 E14   Laying the top out again risks a route      serious   ``tue_top_1125`` is a timing ECO on ECO 1's  ``frozen`` and goals
       that failed under small changes.                      routed top: sizing and hold repair, every    of S46, ``clock-tree``
                                                             placed cell locked, incremental routing.     of P32

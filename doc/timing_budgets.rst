@@ -295,8 +295,8 @@ still under one period.
 
 The reset budget keeps the smallest margin (61 ps). In the grade's layouts
 the partitions meet every budget with the slack that their sign-off runs
-report, and the top's own paths keep more than 80 ps at 888 ps (runs
-recorded in the 1,125 MHz grade's run record).
+report (+23.9 ps for the bank and +22.9 ps for the normalizer, runs S44 and
+S45), and the top keeps +80.4 ps at 888 ps (S46).
 
 10 Limitations
 ==============
