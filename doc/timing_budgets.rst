@@ -285,10 +285,10 @@ Ports                      Top part  Estimate  Budget, 941  Budget, 888  Allowan
 =========================  ========  ========  ===========  ===========  =========  ======
 
 The crossings keep 200 ps each. At 888 ps ``fwd_out`` takes an output delay
-of 140 ps (860 - 520 - 200), ``pass_in`` an input delay of 345 ps (860 - 520
-+ 5) and ``pass_out`` an output delay of 315 ps (520 - 5 - 200). The scan
-ports of the partitions take 10% of the period plus 470 ps outside shift
-(559 ps), and the top's scan ports take 5% (44 ps on ``clk``, 89 ps on
+of 140 ps (860 - 520 - 200), ``pass_in`` an input delay of 345 ps
+(860 - 520 + 5) and ``pass_out`` an output delay of 315 ps (520 - 5 - 200).
+The scan ports of the partitions take 10% of the period plus 470 ps outside
+shift (559 ps), and the top's scan ports take 5% (44 ps on ``clk``, 89 ps on
 ``aclk``). The top's other port budgets are the specification's, the same
 in both grades. The reset bound of section 8 stays at 470 ps, which is
 still under one period.

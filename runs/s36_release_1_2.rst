@@ -31,9 +31,9 @@ ps more on both partitions (-25.5 and -29.2 ps).
 Both limiters are adders that synthesis built for 941 ps. Among the bank's
 20 worst endpoints, 15 are product registers and the gradient sum, 3 the
 read-modify-write loop (``updated``, -26.2 ps at worst) and 2 the return
-data. No path through the inner bank's feedthrough was among them. The top's own paths kept +80.3 ps at 888 ps
-with the released partitions' views, and flat timing read -34.2 ps, on the
-same partition paths.
+data. No path through the inner bank's feedthrough was among them. The
+top's own paths kept +80.3 ps at 888 ps with the released partitions'
+views, and flat timing read -34.2 ps, on the same partition paths.
 
 2 Partitions (P30, P31)
 =======================
@@ -50,9 +50,9 @@ longer limits the bank. Two findings followed.
   leakage-recovery pass of the resizer after global routing, held to 20 ps
   of setup margin, resized 659 cells (456 by Vt) and left 26.8% (4,910 of
   18,345) with the flow's setup slack at +17.5 ps (P31). The same pass
-  with a margin of 10 ps changed nothing, and a run without
-  timing-driven placement ended at 31.1% with +10.8 ps. Recovery right after
-  placement, tried once, raised the share to 41.4% and was dropped.
+  with a margin of 10 ps changed nothing, and a run without timing-driven
+  placement ended at 31.1% with +10.8 ps. Recovery right after placement,
+  tried once, raised the share to 41.4% and was dropped.
 
 The table below gives each partition's worst paths at 888 ps before and
 after, on the flow's extraction at SS.
@@ -170,3 +170,68 @@ on the grade gave the lines below.
    clock-tree-selftest: the late reference was found
    PASS gds_partitions tue_bank: instance count 4 under tue_top, 37 layers equal to .../tue_bank_1125/results/6_final.gds
    PASS gds_partitions tue_norm: instance count 1 under tue_top, 37 layers equal to .../tue_norm_1125/results/6_final.gds
+
+After the run, ``make handoff`` gathered each grade's views, the released
+grade in ``build/handoff`` and the 1,125 MHz grade in
+``build/handoff_1125``, and held every SDC to its grade's sign-off run.
+Each grade gave 18 of 18 level, mode and corner results within 1 ps, at most
+0.001 ps apart, and the hand-off self-test caught 4 of 4 bad inputs. A fresh
+global route of each top's final placement gave the overflow below.
+
+.. code-block:: text
+
+   overflow-tue_top:      [INFO GRT-9010] 1197 gcell edges exceed the adjusted capacity by 1568 tracks; all have free tracks.
+   overflow-tue_top_eco1: [INFO GRT-9010] 1209 gcell edges exceed the adjusted capacity by 1641 tracks; all have free tracks.
+   overflow-tue_top_1125: [INFO GRT-9010] 1272 gcell edges exceed the adjusted capacity by 1640 tracks; all have free tracks.
+
+The grade's top has 63 more edges over capacity than ECO 1's. Its 83 hold
+buffers stand mostly at the normalizer's south edge, where the issue
+stage's nets enter it (picture ``doc/layout_top_1125.png``). Detailed
+routing of the grade's top left no violation.
+
+6 Release runs (S47 to S53)
+===========================
+
+The release runs ``signoff run signoff/NAME.toml --release`` ran at commit
+0b340b0, which adds this run's record to 22177b6 and changes no build
+input, in the working checkout beside the specification's lock, on P32's
+build folder.
+
+Every run passed with the release bars, the lock compared with the
+specification's and ``record`` compared with the committed rows:
+
+.. code-block:: text
+
+   04:30:37 SIGNOFF PASS tue_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   04:36:44 SIGNOFF PASS tue_norm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   04:51:49 SIGNOFF PASS tue_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   05:06:30 SIGNOFF PASS tue_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   05:12:43 SIGNOFF PASS tue_bank_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   05:18:34 SIGNOFF PASS tue_norm_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   05:33:06 SIGNOFF PASS tue_top_1125: 31 passed; not applicable: antenna, rebuilt, faults
+
+The runs took 364, 366, 905, 882, 373, 351 and 872 s, one at a time.
+``frozen`` passed on the grade's partitions (4 of 4 items) and top (5 of
+5), and the goals of ``tue_top_1125`` 11 of 11. CI (``.ci/run`` with an
+empty ``HOME`` in a clean clone of 0b340b0) passed in 545 s beside them.
+Later commits change documents only.
+
+7 Not run or left open
+======================
+
+- The normalizer of the grade reads 32.9% SLVT cells after placement and
+  26.8% on its final database. ``make signoff`` holds the limit on the
+  final databases of every level. The leakage recovery's effect depends on
+  its setup margin in a way that the tool's description does not explain
+  (section 2), so a change of its inputs can move the share.
+- The grade's top has no synthesis of its own. Its sign-off configuration
+  names ECO 1's synthesis, which has the same function, and ``equiv`` proves
+  the grade's final netlist against it.
+- ``views-order`` runs on the released partitions' views in ``make signoff``.
+  On the grade's views it was run by hand on P32 and passed (largest fast to
+  slow ratio 0.777 for the bank and 0.597 for the normalizer).
+- ``gds-partitions`` compares the sets of flattened shapes and labels of
+  each layer. A shape drawn twice, GDS properties, label sizes and the
+  placement of the partition instances are not compared.
+- The bank's insertion delay at its first sink is 9.3 ps above the
+  released one, 0.7 ps inside the 10 ps allowance.
