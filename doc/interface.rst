@@ -8,9 +8,12 @@ Openbill-TUE interface specification
 
 Openbill-TUE is the tap-update engine of a coherent optical receiver. This
 document gives what is seen at its ports and registers in release 1.1, fully
-enough to build a testbench from. The arithmetic behind the returned taps is
-given in the Openbill-TUE design specification, sections 5 and 6. The changes
-from release 1.0 are listed in section 9.
+enough to build a testbench from. It describes the 1,125 MHz grade of release
+1.3 first. The released grade (``clk`` at 0.941 ns) keeps release 1.1's
+function, and differs from it only in STATUS and ID (section 6). The
+arithmetic behind the returned taps is given in the Openbill-TUE design
+specification, sections 5 and 6. The changes from release 1.0 are listed in
+section 9, and those of release 1.3 in section 10.
 
 1 Ports
 =======
@@ -179,14 +182,23 @@ Address        Name      Access  Reset        Fields
 0x0008         LEAK      RW      0x0000_0000  [3:0] leak shift m, 0 disables leakage,
                                               [5:4] INTERVAL, the taps leak every
                                               2^(4+INTERVAL) updates
-0x000C         STATUS    RW1C    0x0000_00F0  [0] LANE_ERR, [1] PAIR_ERR (write 1 to
-                         RO                   clear), [7:4] UPDATE, the low four bits
-                                              of the update count
-0x0010         ID        RO      0x5455_4501  block identifier
+0x000C         STATUS    RW1C    0x0000_07F0  [0] LANE_ERR, [1] PAIR_ERR (write 1 to
+                         RO                   clear), [10:4] UPDATE, the update count
+0x0010         ID        RO      0x5455_4502  block identifier
 0x4000-0x7FFC  TAP       RW      0            one tap: address[13:6] = bin,
                                               address[5:2] = tap t, data [15:0] I and
                                               [31:16] Q, both 16-bit two's complement
 =============  ========  ======  ===========  ========================================
+
+The released grade differs in two registers, as the table below gives. Its
+STATUS bits [31:8] read 0.
+
+========  ===========  ================================================
+Register  Reset        Fields that differ
+========  ===========  ================================================
+STATUS    0x0000_00F0  [7:4] UPDATE, the low four bits of the update count
+ID        0x5455_4501  block identifier
+========  ===========  ================================================
 
 6.1 Updates and sampled settings
 --------------------------------
@@ -199,9 +211,12 @@ otherwise, the leak shift becomes m when ENABLE is 1 and 0 otherwise, and
 INTERVAL is taken as it stands. These values apply to that pair and to every
 pair up to the next pair with k = 0. Both bins of a pair therefore always use
 the same values, and a change of MU, LEAK or CTRL in mid-update takes effect
-from the next update. UPDATE shows the low four bits of the count. After a
-core reset the count is 127 (UPDATE reads 15) and the sampled step size and
-leak shift are 0, so pairs before the first pair with k = 0 change no tap.
+from the next update. UPDATE shows the whole count, so that software can
+tell how many updates passed between two reads of STATUS up to 127. After a
+core reset the count is 127 (UPDATE reads 127, STATUS 0x0000_07F0) and the
+sampled step size and leak shift are 0, so pairs before the first pair with
+k = 0 change no tap. In the released grade UPDATE shows the low four bits of
+the count, which read 15 after a core reset and wrap from 15 to 0.
 
 The count of an update is the value reached at its first pair, so the first
 update after a core reset has count 0. The taps leak in an update whose count
@@ -291,6 +306,11 @@ MU, LEAK or CTRL write and a pair with k = 0           a write answered before t
                                                        stage applies to the next one; in between the
                                                        order is free
 STATUS error bit set and cleared in the same cycle     the bit stays set
+STATUS read and a pair with k = 0                      UPDATE reads the count from before the pair if
+                                                       the pair is accepted after the read's response,
+                                                       and from after it if the pair has left the
+                                                       capture stage before the read's address is
+                                                       accepted; in between the order is free
 a bin updated again while its write-back is in flight  the second update uses the result of the first
 =====================================================  ===============================================
 
@@ -309,3 +329,16 @@ every interface are unchanged.
   UPDATE shows its low four bits as before.
 - With INTERVAL at 0, its reset value, the block behaves as release 1.0
   cycle for cycle.
+
+10 Changes in release 1.3
+=========================
+
+Release 1.3 changes two registers of the 1,125 MHz grade. The ports, the
+other registers and the timing of every interface are unchanged, and the
+released grade is as in release 1.1.
+
+- STATUS bits [10:4] show the whole seven-bit update count instead of its low
+  four bits at [7:4]. The count reads 127 after a core reset, so STATUS reads
+  0x0000_07F0 instead of 0x0000_00F0. UPDATE wraps from 127 to 0, and bits
+  [31:11] and [3:2] read 0.
+- ID reads 0x5455_4502 instead of 0x5455_4501.
