@@ -37,6 +37,8 @@ if {![dict exists $plans $level]} {
   exit 2
 }
 
+source [file join [file dirname [info script]] spare_flops.tcl]
+
 set faults {}
 proc fault {message} {
   lappend ::faults $message
@@ -258,16 +260,34 @@ foreach {bit planned} [dict get $plans $level] {
   }
 }
 
+# ============================================================================
+# Flops on no chain
+# ============================================================================
 set scan_flops 0
 set orphans {}
+set spares {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    incr scan_flops
-    if {![dict exists $on_chain [$inst getName]]} {
-      lappend orphans [$inst getName]
-    }
+  if {![is_scan_flop $inst]} {
+    continue
   }
+  incr scan_flops
+  if {[dict exists $on_chain [$inst getName]]} {
+    continue
+  }
+  if {[spare_flop_name $inst]} {
+    set reason [spare_flop_fault $inst]
+    if {$reason eq ""} {
+      lappend spares $inst
+      continue
+    }
+    fault "[$inst getName] is on no chain and is not an exempt spare, because $reason"
+  }
+  lappend orphans [$inst getName]
 }
+foreach spare $spares {
+  puts "scan_chains: [$spare getName] exempt as a spare flop, clock [spare_flop_clock $spare]"
+}
+puts "scan_chains: [llength $spares] spare flops exempt"
 if {[llength $orphans] > 0} {
   fault "[llength $orphans] of $scan_flops scan flops on no chain, first [lindex $orphans 0]"
 }
@@ -291,5 +311,8 @@ foreach entry $summary {
   puts [format "scan_chains: chain %2d on %-4s %5d flops, %s" $bit $domain $length \
     [expr {$inverts eq "yes" ? "inverting" : "not inverting"}]]
 }
+foreach spare $spares {
+  puts $channel "# spare  [$spare getName]  [spare_flop_clock $spare]"
+}
 close $channel
-puts "scan_chains: $level, $scan_flops scan flops on [llength $summary] chains, table in $table_path"
+puts "scan_chains: $level, [expr {$scan_flops - [llength $spares]}] scan flops on [llength $summary] chains, table in $table_path"

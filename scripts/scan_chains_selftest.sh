@@ -42,17 +42,21 @@ fi
 printf 'pass  %-14s %s\n' good "$(grep -c '^chain ' "$good") chains traced"
 
 # ============================================================================
-# Cases: name, expected exit status and the line it must print
+# Cases: name, outcome and the line it must print
 # ============================================================================
-# An edit that keeps every chain whole must change the inverts column of
-# exactly one chain and nothing else.
+# A refused edit ends with exit status 1 and leaves no table. A flipped edit
+# keeps every chain whole and changes the inverts column of exactly one
+# chain. An exempt edit leaves every chain entry as it was and lists the
+# spare flop as a comment in the table.
 table="
-cut_link       1 does not reach scan_out
-dropped_flop   1 scan_chains: 1 of
-mixed_clock    1 holds flops clocked from clk and clk_b
-missing_port   1 scan_out[2] is missing
-shorted_ports  1 and on chain 3
-inverter       0 one chain flips
+cut_link       refused does not reach scan_out
+dropped_flop   refused scan_chains: 1 of
+mixed_clock    refused holds flops clocked from clk and clk_b
+missing_port   refused scan_out[2] is missing
+shorted_ports  refused and on chain 3
+inverter       flipped one chain flips
+spare_flop     exempt  scan_chains: spare_0_flop0 exempt as a spare flop
+spare_scan_en  refused spare_0_flop0 is on no chain and is not an exempt spare, because SE is on scan_en
 "
 
 runs=1
@@ -75,17 +79,27 @@ while read -r name expected message; do
   status=$?
 
   verdict=miss
-  if [ "$expected" = 1 ]; then
-    if [ $status -eq 1 ] && grep -q -F "$message" "$log" && [ ! -e "$chains" ]; then
-      verdict="$(grep -m1 -F "$message" "$log")"
-    fi
-  elif [ $status -eq 0 ] && [ -s "$chains" ] \
-       && [ "$(entries "$good")" = "$(entries "$chains")" ]; then
-    flipped=$(diff <(inversion "$good") <(inversion "$chains") | grep -c '^>')
-    if [ "$flipped" -eq 1 ]; then
-      verdict="chain $(diff <(inversion "$good") <(inversion "$chains") | sed -n 's/^> //p') after the edit"
-    fi
-  fi
+  case $expected in
+    refused)
+      if [ $status -eq 1 ] && grep -q -F "$message" "$log" && [ ! -e "$chains" ]; then
+        verdict="$(grep -m1 -F "$message" "$log")"
+      fi ;;
+    flipped)
+      if [ $status -eq 0 ] && [ -s "$chains" ] \
+         && [ "$(entries "$good")" = "$(entries "$chains")" ]; then
+        flipped=$(diff <(inversion "$good") <(inversion "$chains") | grep -c '^>')
+        if [ "$flipped" -eq 1 ]; then
+          verdict="chain $(diff <(inversion "$good") <(inversion "$chains") | sed -n 's/^> //p') after the edit"
+        fi
+      fi ;;
+    exempt)
+      spare=$(echo "$message" | awk '{ print $2 }')
+      if [ $status -eq 0 ] && [ -s "$chains" ] && grep -q -F "$message" "$log" \
+         && [ "$(grep '^chain ' "$good")" = "$(grep '^chain ' "$chains")" ] \
+         && grep -q "^# spare  $spare " "$chains"; then
+        verdict="$(grep -m1 -F "$message" "$log")"
+      fi ;;
+  esac
 
   if [ "$verdict" != miss ]; then
     printf 'pass  %-14s %s\n' "$name" "$verdict"

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] check_util.tcl]
+source [file join [file dirname [info script]] .. spare_flops.tcl]
 
 set check floorplan
 
@@ -655,14 +656,29 @@ foreach {bit domain} $plan {
 
 set scan_flops 0
 set orphans {}
+set spares {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    incr scan_flops
-    if {![dict exists $on_chain [$inst getName]]} {
-      lappend orphans [$inst getName]
-    }
+  if {![is_scan_flop $inst]} {
+    continue
   }
+  incr scan_flops
+  if {[dict exists $on_chain [$inst getName]]} {
+    continue
+  }
+  if {[spare_flop_name $inst]} {
+    set reason [spare_flop_fault $inst]
+    if {$reason eq ""} {
+      lappend spares [$inst getName]
+      continue
+    }
+    lappend wrong_cover "[$inst getName] is on no chain and is not an exempt spare, because $reason"
+  }
+  lappend orphans [$inst getName]
 }
+foreach spare $spares {
+  puts "floorplan: $spare exempt from chain_cover as a spare flop"
+}
+puts "floorplan: [llength $spares] spare flops exempt from chain_cover"
 if {[llength $orphans] > 0} {
   lappend wrong_cover "[llength $orphans] of $scan_flops scan flops on no chain, first [lindex $orphans 0]"
 }
@@ -701,7 +717,7 @@ dict for {bit entry} $listed {
 
 set chain_rules [list \
   chain_count   $wrong_count   "[dict size $traced] chains as planned from scan_in to scan_out" \
-  chain_cover   $wrong_cover   "$scan_flops scan flops, each on one chain" \
+  chain_cover   $wrong_cover   "[expr {$scan_flops - [llength $spares]}] scan flops, each on one chain" \
   chain_domain  $wrong_domain  "no chain crosses a clock domain" \
   chain_balance $wrong_balance "lengths [join $balance_text {, }]" \
   chain_list    $wrong_list    "chain list agrees with the netlist"]
