@@ -42,11 +42,14 @@ bank_chain_balance   floorplan 1 FAIL chain_balance:
 bank_chain_list      floorplan 1 FAIL chain_list:
 bank_chain_inversion floorplan 1 FAIL chain_list:
 bank_chain_inverter  floorplan 0 floorplan: every rule passed
+bank_spare_flop      floorplan 0 floorplan: spare_0_flop0 exempt from chain_cover as a spare flop
+bank_spare_scan_en   floorplan 1 FAIL chain_cover: spare_0_flop0 is on no chain and is not an exempt spare, because SE is on scan_en
 bank_settings_line   floorplan 2 ERROR floorplan:
 top_channel          floorplan 1 FAIL channel:
 top_orientation      floorplan 1 FAIL macro_orientation:
 top_chain_domain     floorplan 1 FAIL chain_domain:
 vt_slvt              vt_share  1 FAIL slvt_share:
+vt_spares            vt_share  1 FAIL slvt_share:
 "
 
 # ============================================================================

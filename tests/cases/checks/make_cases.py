@@ -94,7 +94,7 @@ class Layout:
         return "\n".join(lines) + "\n"
 
 
-def write_case(case, layout=None, settings=None, chains=None):
+def write_case(case, layout=None, settings=None, chains=None, spares=()):
     folder = os.path.join(HERE, case)
     os.makedirs(folder, exist_ok=True)
     if layout is not None:
@@ -113,6 +113,8 @@ def write_case(case, layout=None, settings=None, chains=None):
                 inverts = inversion[0] if inversion else len(members) % 2 == 1
                 out.write(f"chain  {bit:<4} {domain:<6} {len(members):7d}  {'yes' if inverts else 'no':<7}  "
                           f"{members[0]} {members[-1]}\n")
+            for name, clock in spares:
+                out.write(f"# spare  {name}  {clock}\n")
 
 
 # Wires chains of named flops between their scan ports
@@ -125,6 +127,37 @@ def stitch(layout, chains):
             layout.connect(source, flop, "SI")
             source = f"chain_{bit}_{index}" if index < len(members) - 1 else f"scan_out[{bit}]"
             layout.connect(source, flop, "QN")
+
+
+# Cells of a spare cluster, with their widths in um and input pins
+SPARE_CELLS = [
+    ("inv0",   "INVx1",   0.162, ["A"]),
+    ("inv1",   "INVx1",   0.162, ["A"]),
+    ("buf0",   "BUFx2",   0.270, ["A"]),
+    ("nand0",  "NAND2x1", 0.324, ["A", "B"]),
+    ("nand1",  "NAND2x1", 0.324, ["A", "B"]),
+    ("nor0",   "NOR2x1",  0.324, ["A", "B"]),
+    ("nor1",   "NOR2x1",  0.324, ["A", "B"]),
+    ("aoi0",   "AOI22x1", 0.540, ["A1", "A2", "B1", "B2"]),
+    ("oai0",   "OAI22x1", 0.540, ["A1", "A2", "B1", "B2"]),
+    ("flop0",  "SDFHx1",  1.350, ["D", "SI", "SE"]),
+    ("tielo0", "TIELOx1", 0.162, []),
+    ("tiehi0", "TIEHIx1", 0.162, []),
+]
+
+
+# Places a cluster in one row from x, y. Every input but the flop's clock is
+# on the TIELO net, and every output but the TIELO cell's is left open.
+def spare_cluster(layout, cluster, x, y, clock):
+    tie = f"spare_{cluster}_tielo"
+    for kind, cell, width, inputs in SPARE_CELLS:
+        name = f"spare_{cluster}_{kind}"
+        layout.component(name, f"{cell}_ASAP7_75t_R", x, y)
+        for pin in inputs:
+            layout.connect(tie, name, pin)
+        x += um(width)
+    layout.connect(tie, f"spare_{cluster}_tielo0", "L")
+    layout.connect(clock, f"spare_{cluster}_flop0", "CLK")
 
 
 # ============================================================================
@@ -224,6 +257,19 @@ def bank_cases():
     layout.connect("scan_en", "scan_flop_loose", "SE")
     write_case("bank_chain_cover", layout, BANK_SETTINGS, ("tue_bank", chains))
 
+    # A spare cluster on row 100, its flop off the chains with D, SI and SE
+    # tied low and QN open
+    layout = good()
+    spare_cluster(layout, 0, um(11.448), um(1.08) + 100 * ROW_HEIGHT, "clk")
+    write_case("bank_spare_flop", layout, BANK_SETTINGS, ("tue_bank", chains),
+               spares=[("spare_0_flop0", "clk")])
+
+    layout = good()
+    spare_cluster(layout, 0, um(11.448), um(1.08) + 100 * ROW_HEIGHT, "clk")
+    layout.disconnect("spare_0_flop0", "SE")
+    layout.connect("scan_en", "spare_0_flop0", "SE")
+    write_case("bank_spare_scan_en", layout, BANK_SETTINGS, ("tue_bank", chains))
+
     uneven = copy.deepcopy(chains)
     uneven[0][2].append(uneven[1][2].pop())
     layout = bank_layout()
@@ -261,6 +307,12 @@ def bank_cases():
     for name in ("scan_flop_0_0", "scan_flop_1_0", "scan_flop_2_0"):
         layout.components[name][0] = "SDFHx1_ASAP7_75t_SL"
     write_case("vt_slvt", layout)
+
+    # The same SLVT cells with RVT spare clusters that bring the share of all
+    # cells under the limit: the share without the spares must still fail.
+    for cluster in range(3):
+        spare_cluster(layout, cluster, um(11.448), um(1.08) + (100 + 2 * cluster) * ROW_HEIGHT, "clk")
+    write_case("vt_spares", layout)
 
 
 # ============================================================================
