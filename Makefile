@@ -16,6 +16,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/grades.mk
+include flow/spares/spares.mk
 
 # Folders that the whole flow builds from rtl/: the released levels and the
 # partitions of the 1,125 MHz grade
@@ -209,7 +210,48 @@ finish-$(1): route-$(1) $(if $(filter tue_top,$(module_$(1))),$(call partition_f
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 endef
 
-$(foreach folder,$(FLOW_FOLDERS),$(eval $(call finish_rules,$(folder))))
+$(foreach folder,$(filter-out $(SPARE_FOLDERS),$(FLOW_FOLDERS)),$(eval $(call finish_rules,$(folder))))
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The grade's levels are built by the same flow to routing and fill. A spare
+# stage then adds the clusters to the routed database with every cell locked
+# (flow/spares/insert.tcl), and writes 6_1_fill.odb, from which the finish
+# stage extracts and streams as before. The clusters go to build/LEVEL/spares.
+# $(call spare_flow,FOLDER,BASE_ODB,BASE_SDC)
+spare_flow = mkdir -p $(call level_dir,$(1))/spares && \
+  ln -sf $(2) $(call level_dir,$(1))/spares/base.odb && \
+  ln -sf $(3) $(call level_dir,$(1))/spares/base.sdc && \
+  SPARE_DIR=$(call level_dir,$(1))/spares SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH) \
+  SPARE_CLOCK_TOLERANCE=$(SPARE_CLOCK_TOLERANCE) SPARE_ANCHORS="$(spare_anchors_$(1))" \
+  $(call flow,$(1)) RUN_SCRIPT=$(CURDIR)/flow/spares/insert.tcl RUN_LOG_NAME_STEM=spares run
+
+define spare_partition_rules
+.PHONY: fill-$(1) spares-$(1) finish-$(1)
+fill-$(1): route-$(1)
+	$$(call stage,$(1),fill,route,\
+	  $$(call layout_files,$(1)),\
+	  $$(call pnr_settings,$(1)),\
+	  $(call level_dir,$(1))/results/5_route.odb,\
+	  $$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+spares-$(1): fill-$(1)
+	$$(call stage,$(1),spares,fill,\
+	  $$(call layout_files,$(1)) flow/spares/insert.tcl flow/spares/spares.mk,\
+	  $$(call pnr_settings,$(1)) $$(call spare_settings,$(1)),\
+	  $(call level_dir,$(1))/results/6_1_fill.odb,\
+	  $$(call spare_flow,$(1),$(call level_dir,$(1))/results/5_route.odb,$(call level_dir,$(1))/results/5_route.sdc))
+
+finish-$(1): spares-$(1)
+	$$(call stage,$(1),finish,spares,\
+	  $$(call layout_files,$(1)),\
+	  $$(call pnr_settings,$(1)),\
+	  $(addprefix $(call level_dir,$(1))/results/6_final,.odb .def .v .spef .gds),\
+	  $$(call flow,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+endef
+
+$(foreach folder,$(filter $(SPARE_FOLDERS),$(FLOW_FOLDERS)),$(eval $(call spare_partition_rules,$(folder))))
 
 .PHONY: cts route finish
 cts:    $(addprefix cts-,$(LEVELS))
@@ -391,7 +433,7 @@ finish-$(ECO1): eco-route $(call partition_finishes,1062)
 # grade's partition views and constraints at 888 ps: setup repair by sizing
 # only, hold repair, and incremental routing, into build/tue_top_1125. Its
 # design file names ECO 1's patched copy with the grade's clocks.
-GRADE_TOP        := $(tue_top_folder_1125)
+GRADE_TOP        := tue_top_1125
 GRADE_TOP_DIR     = $(call level_dir,$(GRADE_TOP))
 GRADE_ECO_DIR     = $(GRADE_TOP_DIR)/eco
 GRADE_DESIGN      = $(GRADE_TOP_DIR)/source/designs/$(GRADE_TOP).json
@@ -430,8 +472,17 @@ eco-timing: frozen-eco1 $(call partition_abstracts,1125)
 	  ECO_DIR=$(GRADE_ECO_DIR) ECO_BASE_RESULTS=$(ECO1_DIR)/results ECO_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) \
 	    $(call flow,$(GRADE_TOP)) RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=eco_timing run)
 
-finish-$(GRADE_TOP): eco-timing $(call partition_finishes,1125)
-	$(call stage,$(GRADE_TOP),finish,eco_timing,\
+# The top's clusters are added to the timing ECO's routed database.
+.PHONY: spares-$(GRADE_TOP)
+spares-$(GRADE_TOP): eco-timing
+	$(call stage,$(GRADE_TOP),spares,eco_timing,\
+	  $(call layout_files,$(GRADE_TOP)) flow/spares/insert.tcl flow/spares/spares.mk,\
+	  $(call pnr_settings,$(GRADE_TOP)) $(call spare_settings,$(GRADE_TOP)),\
+	  $(GRADE_TOP_DIR)/results/6_1_fill.odb,\
+	  $(call spare_flow,$(GRADE_TOP),$(GRADE_ECO_DIR)/route.odb,$(GRADE_TOP_DIR)/results/6_1_fill.sdc))
+
+finish-$(GRADE_TOP): spares-$(GRADE_TOP) $(call partition_finishes,1125)
+	$(call stage,$(GRADE_TOP),finish,spares,\
 	  $(call layout_files,$(GRADE_TOP)) $(call partition_gds,1125) scripts/scan_chains.tcl,\
 	  $(call pnr_settings,$(GRADE_TOP)),\
 	  $(addprefix $(GRADE_TOP_DIR)/results/6_final,.odb .def .v .spef .gds),\
@@ -439,6 +490,110 @@ finish-$(GRADE_TOP): eco-timing $(call partition_finishes,1125)
 	  $(call flow,$(GRADE_TOP)) do-6_report do-gds && \
 	  mkdir -p $(GRADE_TOP_DIR)/scan && \
 	  DESIGN_ODB=$(GRADE_TOP_DIR)/results/6_final.odb CHAINS=$(GRADE_TOP_DIR)/scan/chains_eco.txt \
+	    $(call layout_script,scripts/scan_chains.tcl))
+
+# ============================================================================
+# ECO 2 sources
+# ============================================================================
+# ECO 2 (release 1.3, the whole update count in STATUS and a new ID) is a
+# patch of ECO 1's patched copy and one of its testbench and model, in
+# eco/eco2. The copy takes ECO 1's patches and then ECO 2's, and its rtl/ must
+# equal eco/eco2/rtl_1_3.sha256. Its design file carries the grade's clocks.
+ECO2          := tue_top_1125_eco2
+ECO2_SOURCE    = $(BUILD_DIR)/$(ECO2)/source
+ECO2_DESIGN    = $(ECO2_SOURCE)/designs/$(ECO2).json
+ECO2_PATCHES  := $(ECO1_PATCHES) eco/eco2/rtl.patch eco/eco2/test.patch
+ECO2_HASHES   := eco/eco2/rtl_1_3.sha256
+
+.PHONY: eco2-source eco2-source-selftest
+eco2-source:
+	@scripts/eco/patched_copy.sh $(ECO2_SOURCE) $(ECO2_HASHES) $(ECO2) $(ECO2_PATCHES)
+	@$(PYTHON) scripts/eco/grade_design.py --design $(ECO2_DESIGN) --out $(ECO2_DESIGN) \
+	  --clock clk=$(clk_period_1125) --clock aclk=$$((2 * $(clk_period_1125)))
+
+# The copy must be refused without ECO 1's patches, whose lines ECO 2's
+# patch changes, and for an RTL patch without its tue_capture part.
+ECO2_SELFTEST = $(BUILD_DIR)/$(ECO2)/source_selftest
+eco2-source-selftest:
+	@mkdir -p $(ECO2_SELFTEST)
+	@sed '/^diff --git a\/rtl\/tue_capture.sv/,/^diff --git a\/rtl\/tue_regs.sv/{/^diff --git a\/rtl\/tue_regs.sv/!d}' \
+	  eco/eco2/rtl.patch > $(ECO2_SELFTEST)/no_capture.patch
+	@for patches in "eco/eco2/rtl.patch eco/eco2/test.patch" \
+	                "$(ECO1_PATCHES) $(ECO2_SELFTEST)/no_capture.patch eco/eco2/test.patch"; do \
+	  if scripts/eco/patched_copy.sh $(ECO2_SELFTEST)/copy $(ECO2_HASHES) $(ECO2) $$patches \
+	       > $(ECO2_SELFTEST)/copy.log 2>&1; then \
+	    echo "ERROR eco2-source-selftest: the patches $$patches were taken"; exit 1; \
+	  fi; \
+	  echo "eco2-source-selftest: $$(echo $$patches | wc -w) patches refused: $$(grep -m1 '^ERROR' $(ECO2_SELFTEST)/copy.log)"; \
+	done
+
+# ============================================================================
+# ECO 2 layout
+# ============================================================================
+# Release 1.3's shipped top of the grade is tue_top_1125's routed database
+# with spare cells joined by metal alone (flow/eco/eco2.tcl), into
+# build/tue_top_1125_eco2, each step saving its database under its eco/.
+#   synth-tue_top_1125_eco2  synthesis of ECO 2's patched copy
+#   eco2-patch    spares joined to the nets that the change needs
+#   eco2-equiv    patched netlist proved equal to ECO 2's synthesis
+#   eco2-route    hold repair with spare buffers, incremental routing
+#   finish-tue_top_1125_eco2  extraction, reports, GDS and the chain table
+ECO2_DIR      = $(call level_dir,$(ECO2))
+ECO2_ECO_DIR  = $(ECO2_DIR)/eco
+ECO2_BASE     = $(GRADE_TOP_DIR)/results
+eco2_flow = ECO_DIR=$(ECO2_ECO_DIR) ECO_BASE_RESULTS=$(ECO2_BASE) \
+  $(call flow,$(ECO2)) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=$(1) run
+
+.PHONY: synth-$(ECO2) eco2-patch eco2-equiv eco2-equiv-selftest eco2-route finish-$(ECO2)
+
+synth-$(ECO2): eco2-source $(call partition_abstracts,1125)
+	$(call stage,$(ECO2),synth,,\
+	  $(ECO2_DESIGN) $(call source_list,$(ECO2_DESIGN)) \
+	  tools/synth.tcl $(call config_files,$(ECO2)) $(call level_sdc,$(ECO2)) $(call abstract_files,1125),\
+	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $(SYNTH_SETTINGS) grade=1125,\
+	  $(ECO2_DIR)/synth/synth.v,\
+	  mkdir -p $(ECO2_DIR)/synth && \
+	  $(call flow,$(ECO2)) $(addprefix print-,$(flow_vars)) > $(ECO2_DIR)/synth/flow.vars && \
+	  CLK_PERIOD=$(clk_period_1125) \
+	  $(call synthesize,tue_top,$(ECO2_DESIGN),$(ECO2_DIR)/synth,$(ECO2_DIR)/synth/flow.vars))
+
+eco2-patch: synth-$(ECO2) finish-$(GRADE_TOP)
+	$(call stage,$(ECO2),eco2_patch,synth,\
+	  flow/eco/eco2_patch.tcl flow/eco/spare_query.tcl $(ECO2_BASE)/6_final.odb $(call config_files,$(ECO2)),\
+	  $(call pnr_settings,$(ECO2)),\
+	  $(ECO2_ECO_DIR)/1_patch.odb,\
+	  mkdir -p $(ECO2_ECO_DIR) && cp $(ECO2_BASE)/6_final.sdc $(ECO2_ECO_DIR)/base.sdc && \
+	  $(call eco2_flow,eco2_patch))
+
+eco2-equiv: eco2-patch
+	$(call stage,$(ECO2),eco2_equiv,eco2_patch,\
+	  tools/equiv_eco.sh tools/equiv_eco.yaml scripts/equiv_netlist.tcl,\
+	  $(EQUIV_SETTINGS),\
+	  $(ECO2_ECO_DIR)/equiv/report.json,\
+	  $(call equiv_eco,tue_top,$(ECO2),$(ECO2_DESIGN),$(ECO2_ECO_DIR)/1_patch.odb))
+
+# The same proof must fail on a copy with one gate changed.
+eco2-equiv-selftest: eco2-patch
+	@$(call equiv_eco,tue_top,$(ECO2),$(ECO2_DESIGN),$(ECO2_ECO_DIR)/1_patch.odb,--changed)
+
+eco2-route: eco2-equiv
+	$(call stage,$(ECO2),eco2_route,eco2_equiv,\
+	  flow/eco/eco2_route.tcl flow/eco/spare_query.tcl flow/scripts/stage_report.tcl $(call layout_files,$(ECO2)),\
+	  $(call pnr_settings,$(ECO2)),\
+	  $(ECO2_DIR)/results/6_1_fill.odb,\
+	  mkdir -p $(ECO2_DIR)/results && cp $(call level_sdc,$(ECO2)) $(ECO2_ECO_DIR)/grade.sdc && \
+	  $(call eco2_flow,eco2_route))
+
+finish-$(ECO2): eco2-route $(call partition_finishes,1125)
+	$(call stage,$(ECO2),finish,eco2_route,\
+	  $(call layout_files,$(ECO2)) $(call partition_gds,1125) scripts/scan_chains.tcl,\
+	  $(call pnr_settings,$(ECO2)),\
+	  $(addprefix $(ECO2_DIR)/results/6_final,.odb .def .v .spef .gds),\
+	  cp $(ECO2_ECO_DIR)/base.sdc $(ECO2_DIR)/results/6_1_fill.sdc && \
+	  cp $(ECO2_ECO_DIR)/base.sdc $(ECO2_DIR)/results/6_final.sdc && \
+	  $(call flow,$(ECO2)) do-6_report do-gds && \
+	  mkdir -p $(ECO2_DIR)/scan && \
+	  DESIGN_ODB=$(ECO2_DIR)/results/6_final.odb CHAINS=$(ECO2_DIR)/scan/chains_eco.txt \
 	    $(call layout_script,scripts/scan_chains.tcl))
 
 # Worst paths through the ECO's cells, on the flow's extraction
