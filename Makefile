@@ -596,6 +596,13 @@ finish-$(ECO2): eco2-route $(call partition_finishes,1125)
 	  DESIGN_ODB=$(ECO2_DIR)/results/6_final.odb CHAINS=$(ECO2_DIR)/scan/chains_eco.txt \
 	    $(call layout_script,scripts/scan_chains.tcl))
 
+# The spare map of the grade, a generated table in doc/ that the integration
+# notes point to
+.PHONY: spare-map
+spare-map: finish-$(ECO2) $(addprefix finish-,$(tue_bank_folder_1125) $(tue_norm_folder_1125))
+	$(PYTHON) scripts/spare_map.py $(foreach folder,$(SPARE_FOLDERS),--level $(folder)=$(call level_dir,$(folder))/spares/clusters.txt) \
+	  --used $(GRADE_TOP)=$(ECO2_ECO_DIR)/spares_used.txt --out doc/spare_map.rst
+
 # Worst paths through the ECO's cells, on the flow's extraction
 .PHONY: eco-paths
 eco-paths: finish-$(ECO1)
@@ -631,7 +638,7 @@ abstract-$(1): $(call abstract_stage,$(1))-$(1)
 	  done)
 endef
 
-$(foreach folder,$(FLOW_FOLDERS) $(ECO1) $(GRADE_TOP),$(eval $(call abstract_rules,$(folder))))
+$(foreach folder,$(FLOW_FOLDERS) $(ECO1) $(GRADE_TOP) $(ECO2),$(eval $(call abstract_rules,$(folder))))
 
 # ============================================================================
 # Simulation and equivalence
@@ -668,10 +675,16 @@ bench-$(ECO1): eco1-source
 	$(SIGNOFF) run signoff/$(ECO1).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/bench-$(ECO1)
 
+# ECO 2's bench runs on its patched copy at the grade's period.
+.PHONY: bench-$(ECO2)
+bench-$(ECO2): eco2-source
+	$(SIGNOFF) run signoff/$(ECO2).toml --only design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/bench-$(ECO2)
+
 # The 1,125 MHz grade's design files, its top's naming ECO 1's patched copy
 .PHONY: design-grade
 design-grade: grade-source
-	@for name in $(GRADE_LEVELS); do \
+	@for name in $(filter-out $(ECO2),$(GRADE_LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$name.toml --only lock,design -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/design-$$name || exit 1; \
 	done
@@ -682,8 +695,8 @@ mutants: bench-$(ECO1)
 
 # Four-state simulation of each design file
 SIM_DIR = $(abspath $(BUILD_DIR))/sim
-.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP)
-sim-four-state: sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP)
+.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP) sim-four-state-$(ECO2)
+sim-four-state: sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP) sim-four-state-$(ECO2)
 
 sim-four-state-tue_top:
 	$(call four_state,designs/tue_top.json,$(SIM_DIR)/tue_top)
@@ -693,6 +706,9 @@ sim-four-state-$(ECO1): eco1-source
 
 sim-four-state-$(GRADE_TOP): grade-source
 	$(call four_state,$(GRADE_DESIGN),$(SIM_DIR)/$(GRADE_TOP))
+
+sim-four-state-$(ECO2): eco2-source
+	$(call four_state,$(ECO2_DESIGN),$(SIM_DIR)/$(ECO2))
 
 # DEF of a placed level, for the checks that OpenROAD and sign-off run
 define def_rules
@@ -740,7 +756,8 @@ picture-$(1):
 endef
 
 $(eval $(call eco_picture_rules,$(ECO1),$(ECO_DIR)/cells_added.txt,cells added by ECO 1,doc/layout_top_eco1.png))
-$(eval $(call eco_picture_rules,$(GRADE_TOP),$(GRADE_ECO_DIR)/cells_added.txt,hold buffers added at 888 ps,doc/layout_top_1125.png))
+$(eval $(call eco_picture_rules,$(GRADE_TOP),$(GRADE_TOP_DIR)/spares/cells_added.txt,spare cells,doc/layout_top_1125.png))
+$(eval $(call eco_picture_rules,$(ECO2),$(ECO2_ECO_DIR)/spares_used.txt,spare cells that ECO 2 uses,doc/layout_top_1125_eco2.png))
 
 $(foreach folder,$(FLOW_FOLDERS),$(eval $(call def_rules,$(folder))))
 
@@ -761,8 +778,8 @@ congestion-tue_top:
 
 # Global-route overflow of each finished top, from a fresh global route of
 # its final placement without repair
-.PHONY: overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP)
-overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP): overflow-%:
+.PHONY: overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP) overflow-$(ECO2)
+overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP) overflow-$(ECO2): overflow-%:
 	@$(call flow,$*) RUN_SCRIPT=$(CURDIR)/flow/eco/overflow.tcl RUN_LOG_NAME_STEM=overflow run \
 	  > $(call level_dir,$*)/logs/overflow.log 2>&1; status=$$?; \
 	  line=$$(grep 'GRT-9010\|GRT-0101\|gcell edges exceed' $(call level_dir,$*)/logs/overflow.log | tail -n 1); \
@@ -794,6 +811,14 @@ views-order: $(addprefix abstract-,$(PARTITIONS))
 	  $(PYTHON) scripts/views_order.py --level $$block \
 	    --fast $${views}_fast.lib --typical $${views}_typical.lib --slow $${views}_slow.lib || exit 1; \
 	done
+
+# The same on the 1,125 MHz grade's partitions
+.PHONY: views-order-grade
+views-order-grade: $(foreach block,$(PARTITIONS),abstract-$(call grade_folder,$(block),1125))
+	@$(foreach block,$(PARTITIONS),\
+	  views=$(call level_dir,$(call grade_folder,$(block),1125))/abstract/$(block); \
+	  $(PYTHON) scripts/views_order.py --level $(call grade_folder,$(block),1125) \
+	    --fast $${views}_fast.lib --typical $${views}_typical.lib --slow $${views}_slow.lib || exit 1;) true
 
 views-order-selftest: $(addprefix abstract-,$(PARTITIONS))
 	@BUILD_DIR=$(abspath $(BUILD_DIR)) PYTHON=$(PYTHON) scripts/views_order_selftest.sh
@@ -827,7 +852,8 @@ ci-layout: place-tue_bank
 	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
 
 # The README's test command
-ci: check-tools eco1-source-selftest bench mutants design-grade sim-four-state ci-layout ci-early
+ci: check-tools eco1-source-selftest eco2-source-selftest bench bench-$(ECO2) mutants design-grade \
+  sim-four-state ci-layout ci-early
 
 # ============================================================================
 # Whole sign-off
@@ -835,8 +861,8 @@ ci: check-tools eco1-source-selftest bench mutants design-grade sim-four-state c
 # Every level of both grades to GDS, the frozen top and ECO 1 included, then
 # the sign-off command on each, one run at a time, partitions first, and the
 # project's own checks of every level.
-TOPS         := tue_top $(ECO1) $(GRADE_TOP)
-GRADE_LEVELS := $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(GRADE_TOP)
+TOPS         := tue_top $(ECO1) $(GRADE_TOP) $(ECO2)
+GRADE_LEVELS := $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(GRADE_TOP) $(ECO2)
 SIGNOFF_NAMES := $(LEVELS) $(ECO1) $(GRADE_LEVELS)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_NAMES)) scan-shift
@@ -860,12 +886,15 @@ signoff-$(ECO1): finish-$(ECO1) eco1-source signoff-tue_bank signoff-tue_norm
 signoff-$(GRADE_TOP): finish-$(GRADE_TOP) grade-source signoff-tue_bank_1125 signoff-tue_norm_1125
 	$(SIGNOFF) run signoff/$(GRADE_TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(GRADE_TOP)
 
+signoff-$(ECO2): finish-$(ECO2) eco2-source signoff-tue_bank_1125 signoff-tue_norm_1125
+	$(SIGNOFF) run signoff/$(ECO2).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(ECO2)
+
 # Scan shift through every chain. The partitions and the frozen top are read
 # as placed. The tops made by an ECO are read from their final databases,
 # whose chains differ from those of the stitch, under the module name tue_top.
-scan_odb = $(if $(filter $(ECO1) $(GRADE_TOP),$(1)),results/6_final.odb,results/3_place.odb)
+scan_odb = $(if $(filter $(ECO1) $(GRADE_TOP) $(ECO2),$(1)),results/6_final.odb,results/3_place.odb)
 
-scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) finish-$(ECO1) finish-$(GRADE_TOP)
+scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) finish-$(ECO1) finish-$(GRADE_TOP) finish-$(ECO2)
 	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
 	  scan-chains-selftest LEVEL=tue_bank
 	$(foreach level,$(LEVELS) $(ECO1) $(GRADE_LEVELS),\
@@ -875,12 +904,14 @@ scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) finish-$(ECO1) finish-$(GRADE_TO
 # Both lists of released views are checked again at the end, after every
 # stage of the run. The SLVT share is held on the final databases, after
 # the repairs that follow placement; CI measures it at placement.
-signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP)) frozen-views frozen-eco1 \
-  views-order views-order-selftest flat-timing clock-tree clock-tree-selftest gds-partitions \
-  gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest frozen-views-selftest \
-  frozen-list-selftest eco1-source-selftest
+signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2)) frozen-views frozen-eco1 \
+  views-order views-order-grade views-order-selftest flat-timing clock-tree clock-tree-selftest \
+  gds-partitions gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest \
+  eco2-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest \
+  eco2-source-selftest spare-map
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  CHECK_ODB_$(ECO1)=$(call scan_odb,$(ECO1)) CHECK_ODB_$(GRADE_TOP)=$(call scan_odb,$(GRADE_TOP)) \
+	  CHECK_ODB_$(ECO2)=$(call scan_odb,$(ECO2)) \
 	  selftest $(addprefix check-floorplan-,$(SIGNOFF_NAMES)) $(addprefix check-placed-,$(SIGNOFF_NAMES)) \
 	  $(addprefix check-vt-final-,$(SIGNOFF_NAMES))
 

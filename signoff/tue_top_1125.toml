@@ -21,8 +21,9 @@ gds   = "build/tue_top_1125/results/6_final.gds"
 # ============================================================================
 # Frozen base
 # ============================================================================
-# The grade's top is made on ECO 1's routed top by sizing and hold repair, so
-# the synthesis above is ECO 1's, and every placed cell keeps its place.
+# The grade's top is made on ECO 1's routed top by sizing and hold repair,
+# then takes its spare clusters in the fill's gaps, so the synthesis above is
+# ECO 1's, and every placed cell keeps its place.
 
 [frozen]
 start  = "build/tue_top_eco1/results/6_final.def"
@@ -49,16 +50,20 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Hold buffers on the ends that met hold by less than the repair's padding
-# for coupling and variation (run P31)
+# 83 hold buffers on the ends that met hold by less than the repair's
+# padding for coupling and variation (run P31), and 16 spare clusters of 12
+# cells each. Sign-off counts 176 of the 192 spare cells as added: the 16
+# spare TIEHI cells have no pin connected (run P33).
 [[goal]]
 figure = "cells_added"
-max = 83
+max = 259
 
-# The nets of the hold buffers (run P31)
+# The 168 nets of the hold buffers (run P31), and 56 of the spare stage: the
+# tie nets, the leaf clock nets that took a spare flop and the neighbours
+# that the router moved (run P33)
 [[goal]]
 figure = "nets_rerouted"
-max = 168
+max = 224
 
 # ============================================================================
 # Modes

@@ -111,15 +111,17 @@ join_net $inverter Y $term_1
 join_net $last     B $term_1
 
 # Bit 0 falls on an ID read. Gate _11738_ (AO331) takes the ID read term on
-# A1 and B1 and feeds bit 0 alone, so both pins go to a spare tie high.
-set flop_0 [find_inst "u_regs.response_rdata_q\\\[0\\\]\$_DFFE_PP_"]
-set term   [find_inst _11738_]
+# A1 and B1 and feeds bit 0 alone, so both pins are held high by a spare
+# inverter whose input stays on its cluster's tie low. The cluster's TIEHI
+# is not used: with no pin connected in the base, sign-off counts it as an
+# added cell once it drives a net.
+set flop_0   [find_inst "u_regs.response_rdata_q\\\[0\\\]\$_DFFE_PP_"]
+set term     [find_inst _11738_]
 expect_net $term A1 _08034_
 expect_net $term B1 _08034_
-set tie_high [nearest_spare tiehi $flop_0]
-regexp {^(spare_[0-9]+)_} [$tie_high getName] -> cluster
-set high [new_net ${cluster}_high]
-join_net $tie_high H  $high
+set inverter [nearest_spare inv $flop_0]
+set high     [new_net eco2_rdata_0_high]
+join_net $inverter Y  $high
 join_net $term     A1 $high
 join_net $term     B1 $high
 

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     continue
   }
-  if {[$master isFiller] || [string match TAP_* [$inst getName]]} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} {
     continue
   }
   incr own_cells
@@ -439,6 +439,7 @@ puts "spares route: $violations violations left, $open_nets nets without wires, 
 # in um, the clock of its flop and its cells, read back from the database.
 set channel [open $spare_dir/clusters.txt w]
 puts $channel "# clusters.txt : spare clusters of [$block getName], written by insert.tcl"
+puts $channel [format "level %s own_cells %d pitch_um %.0f" [$block getName] $own_cells [expr {$pitch / double($dbu)}]]
 puts $channel "# cluster x_um y_um clock cells"
 set added {}
 for {set c 0} {$c < $cluster} {incr c} {

@@ -18,7 +18,7 @@ SPARE_CLOCK_TOLERANCE := 0.1
 # The top's extra clusters, as module instance and count, beside the
 # register block and the capture logic that feeds the crossbar, where ECO 1's
 # cells went
-spare_anchors_tue_top_1125 := u_regs:2 u_capture:2
+spare_anchors_tue_top_1125 := u_regs:3 u_capture:2
 
 spare_settings = share=$(SPARE_SHARE) pitch=$(SPARE_PITCH) clock_tolerance=$(SPARE_CLOCK_TOLERANCE) \
   anchors=$(spare_anchors_$(1))
