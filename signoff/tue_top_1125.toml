@@ -51,19 +51,19 @@ figure = "cells_resized"
 max = 0
 
 # 83 hold buffers on the ends that met hold by less than the repair's
-# padding for coupling and variation (run P31), and 16 spare clusters of 12
-# cells each. Sign-off counts 176 of the 192 spare cells as added: the 16
+# padding for coupling and variation (run P31), and 12 spare clusters of 12
+# cells each. Sign-off counts 132 of the 144 spare cells as added: the 12
 # spare TIEHI cells have no pin connected (run P33).
 [[goal]]
 figure = "cells_added"
-max = 259
+max = 215
 
-# The 168 nets of the hold buffers (run P31), and 56 of the spare stage: the
+# The 168 nets of the hold buffers (run P31), and 32 of the spare stage: the
 # tie nets, the leaf clock nets that took a spare flop and the neighbours
 # that the router moved (run P33)
 [[goal]]
 figure = "nets_rerouted"
-max = 224
+max = 200
 
 # ============================================================================
 # Modes

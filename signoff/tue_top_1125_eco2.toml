@@ -28,8 +28,8 @@ gds   = "build/tue_top_1125_eco2/results/6_final.gds"
 [frozen]
 start  = "build/tue_top_1125/results/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "ECO 2 must cost metal masks only: every cell and fill stays as placed, and M6 to M9 with their vias keep every shape, because the changed nets route on M1 to M5 (run P33)"
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "ECO 2 must cost metal masks only: every cell and fill stays as placed, and M7 to M9 with V6 to V8 keep every shape, because the changed nets route on M1 to M6 (run P33)"
 
 # ============================================================================
 # Bounds of the ECO
@@ -53,11 +53,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The 22 nets whose pins ECO 2 changed and one neighbour that the router
-# moved (run P33)
+# The 21 nets whose pins ECO 2 changed (run P33)
 [[goal]]
 figure = "nets_rerouted"
-max = 23
+max = 21
 
 # ============================================================================
 # Modes
