@@ -9,8 +9,9 @@ Openbill-TUE design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added cases S1 to S4,
 the plan of release 1.1 added cases E1 to E4 (section 4), the plan of
-release 1.1.1 added cases E5 to E10 (section 5), and the plan of release
-1.2 added cases E11 to E15 (section 6).
+release 1.1.1 added cases E5 to E10 (section 5), the plan of release 1.2
+added cases E11 to E15 (section 6), and the plan of release 1.3 added cases
+E16 to E20 (section 7).
 Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow check that covers it. Run names
 are the plusargs of the top-level testbench (``+test=NAME``).
@@ -214,3 +215,46 @@ E15   The new names have no record rows, and ECO  minor     Rows come from the r
                                                             holds ECO 1's views to P28's, checked by     of P32
                                                             ``frozen-eco1`` in ``make signoff``.
 ====  ==========================================  ========  ===========================================  ======================
+
+7 Release 1.3
+=============
+
+Release 1.3 gives every level of the 1,125 MHz grade spare cells and makes
+one function change, ECO 2 (the whole update count in STATUS and a new ID),
+in the metal layers of the grade's top alone. Its plan was read against the
+Makefile, the flow and ECO scripts, the scan and layout checks, the
+testbench and model, the run records and the sign-off command's manual. The
+table below lists the cases found.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+E16   Laying the grade's partitions out again     serious   Release 1.2's flow builds the grade          ``clock-tree``,
+      for the spares uses up three thin margins:            unchanged, and a spare stage adds the        ``check-vt-final`` and
+      the bank's insertion delay (0.7 ps to                 clusters to each routed database with every  ``check-placed`` of
+      spare), the normalizer's SLVT share (1.2              cell locked, in the fill's gaps. A spare     P34; ``record`` in the
+      points) and its utilization (0.7 points).             flop joins a leaf clock net only where the   release runs S65 to
+                                                            first and last clock arrivals stay within    S72
+                                                            0.1 ps. The recorded run renews all three
+                                                            base configurations' rows.
+E17   ECO 2's test patch would leave the model    serious   The test patch changes the model with the    bench and gatesim of
+      at release 1.1 (STATUS 0x0000_00F0, a                 RTL (reset value, seven-bit count at         ``tue_top_1125_eco2``
+      four-bit count, ID 0x5455_4501), so every             [10:4], ID 0x5455_4502), was written from    in S56 and S64
+      register run would fail.                              the interface specification apart from the
+                                                            RTL patch, and reads across both wraps of
+                                                            the count.
+E18   Spare flops fail both scan coverage         serious   Both rules exempt a scan flop only when it   chain and floorplan
+      rules, and a new kind of line in the chain            is named as a spare, its D, SI and SE are    self-tests (a spare
+      table stops its readers.                              on a tie net and its QN is open, and name    with SE on
+                                                            each one. The table lists spares as          ``scan_en`` fails),
+                                                            comment lines, which its readers skip.       scan shift of P34
+E19   The register block alone cannot carry ECO   minor     The RTL patch widens ``update`` through      ``equiv`` of S64 and
+      2: only four bits of the count leave                  ``tue_capture``, ``tue_top`` and             ``eco2-equiv`` of P34
+      ``tue_capture``.                                      ``tue_regs``, and the patched copy's hash
+                                                            list is committed.
+E20   Spare names and ``dont_touch`` block the    minor     Names carry an index for each kind           ECO 2's patch stage
+      patch: two cells of one kind share a name,            (``spare_3_inv1``), the flop's QN stays      and ``frozen`` of S64
+      SDFHx1 has only QN, and the router refuses            open, and the ECO script clears
+      to move a pin of a ``dont_touch`` cell.               ``dont_touch`` on each spare it takes.
+====  ==========================================  ========  ===========================================  ======================
+

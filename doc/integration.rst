@@ -567,7 +567,12 @@ flop outputs, buffers and inverters to ``scan_out``. It gives each chain's
 clock, length, first and last flop, and whether it inverts, counted from
 every flop and inverter on the way. The trace fails on a chain that does not
 reach its ``scan_out`` pin, a scan flop on no chain or on two, a chain with
-flops of two clocks and a missing scan pin. Its self-test feeds it edited
+flops of two clocks and a missing scan pin. A spare flop of the 1,125 MHz
+grade (section 9) is on no chain. It passes only when it is named as a spare
+(``spare_C_flop0``), its D, SI and SE are on a tie net and its QN is open,
+and the table lists it as a comment line (``# spare  spare_3_flop0  NET``)
+that the table's readers skip. The floorplan check's chain coverage applies
+the same rule. Its self-test feeds it edited
 copies of the placed bank (``tests/cases/scan``). The partitions are traced
 on their placed databases and the top on its routed one, which the ECO
 patches. On P22 every traced table equals the stitch's list of its level.
@@ -701,9 +706,10 @@ released grade.
 
 ``make handoff`` gathers the released grade under ``build/handoff`` and the
 1,125 MHz grade under ``build/handoff_1125``, with the same file names and
-the same check against sign-off (section 1.1). The grade's views come from
-the folders ``tue_bank_1125``, ``tue_norm_1125`` and ``tue_top_1125`` and
-from the sign-off runs of those configurations. Its SDCs carry the 888 ps
+the same check against sign-off (section 1.1). From release 1.3 the grade's
+views come from the folders ``tue_bank_1125``, ``tue_norm_1125`` and
+``tue_top_1125_eco2`` (ECO 2's top, section 9) and from the sign-off runs of
+those configurations. Its SDCs carry the 888 ps
 clock and the grade's partition budgets. A chip-level run must take the
 views of one grade throughout, because the partitions of the two grades
 have equal pins and outlines but different contents and timing.
@@ -736,3 +742,55 @@ budgets, section 9, and hold inside the block only. The top's port budgets,
 and so every assumption on the neighbours in section 4.3, are the same in
 both grades. The chip's tree must meet the same mean arrival at the top's
 port registers in both grades.
+
+9 Spare cells and metal-only ECOs
+=================================
+
+From release 1.3 every level of the 1,125 MHz grade holds spare clusters, so
+that a later function change can be made in the metal layers alone. The
+released grade has none. A cluster holds 2 INVx1, 1 BUFx2, 2 NAND2x1, 2
+NOR2x1, 1 AOI22x1, 1 OAI22x1 and 1 SDFHx1 with a TIELOx1 and a TIEHIx1, in
+RVT (Openbill-TUE design specification, section 18.1). The spare map
+(Openbill-TUE spare map, ``doc/spare_map.rst``, written by ``make
+spare-map``) lists each level's clusters with their places and the clock of
+their flop, and the spares that ECO 2 uses.
+
+9.1 Using the spares
+--------------------
+
+A metal-only ECO is a script on the routed database of the level, in the
+form of ``flow/eco/eco2_patch.tcl`` and ``flow/eco/eco2_route.tcl``. It
+follows these rules.
+
+- Spares are found by query: a free spare has every input on its cluster's
+  ``spare_C_low`` net and every output open. The nearest free one of a kind
+  to the cell being changed is taken (``flow/eco/spare_query.tcl``).
+- ``dont_touch`` is cleared on each spare before it is reconnected, because
+  the router refuses to move a pin of a ``dont_touch`` cell (ODB-0369).
+- A spare input leaves its tie net for its new net, and an unused output
+  stays open. A constant 1 is taken from a spare inverter on its tie low. A
+  spare TIEHI with no pin connected is counted by sign-off as an added cell
+  once it drives a net, so ECO 2 does not use it.
+- The change is placed where the late input of a path passes the fewest
+  spare gates, since x1 spares are slow: ECO 2's first version put an
+  inverter and an OAI22 in front of each register and lost 98 ps of setup.
+- Hold is repaired with spare buffers only. No cell is added, removed,
+  moved or resized, and the fill stays as it is.
+- The changed nets lose their wires, are routed globally first (the register
+  block sits at the west crossbar's mouth, where the top's overflow is), and
+  then in detail. The router can move a neighbour's wires too.
+- The patched netlist is proved equal to the synthesis of the patched RTL
+  before routing (``make eco2-equiv``), and sign-off's ``frozen`` holds the
+  ports, pins, pin order, outline, base layers and the unchanged metal and
+  via layers to the base's final DEF.
+
+9.2 ECO 2
+---------
+
+ECO 2 changes STATUS and ID of the grade (interface specification, section
+10) by seven spare cells of the top's clusters beside the register block,
+with 21 nets rerouted on M1 to M6 and M7 to M9 unchanged (run P33). Its top
+``tue_top_1125_eco2`` is the grade's shipped top. Its partitions and
+their views are those of ``tue_top_1125``, and its own hand-off views are
+written from its final database.
+

@@ -301,7 +301,8 @@ issued in cycle g - 1 (its second half).
 
 The issue stage keeps the update count and the sampled step size, leak shift
 and leak flag (interface specification, section 6.1). The count is 7 bits
-wide and is reset to 127, and its low four bits are UPDATE in STATUS. The
+wide and is reset to 127. In the released grade its low four bits are
+UPDATE in STATUS, and in the 1,125 MHz grade all seven are (section 18). The
 settings are sampled when the pair with k = 0 issues, and travel with each
 pair through the normalizer (step size) and as a tag to the crossbar (leak
 flag and m), so the step size and the leakage always change at the same pair.
@@ -719,3 +720,78 @@ At 888 ps the normalizer needs more SLVT cells than at 941 ps. Its synthesis
 prices their leakage at 0.12 instead of 0.08, and a leakage-recovery pass
 after global routing keeps its final share at 26.8% (run P31). The bank
 keeps 9.7%.
+
+18 Spare cells and ECO 2
+========================
+
+A function change to a part whose base layers are made must cost metal masks
+only, so every level of the 1,125 MHz grade holds spare cells from release
+1.3. The released grade has none and keeps release 1.1's function.
+
+18.1 Spare clusters
+-------------------
+
+A spare cluster holds the cells below, all RVT. Every spare input is on the
+cluster's TIELO net, no input goes straight to a rail, and every output is
+open. The combinational spares and the tie cells are ``dont_touch``. The
+flop's D, SI and SE are on the tie net and its QN is open. Its clock joins
+the nearest leaf clock net only where the level's first and last clock
+arrivals stay within 0.1 ps, and stays on the tie net otherwise.
+
+=========  ======  ==========================
+Cell       Count   Instance names
+=========  ======  ==========================
+INVx1      2       ``spare_C_inv0``, ``inv1``
+BUFx2      1       ``spare_C_buf0``
+NAND2x1    2       ``spare_C_nand0``, ``nand1``
+NOR2x1     2       ``spare_C_nor0``, ``nor1``
+AOI22x1    1       ``spare_C_aoi0``
+OAI22x1    1       ``spare_C_oai0``
+SDFHx1     1       ``spare_C_flop0``
+TIELOx1    1       ``spare_C_tielo0``
+TIEHIx1    1       ``spare_C_tiehi0``
+=========  ======  ==========================
+
+C is the cluster's number in its level. The clusters stand on a grid over
+the level's free rows, found from the rows, macros and blockages, whose
+pitch (about 20 um) gives about 1% of the level's own cells. The top places
+its grid in its own regions and adds three clusters beside the register
+block and two beside the capture logic, where ECO 1's cells went. The
+clusters are added to each routed database after the layout of release 1.2,
+with every other cell locked, in the gaps of the fill, and their tie and
+clock nets are routed incrementally. Their places are listed in the spare
+map (Openbill-TUE spare map).
+
+18.2 ECO 2
+----------
+
+ECO 2 widens STATUS.UPDATE to the whole seven-bit update count at [10:4] and
+makes ID 0x5455_4502, in the 1,125 MHz grade only (interface specification,
+sections 6 and 10). The count leaves the issue stage whole, and the register
+block reads it on a STATUS read. The RTL change is a patch in ``eco/eco2``,
+applied after ECO 1's patches to a copy of the sources.
+
+The layout change joins spare cells of the grade's top to the read path of
+the register block's response register, with no cell added, removed, moved
+or resized. The table below lists the changes, each proved by equivalence
+against the synthesis of the patched copy.
+
+=====  ======================================================================
+Bit    Change
+=====  ======================================================================
+10, 9  the inverter ahead of the bit's last gate is replaced by a spare OAI22
+       that also takes the STATUS read term and the inverse of the count bit
+8      the ID read term at one input of the bit's OA331 gate also takes the
+       STATUS read term and count bit 4, through a spare OAI22 and inverter
+1      the input of the bit's last gate takes the ID read term as one more
+       factor, through a spare NAND2 and inverter
+0      the ID read term at two inputs of the bit's AO331 gate is replaced by
+       a constant 1 from a spare inverter on its tie low
+=====  ======================================================================
+
+The paths from the read address to these five register inputs had 40 to 75
+ps of slack at SS before the change by the flow's estimate. Bits 10 and 9
+therefore swap an inverter for one spare gate on their late input, and the
+other changes sit on the ID read term, except bit 1, whose late input
+passes two spare gates.
+
