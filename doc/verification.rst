@@ -167,6 +167,28 @@ for ``access``) or fails on its watchdog. Sign-off's bench check takes at
 most twelve runs, so the two seeds of ``random`` run one after the other in
 one simulation, with a power-on reset between them.
 
+ECO 2 (release 1.3, the 1,125 MHz grade's shipped top) carries its changes
+as a second test patch (``eco/eco2/test.patch``), applied after ECO 1's to
+the copy of ECO 2 and written from the interface specification apart from
+the RTL patch. The run list stays at twelve. The patch changes the model and
+the bench as listed below.
+
+- STATUS resets to 0x0000_07F0, the status model keeps the seven-bit count
+  and checks UPDATE at [10:4] with bits [31:11] and [3:2] at 0, and ID reads
+  0x5455_4502.
+- A STATUS read must return the new count once the pair with k = 0 has left
+  the capture stage before the read's address is accepted, and the old one
+  when the pair is accepted after the read's response (interface
+  specification, section 8). The model records the edge on which each such
+  pair leaves the capture stage.
+- The bench logs the whole count. The ``lanes`` run clears the error bits
+  with a write of 0x0000_07F2, so the wider UPDATE is also seen to ignore
+  writes, and then steps the count with single pairs with k = 0. With the
+  stream stopped, STATUS must read exactly 14, 15, 16, 17 and 126, 127, 0,
+  1. The pairs that take the count from 15 to 16 and from 127 to 0 are then
+  sent 0 to 15 edges after a STATUS read is posted, and each wrap must be
+  seen both before and after.
+
 =================  ===========================================================  ==============================
 Run                Coverage                                                     Source
 =================  ===========================================================  ==============================
@@ -397,6 +419,9 @@ The points below are not checked by this testbench:
   ways,
 - a STATUS error bit set and cleared in one cycle is accepted either way,
   because the edge on which a set lands is not visible at the ports.
+- in ECO 2's bench only the STATUS reads of the ``lanes`` run check both
+  wraps of the count against the pair with k = 0; the other runs read STATUS
+  where the count is settled.
 
 The mutants in the table below were left by the sign-off mutation check and
 cannot change any port of ``tue_top``, so no run can catch them. Some change
