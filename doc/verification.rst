@@ -419,9 +419,9 @@ The points below are not checked by this testbench:
   ways,
 - a STATUS error bit set and cleared in one cycle is accepted either way,
   because the edge on which a set lands is not visible at the ports.
-- in ECO 2's bench only the STATUS reads of the ``lanes`` run check both
-  wraps of the count against the pair with k = 0; the other runs read STATUS
-  where the count is settled.
+- in ECO 2's bench only the ``lanes`` run places STATUS reads on purpose
+  around a pair with k = 0 at the count's wraps. A probe of the other runs
+  found none of their STATUS reads inside that window.
 
 The mutants in the table below were left by the sign-off mutation check and
 cannot change any port of ``tue_top``, so no run can catch them. Some change
