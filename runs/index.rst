@@ -125,6 +125,13 @@ recovery. P32 is the whole ``make signoff`` run of release 1.2 at commit
 rows are the released grade, equal to P29's, and the last three the
 1,125 MHz grade, equal to P31's.
 
+P33 is the development build of release 1.3 (spare stage on the grade's
+three levels, ECO 2 on the grade's top), P34 a whole ``make signoff`` run
+at commit ea3fb66 and P35 one at commit 6061753. Their flow figures are not
+in the table: P33's and P34's build folders were lost when the machine was
+shut down, and P35 was stopped in the grade's sign-off runs. Its
+released grade rebuilt the released views, equal to release 1.0's list.
+
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
 
@@ -184,5 +191,22 @@ S50    ``tue_top``   P32     PASS with the release bars, ECO 1 (``tue_top_eco1``
 S51    ``tue_bank``  P32     PASS with the release bars, ``tue_bank_1125``                    s36_release_1_2.rst
 S52    ``tue_norm``  P32     PASS with the release bars, ``tue_norm_1125``                    s36_release_1_2.rst
 S53    ``tue_top``   P32     PASS with the release bars, ``tue_top_1125``                     s36_release_1_2.rst
+S54    ``tue_bank``  P33     PASS, ``tue_bank_1125`` with spares (earlier spare version)      s54_release_1_3.rst
+S55    ``tue_norm``  P33     PASS, ``tue_norm_1125`` with spares                              s54_release_1_3.rst
+S56    ``tue_top``   P33     FAIL: ``frozen`` (M6, V5) and no record row; ECO 2's top         s54_release_1_3.rst
+S57    ``tue_bank``  P34     PASS; the run's record and logs were lost                        s54_release_1_3.rst
+S58    ``tue_norm``  P34     PASS; the same                                                   s54_release_1_3.rst
+S59    ``tue_top``   P34     PASS, the frozen top; the same                                   s54_release_1_3.rst
+S60    ``tue_top``   P34     PASS, ECO 1; the same                                            s54_release_1_3.rst
+S61    ``tue_bank``  P34     PASS, ``tue_bank_1125`` with spares; the same                    s54_release_1_3.rst
+S62    ``tue_norm``  P34     PASS, ``tue_norm_1125`` with spares; the same                    s54_release_1_3.rst
+S63    ``tue_top``   P34     PASS, ``tue_top_1125`` with spares, goals; the same              s54_release_1_3.rst
+S64    ``tue_top``   P34     PASS, ECO 2 (``tue_top_1125_eco2``), ``frozen``; the same        s54_release_1_3.rst
+S65    ``tue_bank``  P35     PASS, record rows unchanged                                      s54_release_1_3.rst
+S66    ``tue_norm``  P35     PASS, record rows unchanged                                      s54_release_1_3.rst
+S67    ``tue_top``   P35     PASS, the frozen top, rows unchanged                             s54_release_1_3.rst
+S68    ``tue_top``   P35     PASS, ECO 1, ``frozen`` and goals                                s54_release_1_3.rst
+S69    ``tue_bank``  P35     PASS, ``tue_bank_1125`` with spares                              s54_release_1_3.rst
+S70    ``tue_norm``  P35     stopped unfinished at the session's end                          s54_release_1_3.rst
 =====  ============  ======  ===============================================================  ========================
 
