@@ -232,9 +232,9 @@ ID    Failing case                                Severity  Fix                 
 E16   Laying the grade's partitions out again     serious   Release 1.2's flow builds the grade          ``clock-tree``,
       for the spares uses up three thin margins:            unchanged, and a spare stage adds the        ``check-vt-final`` and
       the bank's insertion delay (0.7 ps to                 clusters to each routed database with every  ``check-placed`` of
-      spare), the normalizer's SLVT share (1.2              cell locked, in the fill's gaps. A spare     P34; ``record`` in the
-      points) and its utilization (0.7 points).             flop joins a leaf clock net only where the   release runs S65 to
-                                                            first and last clock arrivals stay within    S72
+      spare), the normalizer's SLVT share (1.2              cell locked, in the fill's gaps. A spare     P33; ``record`` in the
+      points) and its utilization (0.7 points).             flop joins a leaf clock net only where the   release runs, not yet
+                                                            first and last clock arrivals stay within    made
                                                             0.1 ps. The recorded run renews all three
                                                             base configurations' rows.
 E17   ECO 2's test patch would leave the model    serious   The test patch changes the model with the    bench and gatesim of
@@ -247,9 +247,9 @@ E18   Spare flops fail both scan coverage         serious   Both rules exempt a 
       rules, and a new kind of line in the chain            is named as a spare, its D, SI and SE are    self-tests (a spare
       table stops its readers.                              on a tie net and its QN is open, and name    with SE on
                                                             each one. The table lists spares as          ``scan_en`` fails),
-                                                            comment lines, which its readers skip.       scan shift of P34
+                                                            comment lines, which its readers skip.       scan shift of P33
 E19   The register block alone cannot carry ECO   minor     The RTL patch widens ``update`` through      ``equiv`` of S64 and
-      2: only four bits of the count leave                  ``tue_capture``, ``tue_top`` and             ``eco2-equiv`` of P34
+      2: only four bits of the count leave                  ``tue_capture``, ``tue_top`` and             ``eco2-equiv`` of P33
       ``tue_capture``.                                      ``tue_regs``, and the patched copy's hash
                                                             list is committed.
 E20   Spare names and ``dont_touch`` block the    minor     Names carry an index for each kind           ECO 2's patch stage
