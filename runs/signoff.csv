@@ -27,18 +27,18 @@ tue_bank_1125,bench_latency_max,15
 tue_bank_1125,bench_latency_min,15
 tue_bank_1125,bench_products,8
 tue_bank_1125,bench_update_cycles,132.94
-tue_bank_1125,cell_area_um2,2089.58
+tue_bank_1125,cell_area_um2,2104.62
 tue_bank_1125,core_area_um2,5768.43
 tue_bank_1125,die_area_um2,6123
 tue_bank_1125,excepted_endpoints,0
 tue_bank_1125,exceptions,1
-tue_bank_1125,hold_slack_ns,0.013705
+tue_bank_1125,hold_slack_ns,0.013605
 tue_bank_1125,period_ns,0.888
-tue_bank_1125,power_mw,48.1332
-tue_bank_1125,setup_slack_ns,0.023936
+tue_bank_1125,power_mw,48.1537
+tue_bank_1125,setup_slack_ns,0.024227
 tue_bank_1125,synth_cells,13025
 tue_bank_1125,timed_endpoints,12261
-tue_bank_1125,wire_length_um,121800
+tue_bank_1125,wire_length_um,121909
 tue_norm,bench_latency_bank0,15
 tue_norm,bench_latency_bank1,15
 tue_norm,bench_latency_bank2,15
@@ -67,18 +67,18 @@ tue_norm_1125,bench_latency_max,15
 tue_norm_1125,bench_latency_min,15
 tue_norm_1125,bench_products,8
 tue_norm_1125,bench_update_cycles,132.94
-tue_norm_1125,cell_area_um2,2497
+tue_norm_1125,cell_area_um2,2512.05
 tue_norm_1125,core_area_um2,4895.28
 tue_norm_1125,die_area_um2,5216
 tue_norm_1125,excepted_endpoints,0
 tue_norm_1125,exceptions,1
-tue_norm_1125,hold_slack_ns,0.011789
+tue_norm_1125,hold_slack_ns,0.011963
 tue_norm_1125,period_ns,0.888
-tue_norm_1125,power_mw,22.0681
-tue_norm_1125,setup_slack_ns,0.022931
+tue_norm_1125,power_mw,22.0888
+tue_norm_1125,setup_slack_ns,0.024237
 tue_norm_1125,synth_cells,16454
 tue_norm_1125,timed_endpoints,11432
-tue_norm_1125,wire_length_um,77250
+tue_norm_1125,wire_length_um,77348.8
 tue_top,bench_latency_bank0,15
 tue_top,bench_latency_bank1,15
 tue_top,bench_latency_bank2,15
@@ -110,21 +110,44 @@ tue_top_1125,bench_latency_max,15
 tue_top_1125,bench_latency_min,15
 tue_top_1125,bench_products,8
 tue_top_1125,bench_update_cycles,132.94
-tue_top_1125,cell_area_um2,1818.55
+tue_top_1125,cell_area_um2,1833.6
 tue_top_1125,core_area_um2,36646.5
 tue_top_1125,die_area_um2,37840
 tue_top_1125,excepted_endpoints,12
 tue_top_1125,exceptions,7
-tue_top_1125,hold_slack_ns,0.012327
+tue_top_1125,hold_slack_ns,0.011703
 tue_top_1125,latency_spread,0
 tue_top_1125,max_delays_ns,0.47
 tue_top_1125,period_ns,0.888
-tue_top_1125,power_mw,227.14
-tue_top_1125,setup_slack_ns,0.080364
+tue_top_1125,power_mw,227.264
+tue_top_1125,setup_slack_ns,0.080042
 tue_top_1125,synth_cells,6655
 tue_top_1125,timed_endpoints,18411
 tue_top_1125,update_cycles_at_8_products,132.94
-tue_top_1125,wire_length_um,170398
+tue_top_1125,wire_length_um,170507
+tue_top_1125_eco2,bench_latency_bank0,15
+tue_top_1125_eco2,bench_latency_bank1,15
+tue_top_1125_eco2,bench_latency_bank2,15
+tue_top_1125_eco2,bench_latency_bank3,15
+tue_top_1125_eco2,bench_latency_max,15
+tue_top_1125_eco2,bench_latency_min,15
+tue_top_1125_eco2,bench_products,8
+tue_top_1125_eco2,bench_update_cycles,132.94
+tue_top_1125_eco2,cell_area_um2,1833.6
+tue_top_1125_eco2,core_area_um2,36646.5
+tue_top_1125_eco2,die_area_um2,37840
+tue_top_1125_eco2,excepted_endpoints,12
+tue_top_1125_eco2,exceptions,7
+tue_top_1125_eco2,hold_slack_ns,0.01169
+tue_top_1125_eco2,latency_spread,0
+tue_top_1125_eco2,max_delays_ns,0.47
+tue_top_1125_eco2,period_ns,0.888
+tue_top_1125_eco2,power_mw,227.264
+tue_top_1125_eco2,setup_slack_ns,0.057009
+tue_top_1125_eco2,synth_cells,6668
+tue_top_1125_eco2,timed_endpoints,18411
+tue_top_1125_eco2,update_cycles_at_8_products,132.94
+tue_top_1125_eco2,wire_length_um,170596
 tue_top_eco1,bench_latency_bank0,15
 tue_top_eco1,bench_latency_bank1,15
 tue_top_eco1,bench_latency_bank2,15
