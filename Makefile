@@ -720,14 +720,15 @@ def-$(1): place-$(1)
 
 # The picture is drawn by KLayout from the DEF and the LEF views, of the
 # finished layout when there is one, else of the placement. At the top the
-# register files are placed from the partitions' own DEF. The copy in doc/ is
-# the one that the documents show.
+# register files are placed from the partitions' own DEF. A level with spare
+# cells has them marked. The copy in doc/ is the one that the documents show.
 picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def-$(1))
 	@mkdir -p $(call level_dir,$(1))/logs
 	DESIGN_DEF=$$(call picture_def,$(1)) \
 	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	PARTITION_LEFS="$(if $(filter tue_top,$(1)),$(filter %.lef,$(call abstract_files,$(grade_$(1)))))" \
 	PARTITION_DEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(call grade_folder,$(block),$(grade_$(1))))))" \
+	$(if $(filter $(1),$(SPARE_FOLDERS)),MARK_CELLS=$(call level_dir,$(1))/spares/cells_added.txt MARK_LABEL="spare cells") \
 	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
 	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1 \
 	  || { grep -v 'No mapping for layer' $(call level_dir,$(1))/logs/picture.log | tail -n 5; exit 1; }
