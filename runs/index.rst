@@ -131,6 +131,10 @@ at commit ea3fb66 and P35 one at commit 6061753. Their flow figures are not
 in the table: P33's and P34's build folders were lost when the machine was
 shut down, and P35 was stopped in the grade's sign-off runs. Its
 released grade rebuilt the released views, equal to release 1.0's list.
+P36 is the whole ``make signoff`` run of release 1.3 at commit cc082dd,
+from an empty build folder. Its flow figures are not in the table either:
+the spare stage and ECO 2's stages report no flow timing, and the figures
+of its sign-off runs S71 to S78 are in its record.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -208,5 +212,21 @@ S67    ``tue_top``   P35     PASS, the frozen top, rows unchanged               
 S68    ``tue_top``   P35     PASS, ECO 1, ``frozen`` and goals                                s54_release_1_3.rst
 S69    ``tue_bank``  P35     PASS, ``tue_bank_1125`` with spares                              s54_release_1_3.rst
 S70    ``tue_norm``  P35     stopped unfinished at the session's end                          s54_release_1_3.rst
+S71    ``tue_bank``  P36     PASS, record rows unchanged                                      s54_release_1_3.rst
+S72    ``tue_norm``  P36     PASS, record rows unchanged                                      s54_release_1_3.rst
+S73    ``tue_top``   P36     PASS, the frozen top, rows unchanged                             s54_release_1_3.rst
+S74    ``tue_top``   P36     PASS, ECO 1, ``frozen`` and goals, rows unchanged                s54_release_1_3.rst
+S75    ``tue_bank``  P36     PASS, ``tue_bank_1125`` with spares, figures recorded            s54_release_1_3.rst
+S76    ``tue_norm``  P36     PASS, ``tue_norm_1125`` with spares, figures recorded            s54_release_1_3.rst
+S77    ``tue_top``   P36     PASS, ``tue_top_1125`` with spares, goals, figures recorded      s54_release_1_3.rst
+S78    ``tue_top``   P36     PASS, ECO 2 (``tue_top_1125_eco2``), ``frozen`` and goals        s54_release_1_3.rst
+S79    ``tue_bank``  P36     PASS with the release bars                                       s54_release_1_3.rst
+S80    ``tue_norm``  P36     PASS with the release bars                                       s54_release_1_3.rst
+S81    ``tue_top``   P36     PASS with the release bars, the frozen top                       s54_release_1_3.rst
+S82    ``tue_top``   P36     PASS with the release bars, ECO 1 (``tue_top_eco1``)             s54_release_1_3.rst
+S83    ``tue_bank``  P36     PASS with the release bars, ``tue_bank_1125``                    s54_release_1_3.rst
+S84    ``tue_norm``  P36     PASS with the release bars, ``tue_norm_1125``                    s54_release_1_3.rst
+S85    ``tue_top``   P36     PASS with the release bars, ``tue_top_1125``                     s54_release_1_3.rst
+S86    ``tue_top``   P36     PASS with the release bars, ``tue_top_1125_eco2``                s54_release_1_3.rst
 =====  ============  ======  ===============================================================  ========================
 
