@@ -232,14 +232,14 @@ ID    Failing case                                Severity  Fix                 
 E16   Laying the grade's partitions out again     serious   Release 1.2's flow builds the grade          ``clock-tree``,
       for the spares uses up three thin margins:            unchanged, and a spare stage adds the        ``check-vt-final`` and
       the bank's insertion delay (0.7 ps to                 clusters to each routed database with every  ``check-placed`` of
-      spare), the normalizer's SLVT share (1.2              cell locked, in the fill's gaps. A spare     P33; ``record`` in the
-      points) and its utilization (0.7 points).             flop joins a leaf clock net only where the   release runs, not yet
-                                                            first and last clock arrivals stay within    made
-                                                            0.1 ps. The recorded run renews all three
-                                                            base configurations' rows.
+      spare), the normalizer's SLVT share (1.2              cell locked, in the fill's gaps. A spare     P33 and P36;
+      points) and its utilization (0.7 points).             flop joins a leaf clock net only where the   ``record`` of S75 to
+                                                            first and last clock arrivals stay within    S78, compared in the
+                                                            0.1 ps. The recorded run renews all three    release runs S83 to
+                                                            base configurations' rows.                   S86
 E17   ECO 2's test patch would leave the model    serious   The test patch changes the model with the    bench and gatesim of
       at release 1.1 (STATUS 0x0000_00F0, a                 RTL (reset value, seven-bit count at         ``tue_top_1125_eco2``
-      four-bit count, ID 0x5455_4501), so every             [10:4], ID 0x5455_4502), was written from    in S56 and S64
+      four-bit count, ID 0x5455_4501), so every             [10:4], ID 0x5455_4502), was written from    in S56, S78 and S86
       register run would fail.                              the interface specification apart from the
                                                             RTL patch, and reads across both wraps of
                                                             the count.
@@ -247,14 +247,15 @@ E18   Spare flops fail both scan coverage         serious   Both rules exempt a 
       rules, and a new kind of line in the chain            is named as a spare, its D, SI and SE are    self-tests (a spare
       table stops its readers.                              on a tie net and its QN is open, and name    with SE on
                                                             each one. The table lists spares as          ``scan_en`` fails),
-                                                            comment lines, which its readers skip.       scan shift of P33
-E19   The register block alone cannot carry ECO   minor     The RTL patch widens ``update`` through      ``equiv`` of S64 and
-      2: only four bits of the count leave                  ``tue_capture``, ``tue_top`` and             ``eco2-equiv`` of P33
-      ``tue_capture``.                                      ``tue_regs``, and the patched copy's hash
+                                                            comment lines, which its readers skip.       scan shift of P33 and
+                                                                                                         P36
+E19   The register block alone cannot carry ECO   minor     The RTL patch widens ``update`` through      ``equiv`` of S78 and
+      2: only four bits of the count leave                  ``tue_capture``, ``tue_top`` and             S86, ``eco2-equiv``
+      ``tue_capture``.                                      ``tue_regs``, and the patched copy's hash    of P33 and P36
                                                             list is committed.
 E20   Spare names and ``dont_touch`` block the    minor     Names carry an index for each kind           ECO 2's patch stage
-      patch: two cells of one kind share a name,            (``spare_3_inv1``), the flop's QN stays      and ``frozen`` of S64
-      SDFHx1 has only QN, and the router refuses            open, and the ECO script clears
+      patch: two cells of one kind share a name,            (``spare_3_inv1``), the flop's QN stays      and ``frozen`` of S78
+      SDFHx1 has only QN, and the router refuses            open, and the ECO script clears              and S86
       to move a pin of a ``dont_touch`` cell.               ``dont_touch`` on each spare it takes.
 ====  ==========================================  ========  ===========================================  ======================
 

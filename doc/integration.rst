@@ -718,23 +718,30 @@ have equal pins and outlines but different contents and timing.
 ----------------
 
 The partitions are synthesized and laid out again at 888 ps from the same
-RTL and floorplan scripts. The grade's top is release 1.1's routed top with
-the grade's partitions and 83 hold buffers added at 888 ps (P31). Its
-placement, clock tree and wiring are otherwise release 1.1's. The table
-below gives the figures that differ from sections 2 and 4.
+RTL and floorplan scripts, and from release 1.3 each holds 12 spare
+clusters added after routing (section 9). The grade's base top
+``tue_top_1125`` is release 1.1's routed top with the grade's partitions,
+83 hold buffers added at 888 ps and 12 spare clusters. Its placement,
+clock tree and wiring are otherwise release 1.1's. The grade's shipped top
+is ``tue_top_1125_eco2``, made from that top in the metal layers alone
+(section 9.2). The table below gives the figures that differ from sections
+2 and 4. Insertion delays, IR drop and slacks are those of the whole run
+P36; the mean arrival at the port registers was measured in P32 and not
+again, and the budgets are the specification's.
 
 ===================================  =======================  =======================
 Figure                               Released grade           1,125 MHz grade
 ===================================  =======================  =======================
-``tue_bank`` insertion, SS           163.5 to 214.5 ps        172.8 to 216.3 ps
+``tue_bank`` insertion, SS           163.5 to 214.5 ps        172.8 to 216.4 ps
 ``tue_norm`` insertion, SS           156.4 to 200.8 ps        149.5 to 195.1 ps
-``tue_top`` ``clk`` insertion, SS    266.7 to 352.1 ps        266.7 to 353.6 ps
+``tue_top`` ``clk`` insertion, SS    266.7 to 352.1 ps        266.7 to 353.7 ps
 ``tue_top`` mean at port registers   303.8 / 212.0 / 161.3    303.8 / 212.0 / 161.3
 ``clk``, SS / TT / FF
 bank ``fwd_in`` / ``ret_out``        550 / 540 ps             520 / 520 ps
 normalizer ``in_*`` / ``out_*``      580 / 560 ps             560 / 530 ps
 partition ``rst``                    470 ps                   440 ps
 static IR drop at the top            1.45%                    1.51% (estimate)
+top setup / hold slack (S74, S78)    +133.3 / +10.45 ps       +57.0 / +11.7 ps
 ===================================  =======================  =======================
 
 The partition budgets are those of the Openbill-TUE partition timing
@@ -789,8 +796,12 @@ follows these rules.
 
 ECO 2 changes STATUS and ID of the grade (interface specification, section
 10) by seven spare cells of the top's clusters beside the register block,
-with 21 nets rerouted on M1 to M6 and M7 to M9 unchanged (run P33). Its top
-``tue_top_1125_eco2`` is the grade's shipped top. Its partitions and
+with 21 nets rerouted on M1 to M6 and M7 to M9 unchanged (runs P33 and
+P36, sign-off run S78). No cell was added, removed, moved or resized, and
+no hold buffer was needed. The new read paths leave the top's worst setup
+slack at +57.0 ps against +80.0 ps before ECO 2 (S77), and flat timing of
+the whole grade at 888 ps stays at +19.2 ps setup and +11.9 ps hold (P36).
+Its top ``tue_top_1125_eco2`` is the grade's shipped top. Its partitions and
 their views are those of ``tue_top_1125``, and its own hand-off views are
 written from its final database.
 
