@@ -596,6 +596,15 @@ finish-$(ECO2): eco2-route $(call partition_finishes,1125)
 	  DESIGN_ODB=$(ECO2_DIR)/results/6_final.odb CHAINS=$(ECO2_DIR)/scan/chains_eco.txt \
 	    $(call layout_script,scripts/scan_chains.tcl))
 
+# Release 1.3's grade as built in P36: the three base levels with their spare
+# cells and ECO 2's top, listed in flow/eco/release_1_3.sha256. The spare
+# stage and the grade's flow must rebuild them unchanged, so that ECO 2's
+# metal still matches the shipped base.
+.PHONY: frozen-grade
+frozen-grade: finish-$(ECO2) $(addprefix abstract-,$(tue_bank_folder_1125) $(tue_norm_folder_1125))
+	@set -o pipefail; $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
+	  --list flow/eco/release_1_3.sha256 --label "release 1.3" | grep -v '^PASS'
+
 # The spare map of the grade, a generated table in doc/ that the integration
 # notes point to
 .PHONY: spare-map
@@ -902,10 +911,10 @@ scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) finish-$(ECO1) finish-$(GRADE_TO
 	  $(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
 	    scan-shift scan-shift-cut LEVEL=$(level) SCAN_ODB=$(call scan_odb,$(level)) &&) true
 
-# Both lists of released views are checked again at the end, after every
+# The three lists of released views are checked again at the end, after every
 # stage of the run. The SLVT share is held on the final databases, after
 # the repairs that follow placement; CI measures it at placement.
-signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2)) frozen-views frozen-eco1 \
+signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2)) frozen-views frozen-eco1 frozen-grade \
   views-order views-order-grade views-order-selftest flat-timing clock-tree clock-tree-selftest \
   gds-partitions gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest \
   eco2-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest \
