@@ -899,17 +899,25 @@ signoff-$(GRADE_TOP): finish-$(GRADE_TOP) grade-source signoff-tue_bank_1125 sig
 signoff-$(ECO2): finish-$(ECO2) eco2-source signoff-tue_bank_1125 signoff-tue_norm_1125
 	$(SIGNOFF) run signoff/$(ECO2).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(ECO2)
 
-# Scan shift through every chain. The partitions and the frozen top are read
-# as placed. The tops made by an ECO are read from their final databases,
-# whose chains differ from those of the stitch, under the module name tue_top.
-scan_odb = $(if $(filter $(ECO1) $(GRADE_TOP) $(ECO2),$(1)),results/6_final.odb,results/3_place.odb)
+# Scan shift through every chain. The released partitions and the frozen top
+# are read as placed. The tops made by an ECO are read from their final
+# databases, whose chains differ from those of the stitch, under the module
+# name tue_top. Every level with spare cells is read from its final database
+# too, so that its spare flops are on it, and a top of the grade takes its
+# partitions' netlists from the same databases.
+scan_odb = $(if $(filter $(ECO1) $(GRADE_TOP) $(ECO2) $(SPARE_FOLDERS),$(1)),results/6_final.odb,results/3_place.odb)
 
-scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) finish-$(ECO1) finish-$(GRADE_TOP) finish-$(ECO2)
+# $(call scan_partition_odb,FOLDER): database of the partitions that a top reads
+scan_partition_odb = $(call scan_odb,$(call grade_folder,tue_bank,$(grade_$(1))))
+
+scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) $(addprefix finish-,$(filter $(SPARE_FOLDERS),$(FLOW_FOLDERS))) \
+  finish-$(ECO1) finish-$(GRADE_TOP) finish-$(ECO2)
 	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
 	  scan-chains-selftest LEVEL=tue_bank
 	$(foreach level,$(LEVELS) $(ECO1) $(GRADE_LEVELS),\
 	  $(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
-	    scan-shift scan-shift-cut LEVEL=$(level) SCAN_ODB=$(call scan_odb,$(level)) &&) true
+	    scan-shift scan-shift-cut LEVEL=$(level) SCAN_ODB=$(call scan_odb,$(level)) \
+	    PARTITION_ODB=$(call scan_partition_odb,$(level)) &&) true
 
 # The three lists of released views are checked again at the end, after every
 # stage of the run. The SLVT share is held on the final databases, after
@@ -920,8 +928,7 @@ signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2)) frozen-views
   eco2-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest \
   eco2-source-selftest spare-map
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
-	  CHECK_ODB_$(ECO1)=$(call scan_odb,$(ECO1)) CHECK_ODB_$(GRADE_TOP)=$(call scan_odb,$(GRADE_TOP)) \
-	  CHECK_ODB_$(ECO2)=$(call scan_odb,$(ECO2)) \
+	  $(foreach level,$(SIGNOFF_NAMES),CHECK_ODB_$(level)=$(call scan_odb,$(level))) \
 	  selftest $(addprefix check-floorplan-,$(SIGNOFF_NAMES)) $(addprefix check-placed-,$(SIGNOFF_NAMES)) \
 	  $(addprefix check-vt-final-,$(SIGNOFF_NAMES))
 
@@ -1109,9 +1116,17 @@ handoff-selftest: handoff-libs
 # and, at each top, its grade's partition registers included, at the slow
 # corner. The top's tree was balanced on the released partitions' insertion
 # delays, so each partition of the 1,125 MHz grade must keep the released
-# one's, first and last sink, within CLOCK_TOLERANCE ps.
+# one's, first and last sink, within CLOCK_TOLERANCE ps. The top's port
+# budgets count from the mean clock arrival at each partition's port
+# registers, so that mean, late and early, must also stay within
+# CLOCK_TOLERANCE ps of the released partition's at the slow and the fast
+# corner. Each corner is timed in a run of its own, with its libraries alone.
 CLOCK_TOLERANCE ?= 10
 CLOCK_FOLDERS := $(LEVELS) $(ECO1) $(GRADE_LEVELS)
+CLOCK_PORT_FOLDERS := $(foreach folder,$(CLOCK_FOLDERS),$(if $(filter $(PARTITIONS),$(module_$(folder))),$(folder)))
+
+clock_corner_slow := SS
+clock_corner_fast := FF
 
 clock_reference_tue_bank_1125 := tue_bank
 clock_reference_tue_norm_1125 := tue_norm
@@ -1124,24 +1139,43 @@ $(foreach top,$(TOPS),$(eval clock_spefs_$(top) = =$(call level_dir,$(top))/resu
   $(foreach bank,0 1 2 3,u_bank$(bank)=$(call flat_partition,tue_bank,$(top)).spef) \
   u_norm=$(call flat_partition,tue_norm,$(top)).spef))
 
-# $(call clock_tree,FOLDER,LOG,REFERENCE_LOG)
+# $(call clock_log,FOLDER,CORNER)
+clock_log = $(FLAT_DIR)/clock_$(1)$(if $(filter fast,$(2)),_fast).log
+
+# $(call clock_tree,FOLDER,CORNER,LOG,REFERENCE_LOG)
 define clock_tree
-	LEVEL=$(module_$(1)) LIBS="$$(cat $(FLAT_DIR)/slow.libs)" CLK_PERIOD=$(clk_period_$(grade_$(1))) \
-	NETLISTS="$(clock_netlists_$(1))" SPEFS="$(clock_spefs_$(1))" \
-	REFERENCE_LOG=$(3) TOLERANCE_PS=$(CLOCK_TOLERANCE) \
+	LEVEL=$(module_$(1)) CORNER=$(clock_corner_$(2)) LIBS="$$(cat $(FLAT_DIR)/$(2).libs)" \
+	CLK_PERIOD=$(clk_period_$(grade_$(1))) NETLISTS="$(clock_netlists_$(1))" SPEFS="$(clock_spefs_$(1))" \
+	REFERENCE_LOG=$(4) TOLERANCE_PS=$(CLOCK_TOLERANCE) \
 	SDC=$(CURDIR)/constraints/$(module_$(1)).sdc \
-	  sta -no_init -exit scripts/clock_tree.tcl > $(2) 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL) |^clock_tree' $(2) || tail -n 20 $(2)
+	  sta -no_init -exit scripts/clock_tree.tcl > $(3) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) |^clock_tree' $(3) || tail -n 20 $(3)
 endef
+
+# $(call clock_tree_run,FOLDER,CORNER): against the released partition's
+# log of the same corner, where the folder has one
+clock_tree_run = $(call clock_tree,$(1),$(2),$(call clock_log,$(1),$(2)),$(if $(clock_reference_$(1)),$(call clock_log,$(clock_reference_$(1)),$(2))))
 
 .PHONY: clock-tree clock-tree-selftest
 clock-tree: flat-libs
 	$(foreach level,$(CLOCK_FOLDERS),\
-	  $(call clock_tree,$(level),$(FLAT_DIR)/clock_$(level).log,$(if $(clock_reference_$(level)),$(FLAT_DIR)/clock_$(clock_reference_$(level)).log)); \
-	  [ $$status -eq 0 ] || exit 1;) true
+	  $(call clock_tree_run,$(level),slow); [ $$status -eq 0 ] || exit 1;) \
+	$(foreach level,$(CLOCK_PORT_FOLDERS),\
+	  $(call clock_tree_run,$(level),fast); [ $$status -eq 0 ] || exit 1;) true
 
-# The comparison must fail against a reference 20 ps later than the bank's.
+# Each bad reference must fail its own rule and no other: one 20 ps later
+# than the bank's at the first and last sink, and one whose port-register
+# means are 20 ps later, at each corner.
+# $(call clock_selftest,CORNER,REFERENCE,RULE)
+define clock_selftest
+	@log=$(FLAT_DIR)/clock_selftest_$(basename $(2))_$(1).log; \
+	$(call clock_tree,tue_bank_1125,$(1),$$log,$(CURDIR)/tests/cases/clock/$(2)); \
+	if [ $$status -eq 0 ] || ! grep -q -E '$(3).*exceeded' $$log || [ $$(grep -c 'exceeded$$' $$log) -ne 1 ]; then \
+	  echo "ERROR clock-tree-selftest: $(2) at $(clock_corner_$(1)) went unnoticed or failed another rule"; exit 1; \
+	fi; echo "clock-tree-selftest: $(2) at $(clock_corner_$(1)) was found"
+endef
+
 clock-tree-selftest: flat-libs
-	@$(call clock_tree,tue_bank_1125,$(FLAT_DIR)/clock_selftest.log,$(CURDIR)/tests/cases/clock/reference_late.log); \
-	if [ $$status -eq 0 ]; then echo "ERROR clock-tree-selftest: the late reference went unnoticed"; exit 1; fi; \
-	echo "clock-tree-selftest: the late reference was found"
+	$(call clock_selftest,slow,reference_late.log,at the first sink)
+	$(call clock_selftest,slow,reference_port_late.log,port registers at SS)
+	$(call clock_selftest,fast,reference_port_late.log,port registers at FF)

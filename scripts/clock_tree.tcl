@@ -42,9 +42,18 @@ set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Reference insertion delays of each clock, from the clock-tree log of the
-# level that this one stands in for
+# Corner of the loaded libraries. The first and last sinks are compared at
+# the slow corner only, the port registers at each corner.
+set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+  fail "unknown corner $corner"
+}
+set partition [expr {$::env(LEVEL) ne "tue_top"}]
+
+# Reference insertion delays and port-register arrivals of each clock, from
+# the clock-tree log of the level that this one stands in for
 set reference [dict create]
+set reference_ports [dict create]
 if {[info exists ::env(REFERENCE_LOG)] && $::env(REFERENCE_LOG) ne ""} {
   if {![file isfile $::env(REFERENCE_LOG)] || ![info exists ::env(TOLERANCE_PS)]} {
     fail "reference $::env(REFERENCE_LOG) or TOLERANCE_PS is missing"
@@ -54,17 +63,71 @@ if {[info exists ::env(REFERENCE_LOG)] && $::env(REFERENCE_LOG) ne ""} {
     if {[regexp {^clock_tree \S+ (\S+): insertion ([0-9.]+) to ([0-9.]+) ps} $line -> name first last]} {
       dict set reference $name [list $first $last]
     }
+    if {[regexp {^clock_tree \S+ (\S+): port registers at (\S+), mean ([0-9.]+) ps late and ([0-9.]+) ps early over ([0-9]+) registers} \
+          $line -> name at late early count] && $at eq $corner} {
+      dict set reference_ports $name [list $late $early]
+    }
   }
   close $channel
-  if {[dict size $reference] == 0} {
+  if {$corner eq "SS" && [dict size $reference] == 0} {
     fail "no insertion delay in $::env(REFERENCE_LOG)"
   }
+  if {$partition && [dict size $reference_ports] == 0} {
+    fail "no port-register arrival at $corner in $::env(REFERENCE_LOG)"
+  }
+}
+
+# Port registers: the registers that the data inputs reach and those that
+# drive the outputs, found on the timing graph of the functional mode, where
+# scan_en is held at 0 and so reaches none. The register files count when a
+# port reaches them.
+proc registers_of {pins} {
+  set names {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] > 0} {
+      lappend names [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Late and early arrival of the rising clock at a register's clock pin
+proc clock_arrival {name min_max} {
+  set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
+  if {[llength $pin] != 1} {
+    fail "$name has [llength $pin] clock pins"
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+  if {$path eq "NULL" || $path eq ""} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc port_registers {clock} {
+  set inputs  [registers_of [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -trace_arcs timing]]
+  set outputs [registers_of [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs timing]]
+  set clocked {}
+  foreach name [lsort -unique [concat $inputs $outputs]] {
+    set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
+    if {$clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+      lappend clocked $name
+    }
+  }
+  return [list $clocked [llength $inputs] [llength $outputs]]
+}
+
+# The arrival queries need a timed graph, which a report of one path gives.
+if {$partition} {
+  report_checks -path_delay min_max -group_path_count 1 > /dev/null
 }
 
 # Latency and skew of every clock over all its sinks, register files and
 # partition registers included
 set found 0
 set off 0
+set ports_off 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   sta::redirect_string_begin
@@ -73,10 +136,15 @@ foreach clock [all_clocks] {
   if {![regexp {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*\n\s*([0-9.]+)\s+skew} $report -> minimum maximum skew]} {
     fail "no latency report for clock $name"
   }
-  puts [format "clock_tree %s %s: insertion %.1f to %.1f ps, skew %.1f ps" \
-    $::env(LEVEL) $name $minimum $maximum $skew]
   incr found
-  if {[dict size $reference] > 0} {
+  if {$corner eq "SS"} {
+    puts [format "clock_tree %s %s: insertion %.1f to %.1f ps, skew %.1f ps" \
+      $::env(LEVEL) $name $minimum $maximum $skew]
+  } else {
+    puts [format "clock_tree %s %s: at %s, first sink %.1f ps, last %.1f ps, skew %.1f ps" \
+      $::env(LEVEL) $name $corner $minimum $maximum $skew]
+  }
+  if {$corner eq "SS" && [dict size $reference] > 0} {
     if {![dict exists $reference $name]} {
       fail "clock $name has no reference in $::env(REFERENCE_LOG)"
     }
@@ -91,12 +159,53 @@ foreach clock [all_clocks] {
       incr off
     }
   }
-}
-if {$off > 0} {
-  fail "$off clocks of $::env(LEVEL) differ from the reference by more than $::env(TOLERANCE_PS) ps"
+
+  # Port registers of a partition, whose mean arrival the top's port
+  # budgets count from
+  if {!$partition} {
+    continue
+  }
+  lassign [port_registers $name] registers from_inputs to_outputs
+  if {[llength $registers] == 0} {
+    fail "no port register on clock $name"
+  }
+  set late 0.0
+  set early 0.0
+  foreach register $registers {
+    set late  [expr {$late  + [clock_arrival $register max]}]
+    set early [expr {$early + [clock_arrival $register min]}]
+  }
+  set late  [expr {$late  / [llength $registers]}]
+  set early [expr {$early / [llength $registers]}]
+  puts [format "clock_tree %s %s: port registers at %s, mean %.1f ps late and %.1f ps early over %d registers (%d from inputs, %d to outputs)" \
+    $::env(LEVEL) $name $corner $late $early [llength $registers] $from_inputs $to_outputs]
+  if {[dict size $reference_ports] > 0} {
+    if {![dict exists $reference_ports $name]} {
+      fail "clock $name has no port-register reference at $corner in $::env(REFERENCE_LOG)"
+    }
+    lassign [dict get $reference_ports $name] reference_late reference_early
+    set late_change  [expr {$late - $reference_late}]
+    set early_change [expr {$early - $reference_early}]
+    set within [expr {abs($late_change) <= $::env(TOLERANCE_PS) && abs($early_change) <= $::env(TOLERANCE_PS)}]
+    puts [format "clock_tree %s %s: port registers at %s %+.1f ps late and %+.1f ps early against %s, limit %s ps%s" \
+      $::env(LEVEL) $name $corner $late_change $early_change [file tail $::env(REFERENCE_LOG)] \
+      $::env(TOLERANCE_PS) [expr {$within ? "" : ", exceeded"}]]
+    if {!$within} {
+      incr ports_off
+    }
+  }
 }
 if {$found == 0} {
   fail "no clock in $::env(LEVEL)"
 }
-puts "PASS clock_tree: $::env(LEVEL), $found clocks measured"
+if {$off > 0} {
+  puts "FAIL clock_tree: $off clocks of $::env(LEVEL) differ from the reference by more than $::env(TOLERANCE_PS) ps at the first or last sink"
+}
+if {$ports_off > 0} {
+  puts "FAIL clock_tree: $ports_off clocks of $::env(LEVEL) differ from the reference by more than $::env(TOLERANCE_PS) ps at the port registers at $corner"
+}
+if {$off > 0 || $ports_off > 0} {
+  exit 1
+}
+puts "PASS clock_tree: $::env(LEVEL) at $corner, $found clocks measured"
 exit 0

@@ -92,3 +92,21 @@ proc require_setting {check settings name} {
   }
   return [dict get $settings $name]
 }
+
+# Area of a block's standard cells, fill cells and macros in square database
+# units, as a dict with the keys cells, fill and macros
+proc cell_areas {block} {
+  set areas [dict create cells 0.0 fill 0.0 macros 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      dict set areas fill [expr {[dict get $areas fill] + $area}]
+    } else {
+      dict set areas cells [expr {[dict get $areas cells] + $area}]
+    }
+  }
+  return $areas
+}

@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/grades.mk
+include flow/spares/spares.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
@@ -26,6 +27,16 @@ level_config = $(CURDIR)/flow/$(module_$(1)).mk GRADE=$(grade_$(1))
 # table is traced from that database.
 check_odb  = $(call level_dir,$(1))/$(or $(CHECK_ODB_$(1)),results/3_place.odb)
 chains_dir = $(call level_dir,$(1))/scan/$(basename $(notdir $(or $(CHECK_ODB_$(1)),results/3_place.odb)))
+
+# A level with spare cells checked on a later database than its placement
+# has its utilization judged on the placed area, measured first, plus the
+# spare cells that build/LEVEL/spares/cells_added.txt names. The grade's top
+# is an ECO of the frozen top's routed database, so its placed area is
+# tue_top's.
+placed_folder_tue_top_1125 := tue_top
+spare_final = $(and $(filter $(1),$(SPARE_FOLDERS)),$(filter-out results/3_place.odb,$(or $(CHECK_ODB_$(1)),results/3_place.odb)))
+placed_odb  = $(call level_dir,$(or $(placed_folder_$(1)),$(1)))/results/3_place.odb
+placed_area = $(call level_dir,$(1))/checks/placed_utilization.txt
 
 # $(call run_check,LEVEL,CHECK,ENVIRONMENT), expanded twice inside level_rules
 define run_check
@@ -56,10 +67,16 @@ check-floorplan-$(1):
 	  $(OPENROAD_EXE) -exit -no_init scripts/scan_chains.tcl > $(call chains_dir,$(1))/chains.log 2>&1; \
 	  status=$$$$?; grep -E '^(ERROR )?scan_chains' $(call chains_dir,$(1))/chains.log \
 	  || tail -n 20 $(call chains_dir,$(1))/chains.log; exit $$$$status
+	$(if $(call spare_final,$(1)),$(call run_check,$(1),utilization,\
+	  DESIGN_ODB=$(call placed_odb,$(1)) \
+	  FLOW_SETTINGS=$(call level_dir,$(1))/checks/settings.txt \
+	  UTILIZATION_REPORT=$(call placed_area,$(1))))
 	$(call run_check,$(1),floorplan,\
 	  DESIGN_ODB=$(call check_odb,$(1)) \
 	  FLOW_SETTINGS=$(call level_dir,$(1))/checks/settings.txt \
-	  SCAN_CHAINS=$(call chains_dir,$(1))/chains.txt)
+	  SCAN_CHAINS=$(call chains_dir,$(1))/chains.txt \
+	  $(if $(call spare_final,$(1)),PLACED_UTILIZATION=$(call placed_area,$(1)) \
+	    SPARE_LIST=$(call level_dir,$(1))/spares/cells_added.txt))
 
 check-vt-$(1):
 	$(call run_check,$(1),vt_share,DESIGN_ODB=$(call check_odb,$(1)))

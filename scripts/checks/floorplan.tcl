@@ -117,29 +117,125 @@ proc standard_cell {inst} {
 # ============================================================================
 # Utilization
 # ============================================================================
-if {$partition} {
-  set cell_area 0.0
-  set macro_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
+# The band holds at placement. A final database holds fill, clock tree and
+# repair cells, so there the band is judged on the placed figure from
+# PLACED_UTILIZATION plus the area of the spare cells named in SPARE_LIST,
+# which the spare stage adds after routing. The final figure without fill is
+# printed beside it for information.
+proc percent {area core} {
+  return [format "%.1f%%" [expr {100.0 * $area / $core}]]
+}
+
+# Placed area as utilization.tcl writes it, in um2
+proc read_placed_area {check path level core} {
+  set figures [dict create]
+  set channel [open [require_file $check $path] r]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {[regexp {^level\s+(\S+)\s*$} $line -> name]} {
+      dict set figures level $name
+    } elseif {[regexp {^(core|cells|macros)_um2\s+([0-9]+(\.[0-9]+)?)\s*$} $line -> name value]} {
+      dict set figures $name $value
     } else {
-      set cell_area [expr {$cell_area + $area}]
+      close $channel
+      give_up $check "$path:$number is not a placed area: $line"
     }
   }
-  lassign $core_box cx0 cy0 cx1 cy1
-  set core [expr {double($cx1 - $cx0) * ($cy1 - $cy0)}]
+  close $channel
+  foreach name {level core cells macros} {
+    if {![dict exists $figures $name]} {
+      give_up $check "$path gives no $name"
+    }
+  }
+  if {[dict get $figures level] ne $level} {
+    give_up $check "$path is the placed area of [dict get $figures level], not $level"
+  }
+  if {abs([dict get $figures core] - $core) > 0.01} {
+    give_up $check "$path has a core of [dict get $figures core] um2, CORE_AREA gives $core um2"
+  }
+  return $figures
+}
+
+# Spare cells by instance name, and their area in um2
+proc spare_area {check block path} {
+  set names {}
+  set channel [open [require_file $check $path] r]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^(spare_[0-9]+_[a-z]+[0-9]+)\s*$} $line -> name]} {
+      close $channel
+      give_up $check "$path:$number is not a spare cell name: $line"
+    }
+    lappend names $name
+  }
+  close $channel
+  set unit [$block getDbUnitsPerMicron]
+  set area 0.0
+  set missing {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+  }
+  set found [expr {[llength $names] - [llength $missing]}]
+  if {$found == 0} {
+    give_up $check "no spare cell of $path is in [$block getName]"
+  }
+  if {[llength $missing] > 0} {
+    give_up $check "[llength $missing] spare cells of $path are not in [$block getName], first [lindex $missing 0]"
+  }
+  return [list $found $area]
+}
+
+lassign $core_box cx0 cy0 cx1 cy1
+set core [expr {double($cx1 - $cx0) * ($cy1 - $cy0) / $unit / $unit}]
+set areas [cell_areas $block]
+set cell_area  [expr {[dict get $areas cells] / $unit / $unit}]
+set macro_area [expr {[dict get $areas macros] / $unit / $unit}]
+set final [expr {[info exists ::env(PLACED_UTILIZATION)] && $::env(PLACED_UTILIZATION) ne ""}]
+set band [format "target %.0f%% +- %.0f" [expr {100.0 * $utilization_target}] [expr {100.0 * $utilization_margin}]]
+
+if {$final} {
+  set placed [read_placed_area $check $::env(PLACED_UTILIZATION) $level $core]
+  lassign [spare_area $check $block [require_env $check SPARE_LIST]] spare_count spare_um2
+  set placed_um2 [expr {[dict get $placed cells] + [dict get $placed macros]}]
+  set utilization [expr {($placed_um2 + $spare_um2) / $core}]
+  set figure [format "placed %s plus %d spare cells of %.1f um2 gives %s (placed cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [percent $placed_um2 $core] $spare_count $spare_um2 [percent [expr {$placed_um2 + $spare_um2}] $core] \
+    [dict get $placed cells] [dict get $placed macros] $core]
+  puts [format "floorplan: final utilization without fill %s (cells %.1f um2, macros %.1f um2, fill %.1f um2 left out), not judged" \
+    [percent [expr {$cell_area + $macro_area}] $core] $cell_area $macro_area [expr {[dict get $areas fill] / $unit / $unit}]]
+} else {
+  if {$partition && [dict get $areas fill] > 0} {
+    give_up $check "$level holds fill cells, so its utilization needs PLACED_UTILIZATION and SPARE_LIST"
+  }
   set utilization [expr {($cell_area + $macro_area) / $core}]
-  set figure [format "%.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), target %.0f%% +- %.0f" \
-    [expr {100.0 * $utilization}] [expr {$cell_area / $unit / $unit}] \
-    [expr {$macro_area / $unit / $unit}] [expr {$core / $unit / $unit}] \
-    [expr {100.0 * $utilization_target}] [expr {100.0 * $utilization_margin}]]
+  set figure [format "%s (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [percent [expr {$cell_area + $macro_area}] $core] $cell_area $macro_area $core]
+}
+
+# The top has no band, so its figures are printed only.
+if {!$partition && $final} {
+  puts "floorplan: utilization $figure, not judged at the top"
+}
+
+if {$partition} {
   if {abs($utilization - $utilization_target) > $utilization_margin + 1e-9} {
-    rule_fail utilization $figure
+    rule_fail utilization "$figure, $band"
   } else {
-    rule_pass utilization $figure
+    rule_pass utilization "$figure, $band"
   }
 
   foreach row [$block getRows] {

@@ -45,6 +45,13 @@ bank_chain_inverter  floorplan 0 floorplan: every rule passed
 bank_spare_flop      floorplan 0 floorplan: spare_0_flop0 exempt from chain_cover as a spare flop
 bank_spare_scan_en   floorplan 1 FAIL chain_cover: spare_0_flop0 is on no chain and is not an exempt spare, because SE is on scan_en
 bank_settings_line   floorplan 2 ERROR floorplan:
+final_good           floorplan 0 PASS utilization: placed 52.9% plus 12 spare cells of 1.3 um2 gives 53.2%
+final_spare_band     floorplan 1 FAIL utilization: placed 55.9% plus 12 spare cells of 1.3 um2 gives 56.1%
+final_spare_names    floorplan 2 ERROR floorplan: no spare cell of
+final_placed_line    floorplan 2 ERROR floorplan:
+final_no_placed      floorplan 2 ERROR floorplan: tue_bank holds fill cells
+bank_good            utilization 0 utilization: placed 52.9%
+final_good           utilization 2 ERROR utilization: tue_bank holds fill cells
 top_channel          floorplan 1 FAIL channel:
 top_orientation      floorplan 1 FAIL macro_orientation:
 top_chain_domain     floorplan 1 FAIL chain_domain:
@@ -65,8 +72,15 @@ while read -r name check expected message; do
   case $name in top_*) lefs="$lefs $cases/partitions.lef" ;; esac
   log=$work/$name.$check.log
 
+  # A final database's case brings its placed area and spare list.
+  placed=
+  spares=
+  [ -f "$folder/placed_utilization.txt" ] && placed=$folder/placed_utilization.txt
+  [ -f "$folder/spares.txt" ] && spares=$folder/spares.txt
+
   DESIGN_DEF=$folder/design.def LEF_FILES=$lefs \
   FLOW_SETTINGS=$folder/settings.txt SCAN_CHAINS=$folder/chains.txt \
+  PLACED_UTILIZATION=$placed SPARE_LIST=$spares UTILIZATION_REPORT=$work/$name.placed_utilization.txt \
     "$OPENROAD_EXE" -exit -no_init "$root/scripts/checks/$check.tcl" > "$log" 2>&1
   status=$?
 
@@ -77,9 +91,9 @@ while read -r name check expected message; do
     others=$(grep '^FAIL ' "$log" | grep -vc -F "$message")
   fi
   if [ "$status" -eq "$expected" ] && grep -q -F "$message" "$log" && [ "$others" -eq 0 ]; then
-    printf 'pass  %-20s %-10s %s\n' "$name" "$check" "$(grep -m1 -F "$message" "$log")"
+    printf 'pass  %-20s %-11s %s\n' "$name" "$check" "$(grep -m1 -F "$message" "$log")"
   else
-    printf 'MISS  %-20s %-10s exit %s, expected %s with "%s", see %s\n' \
+    printf 'MISS  %-20s %-11s exit %s, expected %s with "%s", see %s\n' \
       "$name" "$check" "$status" "$expected" "$message" "$log"
     misses=$((misses + 1))
   fi

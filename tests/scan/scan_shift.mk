@@ -30,10 +30,13 @@ scan_dir  := $(level_dir)/scan/$(basename $(notdir $(SCAN_ODB)))
 netlist   := $(scan_dir)/$(DESIGN).v
 chains    := $(scan_dir)/chains.txt
 
-# The top instantiates its grade's partitions, whose placed netlists are
-# written by their own runs first.
+# The top instantiates its grade's partitions, whose netlists are written by
+# their own runs first, from PARTITION_ODB: the final databases for a grade
+# whose partitions hold spare cells.
+PARTITION_ODB ?= results/3_place.odb
+partition_scan := scan/$(basename $(notdir $(PARTITION_ODB)))
 macro_models := rtl/macro/fakeregfile_128x64.sv \
-  $(if $(filter tue_top,$(DESIGN)),$(foreach block,tue_bank tue_norm,$(abspath $(BUILD_DIR))/$(call grade_folder,$(block),$(GRADE))/scan/3_place/$(block).v))
+  $(if $(filter tue_top,$(DESIGN)),$(foreach block,tue_bank tue_norm,$(abspath $(BUILD_DIR))/$(call grade_folder,$(block),$(GRADE))/$(partition_scan)/$(block).v))
 
 # $(call bench,FOLDER,OPTIONS)
 bench = python3 tests/scan/scan_shift.py --level $(DESIGN) --netlist $(netlist) \

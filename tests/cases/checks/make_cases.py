@@ -117,6 +117,21 @@ def write_case(case, layout=None, settings=None, chains=None, spares=()):
                 out.write(f"# spare  {name}  {clock}\n")
 
 
+# Placed area of a bank case as utilization.tcl writes it, with the core and
+# register file of bank_layout
+def write_placed_area(case, cells_um2, extra=""):
+    with open(os.path.join(HERE, case, "placed_utilization.txt"), "w") as out:
+        out.write(banner("placed_utilization.txt", "placed area"))
+        out.write(f"level      tue_bank\ncore_um2   536.0256\ncells_um2  {cells_um2:.4f}\n"
+                  f"macros_um2 280.8960\n{extra}")
+
+
+def write_spare_list(case, names):
+    with open(os.path.join(HERE, case, "spares.txt"), "w") as out:
+        out.write(banner("spares.txt", "spare cells"))
+        out.write("".join(f"{name}\n" for name in names))
+
+
 # Wires chains of named flops between their scan ports
 def stitch(layout, chains):
     for bit, _, members in chains:
@@ -269,6 +284,41 @@ def bank_cases():
     layout.disconnect("spare_0_flop0", "SE")
     layout.connect("scan_en", "spare_0_flop0", "SE")
     write_case("bank_spare_scan_en", layout, BANK_SETTINGS, ("tue_bank", chains))
+
+    # Final databases: the spare cluster of bank_spare_flop and fill on
+    # rows 110 to 119. Their utilization is the placed area of bank_good
+    # (52.9%) plus the 12 spare cells (1.254 um2), unless a case changes it.
+    def final():
+        layout = good()
+        spare_cluster(layout, 0, um(11.448), um(1.08) + 100 * ROW_HEIGHT, "clk")
+        for index in range(40):
+            layout.component(f"FILLER_{index}", "FILLER_ASAP7_75t_R",
+                             um(11.448) + (index % 4) * 2 * SITE_WIDTH, um(1.08) + (110 + index // 4) * ROW_HEIGHT)
+        return layout
+
+    spare_flop = [("spare_0_flop0", "clk")]
+    cluster = [f"spare_0_{kind}" for kind, *_ in SPARE_CELLS]
+    write_case("final_good", final(), BANK_SETTINGS, ("tue_bank", chains), spare_flop)
+    write_placed_area("final_good", 2.916)
+    write_spare_list("final_good", cluster)
+
+    # A placed area of 55.9%, which the spares take past 56%
+    write_case("final_spare_band", final(), BANK_SETTINGS, ("tue_bank", chains), spare_flop)
+    write_placed_area("final_spare_band", 18.742)
+    write_spare_list("final_spare_band", cluster)
+
+    # A spare list of another cluster, none of whose cells is in the layout
+    write_case("final_spare_names", final(), BANK_SETTINGS, ("tue_bank", chains), spare_flop)
+    write_placed_area("final_spare_names", 2.916)
+    write_spare_list("final_spare_names", [f"spare_7_{kind}" for kind, *_ in SPARE_CELLS])
+
+    # A placed area with a line that is not a figure
+    write_case("final_placed_line", final(), BANK_SETTINGS, ("tue_bank", chains), spare_flop)
+    write_placed_area("final_placed_line", 2.916, extra="cells_um2  about 3\n")
+    write_spare_list("final_placed_line", cluster)
+
+    # A final database given without its placed area or spare list
+    write_case("final_no_placed", final(), BANK_SETTINGS, ("tue_bank", chains), spare_flop)
 
     uneven = copy.deepcopy(chains)
     uneven[0][2].append(uneven[1][2].pop())
