@@ -619,6 +619,16 @@ eco-paths: finish-$(ECO1)
 	grep -E '^eco paths|ERROR' $(ECO_DIR)/paths.log || tail -n 20 $(ECO_DIR)/paths.log; exit $$status
 
 # ============================================================================
+# ECO 2 paths
+# ============================================================================
+# ECO 2's changed register ends before detailed routing: the changed nets on
+# their global routes, every other net extracted from its wires
+.PHONY: eco2-paths
+eco2-paths: eco2-route
+	@$(call eco2_flow,eco2_paths) > $(ECO2_ECO_DIR)/eco2_paths.log 2>&1; status=$$?; \
+	grep -E '^eco2 paths|ERROR' $(ECO2_ECO_DIR)/eco2_paths.log || tail -n 20 $(ECO2_ECO_DIR)/eco2_paths.log; exit $$status
+
+# ============================================================================
 # Partition abstracts
 # ============================================================================
 # The top reads each partition as a block: its LEF and one Liberty view a
@@ -926,7 +936,7 @@ signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2)) frozen-views
   views-order views-order-grade views-order-selftest flat-timing clock-tree clock-tree-selftest \
   gds-partitions gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest \
   eco2-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest \
-  eco2-source-selftest spare-map
+  eco2-source-selftest spare-map eco2-paths
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  $(foreach level,$(SIGNOFF_NAMES),CHECK_ODB_$(level)=$(call scan_odb,$(level))) \
 	  selftest $(addprefix check-floorplan-,$(SIGNOFF_NAMES)) $(addprefix check-placed-,$(SIGNOFF_NAMES)) \
