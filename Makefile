@@ -936,7 +936,7 @@ signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2)) frozen-views
   views-order views-order-grade views-order-selftest flat-timing clock-tree clock-tree-selftest \
   gds-partitions gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest \
   eco2-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest \
-  eco2-source-selftest spare-map eco2-paths
+  eco2-source-selftest spare-map eco2-paths crosstalk-selftest crosstalk
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  $(foreach level,$(SIGNOFF_NAMES),CHECK_ODB_$(level)=$(call scan_odb,$(level))) \
 	  selftest $(addprefix check-floorplan-,$(SIGNOFF_NAMES)) $(addprefix check-placed-,$(SIGNOFF_NAMES)) \
@@ -1008,6 +1008,79 @@ flat-timing-$(1)-$(2): flat-libs
 endef
 
 $(foreach top,$(TOPS),$(foreach corner,slow fast,$(eval $(call flat_rules,$(top),$(corner)))))
+
+# ============================================================================
+# Crosstalk bound
+# ============================================================================
+# A static bound, reported and not judged: every coupling capacitance counts
+# twice on late paths and not at all on early ones, read from sign-off's own
+# parasitics of each shipped level, and flat across each shipped top. The
+# same sessions at factor 1 give the reference. Sign-off's runs and the flat
+# timing come first. See scripts/crosstalk/bound.py.
+CROSSTALK_DIR    = $(abspath $(BUILD_DIR))/crosstalk
+CROSSTALK_JOBS  ?= 8
+CROSSTALK_FLAT_JOBS ?= 4
+CROSSTALK_TOPS  := $(ECO1) $(ECO2)
+CROSSTALK_LEVELS := tue_bank tue_norm $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(CROSSTALK_TOPS)
+crosstalk_parasitics = $(abspath $(BUILD_DIR))/signoff/$(1)/parasitics
+crosstalk_buses = --bus bin_bus=u_bank*/fwd_in* --bus bin_bus=u_bank*/fwd_out* \
+  --bus tap_return=u_bank*/ret_out* --bus tap_return=u_bank*/pass_in* --bus tap_return=u_bank*/pass_out*
+
+# $(call crosstalk_level,FOLDER): a partition, or a top with its grade's views
+crosstalk_level = $(PYTHON) scripts/crosstalk/bound.py --name $(1) --module $(module_$(1)) \
+  --netlist $(call level_dir,$(1))/results/6_final.v --spef =$(call crosstalk_parasitics,$(1)) \
+  --libs slow=$(FLAT_DIR)/slow.libs --libs fast=$(FLAT_DIR)/fast.libs \
+  $(if $(filter tue_top,$(module_$(1))),\
+    $(foreach block,$(PARTITIONS),$(foreach corner,slow fast,\
+      --view $(corner)=$(call level_dir,$(call grade_folder,$(block),$(grade_$(1))))/abstract/$(block)_$(corner).lib)) \
+    $(crosstalk_buses),--partition-level) \
+  --sdc $(CURDIR)/constraints/$(module_$(1)).sdc --period $(clk_period_$(grade_$(1))) \
+  --signoff $(abspath $(BUILD_DIR))/signoff/$(1)/report.json \
+  --out $(CROSSTALK_DIR)/$(1) --jobs $(CROSSTALK_JOBS)
+
+# $(call crosstalk_flat,TOP_FOLDER): the top with its partitions' netlists,
+# each partition's parasitics read at every copy
+crosstalk_flat = $(PYTHON) scripts/crosstalk/bound.py --name flat-$(1) --module tue_top \
+  --netlist $(call flat_partition,tue_bank,$(1)).v --netlist $(call flat_partition,tue_norm,$(1)).v \
+  --netlist $(call level_dir,$(1))/results/6_final.v --spef =$(call crosstalk_parasitics,$(1)) \
+  $(foreach bank,0 1 2 3,--spef u_bank$(bank)=$(call crosstalk_parasitics,$(call grade_folder,tue_bank,$(grade_$(1))))) \
+  --spef u_norm=$(call crosstalk_parasitics,$(call grade_folder,tue_norm,$(grade_$(1)))) \
+  --partitions u_bank0 u_bank1 u_bank2 u_bank3 u_norm --bus-nets $(CROSSTALK_DIR)/$(1)/bus_nets.tsv \
+  --libs slow=$(FLAT_DIR)/slow.libs --libs fast=$(FLAT_DIR)/fast.libs \
+  --sdc $(CURDIR)/constraints/tue_top.sdc --period $(clk_period_$(grade_$(1))) \
+  --flat-log slow=$(FLAT_DIR)/$(1)/slow.log --flat-log fast=$(FLAT_DIR)/$(1)/fast.log \
+  --out $(CROSSTALK_DIR)/flat-$(1) --jobs $(CROSSTALK_FLAT_JOBS)
+
+.PHONY: crosstalk crosstalk-selftest $(addprefix crosstalk-,$(CROSSTALK_LEVELS)) $(addprefix crosstalk-flat-,$(CROSSTALK_TOPS))
+
+$(foreach level,$(CROSSTALK_LEVELS),$(eval crosstalk-$(level): flat-libs ; @$$(call crosstalk_level,$(level)) > $(CROSSTALK_DIR)/$(level).log 2>&1; status=$$$$?; cat $(CROSSTALK_DIR)/$(level).log; exit $$$$status))
+$(foreach top,$(CROSSTALK_TOPS),$(eval crosstalk-flat-$(top): crosstalk-$(top) flat-timing-$(top)-slow flat-timing-$(top)-fast ; @$$(call crosstalk_flat,$(top)) > $(CROSSTALK_DIR)/flat-$(top).log 2>&1; status=$$$$?; cat $(CROSSTALK_DIR)/flat-$(top).log; exit $$$$status))
+
+$(addprefix crosstalk-,$(CROSSTALK_LEVELS)) $(addprefix crosstalk-flat-,$(CROSSTALK_TOPS)): | $(CROSSTALK_DIR)
+$(CROSSTALK_DIR):
+	@mkdir -p $@
+
+crosstalk: $(addprefix crosstalk-,$(CROSSTALK_LEVELS)) $(addprefix crosstalk-flat-,$(CROSSTALK_TOPS))
+	@cat $(foreach level,$(CROSSTALK_LEVELS) $(addprefix flat-,$(CROSSTALK_TOPS)),$(CROSSTALK_DIR)/$(level)/report.txt) \
+	  > $(CROSSTALK_DIR)/report.txt
+	@echo "crosstalk: bound of $(words $(CROSSTALK_LEVELS) $(CROSSTALK_TOPS)) levels in $(CROSSTALK_DIR)/report.txt"
+
+# The bound must refuse the bank's parasitics with every coupling capacitance
+# taken out.
+crosstalk-selftest: | $(CROSSTALK_DIR)
+	@mkdir -p $(CROSSTALK_DIR)/selftest/parasitics
+	@for corner in SS FF; do \
+	  awk '/^\*CAP/ {cap = 1; print; next} /^\*(RES|END)/ {cap = 0} !(cap && NF == 4)' \
+	    $(call crosstalk_parasitics,tue_bank)/$$corner.spef > $(CROSSTALK_DIR)/selftest/parasitics/$$corner.spef; \
+	done
+	@if $(PYTHON) scripts/crosstalk/bound.py --name selftest --module tue_bank \
+	     --netlist $(call level_dir,tue_bank)/results/6_final.v --spef =$(CROSSTALK_DIR)/selftest/parasitics \
+	     --libs slow=$(FLAT_DIR)/slow.libs --libs fast=$(FLAT_DIR)/fast.libs --partition-level \
+	     --sdc $(CURDIR)/constraints/tue_bank.sdc --period $(clk_period_1062) \
+	     --out $(CROSSTALK_DIR)/selftest/out --jobs 1 > $(CROSSTALK_DIR)/selftest/selftest.log 2>&1; then \
+	  echo "ERROR crosstalk-selftest: parasitics without coupling were taken"; exit 1; \
+	fi; grep -m1 '^FAIL' $(CROSSTALK_DIR)/selftest/selftest.log; \
+	echo "crosstalk-selftest: parasitics without coupling were refused"
 
 # ============================================================================
 # Hand-off views
