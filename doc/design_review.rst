@@ -10,8 +10,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added cases S1 to S4,
 the plan of release 1.1 added cases E1 to E4 (section 4), the plan of
 release 1.1.1 added cases E5 to E10 (section 5), the plan of release 1.2
-added cases E11 to E15 (section 6), and the plan of release 1.3 added cases
-E16 to E20 (section 7).
+added cases E11 to E15 (section 6), the plan of release 1.3 added cases
+E16 to E20 (section 7), and the two plans of release 1.4 added cases E21 to
+E29 (section 8).
 Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow check that covers it. Run names
 are the plusargs of the top-level testbench (``+test=NAME``).
@@ -259,3 +260,56 @@ E20   Spare names and ``dont_touch`` block the    minor     Names carry an index
       to move a pin of a ``dont_touch`` cell.               ``dont_touch`` on each spare it takes.
 ====  ==========================================  ========  ===========================================  ======================
 
+8 Release 1.4
+=============
+
+Release 1.4 reports a static crosstalk bound of both grades' shipped levels
+and runs the checks that release 1.3 left to be run by hand. It changes no
+layout. A first plan, a low-power derivative of the 1,125 MHz grade, was
+read against the RTL, the flow, the clock-tree check and the sign-off
+command's manual, and was withdrawn on E21 and E22. E23 and E24 hold for the
+grade as released. The plan of the bound was read against the Makefile, the
+flat-timing and clock-tree scripts, the floorplan check, the run records and
+the sign-off command's manual, with a three-register example timed in the
+static timing tool. The table below lists the cases found. Runs P37 and
+S87 to S102 are recorded in ``runs/s87_release_1_4.rst``.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+E21   Clock gating has almost nothing to gate:    serious   The derivative was withdrawn.                none needed
+      every datapath register loads on every
+      cycle, and the banks are busy in 128 of
+      132.94 cycles.
+E22   The register files draw far more than the   serious   The derivative was withdrawn. The            integration notes,
+      derivative assumed: about 5.85 mW of                  integration notes say how each register      section 5 (S87)
+      Liberty clock power and 3 mW from the                 file's power is counted.
+      limits each, 35 of a bank's 46.2 mW.
+E23   The insertion-delay check compares first    serious   The clock-tree check also holds the mean     ``clock-tree`` and
+      and last sinks at SS only, while the top's            clock arrival at each grade partition's      ``clock-tree-selftest``
+      budgets count from the mean arrival at the            port registers, late and early, within 10    of P37
+      port registers, so a tree that moves that             ps of the released partition's at SS and
+      mean by 9 ps at FF passes.                            at FF.
+E24   Nothing holds release 1.3's grade as        serious   ``flow/eco/release_1_3.sha256`` lists P36's  ``frozen-grade`` of
+      built, so a drift of the spare stage or               38 views of the grade, checked by ``make     P37
+      fill would pass while ECO 2 no longer                 signoff`` before any shared stage changes.
+      matches the shipped base.
+E25   A reference held within 2 ps of sign-off    serious   The bound reads sign-off's own parasitics,   reference lines of the
+      fails, because the flow's extraction reads            and the reference's difference from          bound report of P37
+      about 5 ps apart on the partitions, and               sign-off or from flat timing is reported,
+      flat timing has no sign-off slack.                    not judged.
+E26   The coupling factor silently acts as 1      serious   Every read keeps coupling, and the factor    factor test in the
+      unless the reader keeps coupling, so a                test shows equal steps from 0 to 1 and 1 to  bound report of P37,
+      test at 0, 1 and 2 passes on 1, 5 and 5.              2 on a coupled net of every file read.       ``crosstalk-selftest``
+E27   Common-path credit returns the clock        serious   The setup bound holds the credit at its      split table of the
+      trunk's crosstalk on setup, although the              factor-1 value, hold keeps it, and the       bound's run record
+      two edges are a cycle apart.                          split has a fourth term for the credit.      (P37)
+E28   Port paths count the block's own tree       serious   Port paths count from the reference          reference-register
+      twice: the reference register moves                   register's factor-1 arrival, and its         lines of the bound
+      early under the bound.                                change is reported apart from the classes.   report of P37
+E29   A utilization band on final databases       serious   The band stays on the placed database, and   floorplan check on
+      fails the released grade, because the                 on a final database the spare area,          the grade's final
+      tree and repairs add area after                       measured by instance name, is added to the   databases in P37, and
+      placement.                                            placed figure; the fill-free figure is       its self-test
+                                                            printed unjudged.
+====  ==========================================  ========  ===========================================  ======================

@@ -309,7 +309,9 @@ and skew are taken over every sink of the clock, the register files and, at
 the top, the partitions' registers included (``make clock-tree``). The mean
 arrival at the port registers is the reference of the port budgets and is
 taken from the sign-off run. The spread is the largest distance of a port
-register's clock from that mean. The figures change with every new layout,
+register's clock from that mean. For the 1,125 MHz grade the clock-tree
+check also holds each partition's mean at its port registers to the
+released partition's (section 8.2). The figures change with every new layout,
 and these notes hold them in this table only.
 
 =========  =====  ================  ==========  ==================  ==========  ======  ===================
@@ -530,6 +532,14 @@ The block draws 217.2 mW on the workload at TT (S24), of which each bank
 takes 46.2 mW and the normalizer 20.6 mW (S13, S14). This figure is an estimate as
 well.
 
+Each register file is counted twice over. Its typical Liberty view gives
+1.345 pJ for every rising and every falling edge on each of its two clock
+pins, so the power analysis takes about 5.87 mW for each instance at 941 ps
+(5.72 mW of it internal power, S87), and the specification's limits add 3 mW
+to each instance on top of that. Four register files therefore take about
+35.5 of a bank's 46.2 mW, and its standard cells about 11 mW. The power and
+IR figures are upper estimates for the register files.
+
 6 Scan and test
 ===============
 
@@ -669,7 +679,8 @@ The following was not run, was not applicable or rests on an estimate:
   rely on the router's default repair after global routing. At the top the
   crosstalk repair is turned off since P11, because in the P09 trial it put
   7,156 buffers on the nets into and over the partitions and global routing
-  then failed. Coupling delay and noise on the top's nets are unchecked.
+  then failed. From release 1.4 a static bound of the coupling delay is
+  reported (section 10). Noise is not analysed.
 - **Antenna.** Not applicable, because the kit has no antenna rules (S13 to
   S35).
 - **Rebuilt views.** Not applicable, because no committed view is compared
@@ -725,9 +736,9 @@ clusters added after routing (section 9). The grade's base top
 clock tree and wiring are otherwise release 1.1's. The grade's shipped top
 is ``tue_top_1125_eco2``, made from that top in the metal layers alone
 (section 9.2). The table below gives the figures that differ from sections
-2 and 4. Insertion delays, IR drop and slacks are those of the whole run
-P36; the mean arrival at the port registers was measured in P32 and not
-again, and the budgets are the specification's.
+2 and 4. Insertion delays, mean arrivals at the port registers, IR drop
+and slacks are those of the whole run P37 (the mean arrivals as sign-off
+reads them, S91 to S94), and the budgets are the specification's.
 
 ===================================  =======================  =======================
 Figure                               Released grade           1,125 MHz grade
@@ -735,20 +746,30 @@ Figure                               Released grade           1,125 MHz grade
 ``tue_bank`` insertion, SS           163.5 to 214.5 ps        172.8 to 216.4 ps
 ``tue_norm`` insertion, SS           156.4 to 200.8 ps        149.5 to 195.1 ps
 ``tue_top`` ``clk`` insertion, SS    266.7 to 352.1 ps        266.7 to 353.7 ps
-``tue_top`` mean at port registers   303.8 / 212.0 / 161.3    303.8 / 212.0 / 161.3
+``tue_bank`` mean at port            183.6 / 127.0 / 95.6     192.0 / 132.8 / 99.9
+registers, SS / TT / FF
+``tue_norm`` mean at port            173.3 / 122.3 / 93.9     167.1 / 116.9 / 89.5
+registers, SS / TT / FF
+``tue_top`` mean at port registers   303.8 / 212.0 / 161.3    303.9 / 212.1 / 161.3
 ``clk``, SS / TT / FF
 bank ``fwd_in`` / ``ret_out``        550 / 540 ps             520 / 520 ps
 normalizer ``in_*`` / ``out_*``      580 / 560 ps             560 / 530 ps
 partition ``rst``                    470 ps                   440 ps
 static IR drop at the top            1.45%                    1.51% (estimate)
-top setup / hold slack (S74, S78)    +133.3 / +10.45 ps       +57.0 / +11.7 ps
+top setup / hold slack (S90, S94)    +133.3 / +10.45 ps       +57.0 / +11.7 ps
 ===================================  =======================  =======================
 
 The partition budgets are those of the Openbill-TUE partition timing
 budgets, section 9, and hold inside the block only. The top's port budgets,
 and so every assumption on the neighbours in section 4.3, are the same in
 both grades. The chip's tree must meet the same mean arrival at the top's
-port registers in both grades.
+port registers in both grades. The top's tree was balanced on the released
+partitions, so the clock-tree check holds each grade partition's mean
+arrival at its port registers, late and early, within 10 ps of the released
+partition's at SS and at FF. Measured its own way (the late and early
+arrival with the derates, on the flow's extraction), the bank moves by
++8.0 / +6.9 ps at SS and +3.5 / +3.0 ps at FF, and the normalizer by
+-7.0 / -6.1 ps and -5.3 / -4.7 ps (P37).
 
 9 Spare cells and metal-only ECOs
 =================================
@@ -805,3 +826,165 @@ Its top ``tue_top_1125_eco2`` is the grade's shipped top. Its partitions and
 their views are those of ``tue_top_1125``, and its own hand-off views are
 written from its final database.
 
+10 Crosstalk
+============
+
+The chip's integrator will time the block with crosstalk. The installed
+timing tools have no analysis of timing windows, so the block reports a
+static bound instead (``make crosstalk``, run by ``make signoff`` after the
+sign-off runs, ``scripts/crosstalk/bound.py``). Every coupling capacitance
+counts twice on late paths, as if every aggressor switched against its
+victim, and not at all on early paths, as if every aggressor switched with
+it. The bound is pessimistic by construction and is reported, not judged
+against a limit. Its use is in where it loses time.
+
+10.1 Method
+-----------
+
+- **Levels.** The shipped levels of both grades (``tue_bank``,
+  ``tue_norm``, ``tue_top_eco1``; ``tue_bank_1125``, ``tue_norm_1125``,
+  ``tue_top_1125_eco2``) and each shipped top flat with its partitions. A
+  top alone reads its partitions' timing views.
+- **Parasitics.** Sign-off's own extraction of each final layout, which
+  holds coupling capacitances (407,966 in the bank's, 329,950 in the
+  released top's). The flat run reads each partition's at every copy.
+  Coupling between the top's wires and a partition's wires is in neither
+  level's extraction, so the flat bound leaves it out.
+- **Sides.** Late paths (setup data and launch clock, hold capture clock)
+  take coupling times 2, early paths (setup capture clock, hold data and
+  launch clock) times 0 with grounded capacitance unchanged. Setup is at
+  SS and hold at FF, in ``func`` and ``shift``, with the uncertainty and
+  derates of sign-off.
+- **Common path.** For setup, launch and capture are edges one cycle apart,
+  so the bound holds the common-path credit at its value at factor 1. Hold
+  keeps the full credit.
+- **Port paths.** Port budgets count from a reference register at the mean
+  arrival, which stands for the neighbour's register. Port paths count from
+  that register's arrival at factor 1, and its change under the bound is
+  reported apart.
+- **Reference.** The same sessions with coupling times 1. Their worst slack
+  is compared with sign-off's, or with flat timing's, which reads the
+  flow's extraction.
+
+Paths through the register files rest on their typical-only view, and such
+figures are estimates. No worst setup endpoint and at most 10 of the worst
+100 hold endpoints of any level touch a register file.
+
+10.2 Slack under the bound
+--------------------------
+
+The table below gives the worst slack at factor 1 and under the bound, with
+the total negative slack and the failing endpoints under the bound, in
+``func`` mode. No endpoint fails at factor 1. In ``shift`` mode setup stays
+positive everywhere (at least +351 ps at the tops), and hold equals
+``func`` mode's within 8 ps of total negative slack.
+
+========================  =====  ==========  ==========  ============  =========  ===========
+Level                     Check  Factor 1    Bound       Bound TNS     Failing    Reference
+                                 WNS (ps)    WNS (ps)    (ps)          endpoints  minus
+                                                                                  sign-off
+                                                                                  (ps)
+========================  =====  ==========  ==========  ============  =========  ===========
+``tue_bank``              setup  +27.47      -27.14      -759.8        69         +0.00
+``tue_bank``              hold   +14.81      -1.96       -2.4          3          +0.30
+``tue_norm``              setup  +23.84      -10.15      -54.0         14         +0.00
+``tue_norm``              hold   +10.09      -0.68       -1.0          2          -0.04
+``tue_top_eco1``          setup  +133.59     -52.83      -730.4        26         +0.24
+``tue_top_eco1``          hold   +10.45      -20.47      -1,561.7      230        +0.00
+flat, released grade      setup  +23.88      -133.42     -36,996.5     1,363      +5.10
+flat, released grade      hold   +10.45      -20.47      -1,531.1      218        +1.06
+``tue_bank_1125``         setup  +24.23      -40.04      -4,379.5      268        +0.00
+``tue_bank_1125``         hold   +13.60      -2.63       -6.3          5          -0.00
+``tue_norm_1125``         setup  +24.24      -1.96       -3.8          2          +0.00
+``tue_norm_1125``         hold   +11.71      +0.88       0.0           0          -0.25
+``tue_top_1125_eco2``     setup  +57.01      -163.40     -3,197.5      67         +0.00
+``tue_top_1125_eco2``     hold   +11.69      -20.47      -1,490.0      208        -0.00
+flat, 1,125 MHz grade     setup  +24.23      -163.40     -76,357.1     1,851      +5.07
+flat, 1,125 MHz grade     hold   +11.69      -20.47      -1,534.9      237        -0.22
+========================  =====  ==========  ==========  ============  =========  ===========
+
+The flat references are compared with flat timing (``make flat-timing``),
+which reads the flow's extraction, so they differ by about 5 ps at SS. The
+top's worst setup path under the bound in the 1,125 MHz grade is ECO 2's
+read path from ``u_regs.request_seen_q`` through the x1 spare gates to
+``u_regs.response_rdata_q[9]``.
+
+10.3 Where the loss lies
+------------------------
+
+For the worst 100 endpoints of each level in ``func`` mode, the table below
+splits the loss (factor-1 slack minus bound slack) into the data path, the
+launch clock, the capture clock and the change of common-path credit, and
+gives the share of the loss on clock branches, on partition nets and on the
+top's other nets. The check's own setup or hold time counts with the data
+path. The top's bin bus and tap return carry none of it: no path through
+them is among the worst 100 of any level.
+
+========================  =====  =======  =======  =======  =======  ======  ======  =========  ======
+Level                     Check  Loss     Data     Launch   Capture  Credit  Clock   Partition  Top's
+                                 (ps)     (ps)     (ps)     (ps)     (ps)    share   share      other
+                                                                                                share
+========================  =====  =======  =======  =======  =======  ======  ======  =========  ======
+``tue_bank``              setup  5,809    3,394    1,257    1,158    0       42%     58%        0%
+``tue_bank``              hold   1,440    814      177      561      -111    44%     56%        0%
+``tue_norm``              setup  3,236    1,683    779      774      0       48%     52%        0%
+``tue_norm``              hold   852      474      93       371      -86     44%     56%        0%
+``tue_top_eco1``          setup  19,126   13,591   3,014    2,520    0       29%     0%         71%
+``tue_top_eco1``          hold   4,303    1,525    977      1,903    -102    65%     0%         35%
+flat, released grade      setup  11,123   3,609    3,786    3,728    0       68%     31%        2%
+flat, released grade      hold   4,303    1,525    977      1,903    -102    65%     0%         35%
+``tue_bank_1125``         setup  6,593    3,005    1,801    1,787    0       54%     46%        0%
+``tue_bank_1125``         hold   1,622    699      333      857      -267    57%     43%        0%
+``tue_norm_1125``         setup  3,229    1,502    860      868      0       54%     46%        0%
+``tue_norm_1125``         hold   923      505      149      394      -125    45%     55%        0%
+``tue_top_1125_eco2``     setup  18,928   13,424   3,047    2,456    0       29%     0%         71%
+``tue_top_1125_eco2``     hold   4,289    1,537    952      1,899    -99     64%     0%         36%
+flat, 1,125 MHz grade     setup  13,832   5,506    4,260    4,066    0       60%     18%        22%
+flat, 1,125 MHz grade     hold   4,318    1,550    932      1,933    -97     64%     0%         36%
+========================  =====  =======  =======  =======  =======  ======  ======  =========  ======
+
+The setup credit is held at factor 1, so its column is 0. The credit that
+the bound would have returned on the same paths is 1,544 ps in the bank,
+1,475 ps at the released top and 6,640 ps flat in the released grade. The
+reference register of the port budgets moves by up to +34.4 ps late and
+-33.6 ps early at the tops, and by up to +21.0 / -20.4 ps in the
+partitions. Port paths count from its factor-1 arrival, so this change is
+outside the table.
+
+10.4 Coupling share
+-------------------
+
+The table below gives coupling capacitance over total wire capacitance,
+from sign-off's extraction, for the clock nets of each level by tree level
+(0 is the net at the clock pin) and for the top's buses.
+
+=====================  ======================================================  ==========  ==========
+Level                  Clock nets, tree level 0 / 1 / 2 / ...                   Bin bus     Tap return
+=====================  ======================================================  ==========  ==========
+``tue_bank``           16 / 25 / 28 / 28 / 33%                                 n/a         n/a
+``tue_norm``           19 / 17 / 20 / 19%                                      n/a         n/a
+top (both grades)      20 / 41 / 31 / 38 / 40 / 33 / 23 / 22%                  49.6%       59.6%
+``tue_bank_1125``      28 / 37 / 31 / 26 / 29%                                 n/a         n/a
+``tue_norm_1125``      12 / 27 / 23 / 19%                                      n/a         n/a
+=====================  ======================================================  ==========  ==========
+
+The tops of both grades share their clock tree and buses (the grade's top is
+an ECO on the released top). The buses have the highest share of any net
+class, but their paths have slack enough that none reaches the worst 100.
+
+10.5 What the integrator should expect
+--------------------------------------
+
+A chip-level analysis with timing windows will find far less than this
+bound. Where it finds a miss, the bound points to the clock branches first.
+They carry 44 to 65% of the hold loss in every level, and 42 to 68% of the
+setup loss in every level except the tops alone (29%), whose register block
+loses most on its data paths. Only a few nets near each tree's root carry
+the tree builder's double-spacing rule (the bank's final DEF gives it to 9
+of its 82 clock nets), and the leaf nets have none. The smallest layout
+change for that class is a double-spacing rule on every clock net of the
+tree. The data-path loss inside the
+partitions and on the top's register block comes from short, weakly driven
+nets, where driver sizing is the smallest change. The top's buses would
+take spacing or shielding only if a chip-level run showed them failing.
+Release 1.4 makes none of these changes.
