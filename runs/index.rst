@@ -134,7 +134,10 @@ released grade rebuilt the released views, equal to release 1.0's list.
 P36 is the whole ``make signoff`` run of release 1.3 at commit cc082dd,
 from an empty build folder. Its flow figures are not in the table either:
 the spare stage and ECO 2's stages report no flow timing, and the figures
-of its sign-off runs S71 to S78 are in its record.
+of its sign-off runs S71 to S78 are in its record. P37 is the whole ``make
+signoff`` run of release 1.4 at commit 49f4530, from an empty build folder.
+It changes no layout: its views of both grades equal P36's, held by the
+three SHA-256 lists, so it has no rows of its own either.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -228,5 +231,21 @@ S83    ``tue_bank``  P36     PASS with the release bars, ``tue_bank_1125``      
 S84    ``tue_norm``  P36     PASS with the release bars, ``tue_norm_1125``                    s54_release_1_3.rst
 S85    ``tue_top``   P36     PASS with the release bars, ``tue_top_1125``                     s54_release_1_3.rst
 S86    ``tue_top``   P36     PASS with the release bars, ``tue_top_1125_eco2``                s54_release_1_3.rst
+S87    ``tue_bank``  P37     PASS, record rows unchanged                                      s87_release_1_4.rst
+S88    ``tue_norm``  P37     PASS, record rows unchanged                                      s87_release_1_4.rst
+S89    ``tue_top``   P37     PASS, the frozen top, rows unchanged                             s87_release_1_4.rst
+S90    ``tue_top``   P37     PASS, ECO 1, ``frozen`` and goals, rows unchanged                s87_release_1_4.rst
+S91    ``tue_bank``  P37     PASS, ``tue_bank_1125``, rows unchanged                          s87_release_1_4.rst
+S92    ``tue_norm``  P37     PASS, ``tue_norm_1125``, rows unchanged                          s87_release_1_4.rst
+S93    ``tue_top``   P37     PASS, ``tue_top_1125``, goals, rows unchanged                    s87_release_1_4.rst
+S94    ``tue_top``   P37     PASS, ECO 2 (``tue_top_1125_eco2``), ``frozen`` and goals        s87_release_1_4.rst
+S95    ``tue_bank``  P37     PASS with the release bars                                       s87_release_1_4.rst
+S96    ``tue_norm``  P37     PASS with the release bars                                       s87_release_1_4.rst
+S97    ``tue_top``   P37     PASS with the release bars, the frozen top                       s87_release_1_4.rst
+S98    ``tue_top``   P37     PASS with the release bars, ECO 1 (``tue_top_eco1``)             s87_release_1_4.rst
+S99    ``tue_bank``  P37     PASS with the release bars, ``tue_bank_1125``                    s87_release_1_4.rst
+S100   ``tue_norm``  P37     PASS with the release bars, ``tue_norm_1125``                    s87_release_1_4.rst
+S101   ``tue_top``   P37     PASS with the release bars, ``tue_top_1125``                     s87_release_1_4.rst
+S102   ``tue_top``   P37     PASS with the release bars, ``tue_top_1125_eco2``                s87_release_1_4.rst
 =====  ============  ======  ===============================================================  ========================
 
