@@ -45,6 +45,10 @@ versions:
 
 level_dir = $(abspath $(BUILD_DIR))/$(1)
 
+# Paths inside the checkout are hashed relative to it, so that a checkout
+# moved elsewhere keeps its stamps.
+local_paths = sed -e 's|$(abspath $(BUILD_DIR))/|build/|g' -e 's|$(CURDIR)/||g'
+
 source_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
 # $(call stage,LEVEL,STAGE,PREVIOUS_STAGE,INPUT_FILES,SETTINGS,OUTPUTS,COMMAND)
@@ -55,9 +59,11 @@ define stage
 	if [ -n "$(3)" ] && [ ! -f $$stamps/$(3).hash ]; then \
 	  echo "ERROR: $(1) $(2): stage $(3) has not passed"; exit 1; \
 	fi; \
-	hash=$$( { if [ -n "$(3)" ]; then cat $$stamps/$(3).hash; fi; \
-	           echo '$(strip $(5))'; \
-	           sha256sum $(sort $(4)); } | sha256sum | cut -c1-64 ); \
+	hash=$$( set -o pipefail; { if [ -n "$(3)" ]; then cat $$stamps/$(3).hash; fi; \
+	           echo '$(strip $(5))' | $(local_paths); \
+	           sha256sum $(sort $(4)) | $(local_paths) | LC_ALL=C sort -k 2; } \
+	         | sha256sum | cut -c1-64 ) \
+	  || { echo "ERROR: $(1) $(2): an input file can't be read"; exit 1; }; \
 	if [ -f $$stamps/$(2).hash ] && [ "$$(cat $$stamps/$(2).hash)" = "$$hash" ] \
 	   && ls $(6) > /dev/null 2>&1; then \
 	  echo "$(1) $(2): inputs unchanged"; \
