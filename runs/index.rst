@@ -137,7 +137,10 @@ the spare stage and ECO 2's stages report no flow timing, and the figures
 of its sign-off runs S71 to S78 are in its record. P37 is the whole ``make
 signoff`` run of release 1.4 at commit 49f4530, from an empty build folder.
 It changes no layout: its views of both grades equal P36's, held by the
-three SHA-256 lists, so it has no rows of its own either.
+three SHA-256 lists, so it has no rows of its own either. P38 is the whole
+``make signoff`` run at commit 52b9c7e, whose stage stamps name paths
+relative to the checkout. Its views equal P37's, held by the same lists,
+and it has no rows of its own either.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -247,5 +250,13 @@ S99    ``tue_bank``  P37     PASS with the release bars, ``tue_bank_1125``      
 S100   ``tue_norm``  P37     PASS with the release bars, ``tue_norm_1125``                    s87_release_1_4.rst
 S101   ``tue_top``   P37     PASS with the release bars, ``tue_top_1125``                     s87_release_1_4.rst
 S102   ``tue_top``   P37     PASS with the release bars, ``tue_top_1125_eco2``                s87_release_1_4.rst
+S103   ``tue_bank``  P38     PASS, record rows unchanged                                      s103_relative_stamps.rst
+S104   ``tue_norm``  P38     PASS, record rows unchanged                                      s103_relative_stamps.rst
+S105   ``tue_top``   P38     PASS, the frozen top, rows unchanged                             s103_relative_stamps.rst
+S106   ``tue_top``   P38     PASS, ECO 1, ``frozen`` and goals, rows unchanged                s103_relative_stamps.rst
+S107   ``tue_bank``  P38     PASS, ``tue_bank_1125``, rows unchanged                          s103_relative_stamps.rst
+S108   ``tue_norm``  P38     PASS, ``tue_norm_1125``, rows unchanged                          s103_relative_stamps.rst
+S109   ``tue_top``   P38     PASS, ``tue_top_1125``, goals, rows unchanged                    s103_relative_stamps.rst
+S110   ``tue_top``   P38     PASS, ECO 2 (``tue_top_1125_eco2``), ``frozen`` and goals        s103_relative_stamps.rst
 =====  ============  ======  ===============================================================  ========================
 
