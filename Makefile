@@ -18,9 +18,16 @@ include tools/tools.mk
 include flow/grades.mk
 include flow/spares/spares.mk
 
-# Folders that the whole flow builds from rtl/: the released levels and the
-# partitions of the 1,125 MHz grade
-FLOW_FOLDERS := $(LEVELS) tue_bank_1125 tue_norm_1125
+# Folders that the whole flow builds from rtl/: the released levels, the
+# partitions of the 1,125 MHz grade and every level of its revision 2, whose
+# top is synthesized from ECO 2's patched copy
+R2_FOLDERS   := tue_bank_1125_r2 tue_norm_1125_r2 tue_top_1125_r2
+FLOW_FOLDERS := $(LEVELS) tue_bank_1125 tue_norm_1125 $(R2_FOLDERS)
+
+R2_TOP    := tue_top_1125_r2
+R2_SOURCE  = $(BUILD_DIR)/$(R2_TOP)/source
+design_file_$(R2_TOP)   = $(R2_SOURCE)/designs/$(R2_TOP).json
+source_target_$(R2_TOP) = r2-source
 
 # Every stage already takes THREADS threads.
 .NOTPARALLEL:
@@ -105,11 +112,12 @@ flow_vars := SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL 
 
 # Hook scripts named after another level (pins_norm.tcl) or, at the top,
 # after the partitions (pdn_partition.tcl) are left out of a folder's inputs,
-# and so are the scripts that run after the layout (views, ECO).
+# and so are the scripts that run after the layout (views, ECO, hold repair
+# under the crosstalk bound).
 level_scripts = $(filter-out \
   $(foreach other,$(filter-out $(module_$(1)),$(LEVELS)),flow/scripts/%_$(subst tue_,,$(other)).tcl) \
   $(if $(filter $(PARTITIONS),$(module_$(1))),,flow/scripts/%_partition.tcl) \
-  flow/scripts/write_views.tcl flow/scripts/eco_hold.tcl, \
+  flow/scripts/write_views.tcl flow/scripts/eco_hold.tcl flow/scripts/hold_bound.tcl, \
   $(wildcard flow/scripts/*.tcl))
 
 # Hooks that a level's settings name outside flow/scripts
@@ -129,23 +137,27 @@ partition_finishes  = $(foreach block,$(PARTITIONS),finish-$(call grade_folder,$
 layout_files = $(call config_files,$(1)) $(call level_scripts,$(1)) $(call level_sdc,$(1)) \
                $(if $(filter tue_top,$(module_$(1))),$(call abstract_files,$(grade_$(1))))
 
+# Design file of a folder's synthesis, and the target that makes it where it
+# is a patched copy
+design_file   = $(if $(design_file_$(1)),$(design_file_$(1)),$(DESIGNS_DIR)/$(module_$(1)).json)
+
 # ============================================================================
 # Levels
 # ============================================================================
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) clean-$(1)
 
-synth-$(1): $(if $(filter tue_top,$(module_$(1))),$(call partition_abstracts,$(grade_$(1))))
+synth-$(1): $(source_target_$(1)) $(if $(filter tue_top,$(module_$(1))),$(call partition_abstracts,$(grade_$(1))))
 	$$(call stage,$(1),synth,,\
-	  $(DESIGNS_DIR)/$(module_$(1)).json $$(call source_list,$(DESIGNS_DIR)/$(module_$(1)).json) \
+	  $$(call design_file,$(1)) $$(call source_list,$$(call design_file,$(1))) \
 	  tools/synth.tcl $$(call config_files,$(1)) $(call level_sdc,$(1)) \
 	  $(if $(filter tue_top,$(module_$(1))),$(call abstract_files,$(grade_$(1)))),\
 	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $$(SYNTH_SETTINGS) grade=$(grade_$(1)),\
 	  $(call level_dir,$(1))/synth/synth.v,\
 	  mkdir -p $(call level_dir,$(1))/synth && \
 	  $$(call flow,$(1)) $(addprefix print-,$(flow_vars)) > $(call level_dir,$(1))/synth/flow.vars && \
-	  CLK_PERIOD=$(clk_period_$(grade_$(1))) \
-	  $$(call synthesize,$(module_$(1)),$(DESIGNS_DIR)/$(module_$(1)).json,$(call level_dir,$(1))/synth,$(call level_dir,$(1))/synth/flow.vars))
+	  CLK_PERIOD=$(clk_period_$(grade_$(1))) BUDGET_SET=$(budget_set_$(grade_$(1))) \
+	  $$(call synthesize,$(module_$(1)),$$(call design_file,$(1)),$(call level_dir,$(1))/synth,$(call level_dir,$(1))/synth/flow.vars))
 
 floorplan-$(1): synth-$(1)
 	$$(call stage,$(1),floorplan,,\
@@ -169,7 +181,7 @@ $(foreach folder,$(FLOW_FOLDERS),$(eval $(call level_rules,$(folder))))
 
 # Synthesis of the normalizer at 888 ps gave 32.8% SLVT cells at the leak
 # price of 0.08, above the limit of 28%, and 20.8% at 0.12.
-synth-tue_norm_1125: SYNTH_LEAK_PRICE = 0.12
+synth-tue_norm_1125 synth-tue_norm_1125_r2: SYNTH_LEAK_PRICE = 0.12
 
 # ============================================================================
 # Clock tree, routing and finishing
@@ -199,8 +211,9 @@ route-$(1): grt-$(1)
 	$$(call stage,$(1),route,grt,\
 	  $$(call layout_files,$(1)),\
 	  $$(call pnr_settings,$(1)),\
-	  $(call level_dir,$(1))/results/5_2_route.odb,\
-	  $$(call flow,$(1)) do-5_2_route)
+	  $(call level_dir,$(1))/results/5_2_route$(if $(filter $(R2_FOLDERS),$(1)),_base).odb,\
+	  $$(call flow,$(1)) do-5_2_route \
+	  $(if $(filter $(R2_FOLDERS),$(1)),&& mv $(call level_dir,$(1))/results/5_2_route.odb $(call level_dir,$(1))/results/5_2_route_base.odb))
 
 endef
 
@@ -231,12 +244,13 @@ spare_flow = mkdir -p $(call level_dir,$(1))/spares && \
   ln -sf $(3) $(call level_dir,$(1))/spares/base.sdc && \
   SPARE_DIR=$(call level_dir,$(1))/spares SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH) \
   SPARE_CLOCK_TOLERANCE=$(SPARE_CLOCK_TOLERANCE) SPARE_ANCHORS="$(spare_anchors_$(1))" \
+  SPARE_UNGATED_LEAF=$(spare_ungated_$(grade_$(1))) SPARE_REGIONS="$(call spare_regions,$(1))" \
   $(call flow,$(1)) RUN_SCRIPT=$(CURDIR)/flow/spares/insert.tcl RUN_LOG_NAME_STEM=spares run
 
 define spare_partition_rules
 .PHONY: fill-$(1) spares-$(1) finish-$(1)
-fill-$(1): route-$(1)
-	$$(call stage,$(1),fill,route,\
+fill-$(1): $(if $(filter $(R2_FOLDERS),$(1)),hold,route)-$(1)
+	$$(call stage,$(1),fill,$(if $(filter $(R2_FOLDERS),$(1)),hold,route),\
 	  $$(call layout_files,$(1)),\
 	  $$(call pnr_settings,$(1)),\
 	  $(call level_dir,$(1))/results/5_route.odb,\
@@ -249,15 +263,57 @@ spares-$(1): fill-$(1)
 	  $(call level_dir,$(1))/results/6_1_fill.odb,\
 	  $$(call spare_flow,$(1),$(call level_dir,$(1))/results/5_route.odb,$(call level_dir,$(1))/results/5_route.sdc))
 
-finish-$(1): spares-$(1)
+finish-$(1): spares-$(1) $(if $(filter tue_top,$(module_$(1))),$(call partition_finishes,$(grade_$(1))))
 	$$(call stage,$(1),finish,spares,\
-	  $$(call layout_files,$(1)),\
+	  $$(call layout_files,$(1)) $(if $(filter tue_top,$(module_$(1))),$(call partition_gds,$(grade_$(1)))),\
 	  $$(call pnr_settings,$(1)),\
 	  $(addprefix $(call level_dir,$(1))/results/6_final,.odb .def .v .spef .gds),\
 	  $$(call flow,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 endef
 
 $(foreach folder,$(filter $(SPARE_FOLDERS),$(FLOW_FOLDERS)),$(eval $(call spare_partition_rules,$(folder))))
+
+# ============================================================================
+# Hold under the crosstalk bound
+# ============================================================================
+# Revision 2 repairs hold on the routed database as a stage of its own, timed
+# at FF on the layout tool's extraction with every coupling capacitance times
+# 0 on early paths and times 2 on late paths, as the crosstalk bound reads
+# sign-off's (flow/scripts/hold_bound.tcl). The router's database stays as
+# 5_2_route_base.odb, and the repaired one becomes 5_2_route.odb, from which
+# fill goes on. The extraction margin of each level covers the layout tool's
+# extraction against sign-off's: the largest difference at an endpoint near
+# the margin was 3.0 ps in the normalizer, 7.3 ps in the bank and 13.4 ps at
+# the top, 7.2 ps at the top's median (release 1.3's grade under the bound).
+# At the top a file of boundary margins adds each partition's port-register
+# change under the bound.
+hold_extraction_margin_tue_bank_1125_r2 := 8
+hold_extraction_margin_tue_norm_1125_r2 := 4
+hold_extraction_margin_tue_top_1125_r2  := 10
+hold_margins_tue_top_1125_r2            := flow/hold/tue_top_1125_r2.margins
+
+define hold_rules
+.PHONY: hold-$(1)
+hold-$(1): route-$(1)
+	$$(call stage,$(1),hold,route,\
+	  $$(call layout_files,$(1)) flow/scripts/hold_bound.tcl $(hold_margins_$(1)),\
+	  $$(call pnr_settings,$(1)) margin=$(hold_extraction_margin_$(1)) factors=0/2,\
+	  $(call level_dir,$(1))/results/5_2_route.odb,\
+	  mkdir -p $(call level_dir,$(1))/hold && \
+	  HOLD_IN_ODB=$(call level_dir,$(1))/results/5_2_route_base.odb \
+	  HOLD_IN_SDC=$(call level_dir,$(1))/results/5_1_grt.sdc \
+	  HOLD_OUT_ODB=$(call level_dir,$(1))/results/5_2_route.odb \
+	  HOLD_DIR=$(call level_dir,$(1))/hold HOLD_EXTRACTION_MARGIN=$(hold_extraction_margin_$(1)) \
+	  HOLD_EARLY_FACTOR=0 HOLD_LATE_FACTOR=2 \
+	  HOLD_PIN_MARGINS=$(if $(hold_margins_$(1)),$(CURDIR)/$(hold_margins_$(1))) \
+	  $$(call flow,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_bound.tcl RUN_LOG_NAME_STEM=hold run && \
+	  awk '/GRT-9010/ {line = $$$$0} /^hold bound: [0-9]+ cells added/ \
+	       {print "global route with the hold cells: " (line == "" ? "no gcell edge over capacity" : line); exit}' \
+	    $(call level_dir,$(1))/logs/flow/hold.log >> $(call level_dir,$(1))/hold/summary.txt && \
+	  grep -q '^global route with the hold cells: ' $(call level_dir,$(1))/hold/summary.txt)
+endef
+
+$(foreach folder,$(R2_FOLDERS),$(eval $(call hold_rules,$(folder))))
 
 .PHONY: cts route finish
 cts:    $(addprefix cts-,$(LEVELS))
@@ -534,6 +590,44 @@ eco2-source-selftest:
 	done
 
 # ============================================================================
+# Revision 2 sources
+# ============================================================================
+# Revision 2 of the grade synthesizes its top from ECO 2's patched copy, made
+# afresh into build/tue_top_1125_r2/source, and its partitions from rtl/. The
+# patches must touch no partition source, so the copy is refused when a
+# patch names a file of a partition's design file. The partitions' design
+# files carry the grade's clock, as release 1.3's do.
+# $(call partition_files_untouched,PATCH...)
+partition_files_untouched = \
+  touched=$$(sed -n 's|^diff --git a/\(rtl/[^ ]*\) .*|\1|p' $(1) | sort -u); \
+  [ -n "$$touched" ] || { echo "ERROR: no file named in $(1)"; exit 1; }; \
+  for block in $(PARTITIONS); do \
+    for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                     $(DESIGNS_DIR)/$$block.json); do \
+      if echo "$$touched" | grep -qx "$$file"; then \
+        echo "ERROR: a patch changes $$file, a source of $$block"; exit 1; \
+      fi; \
+    done; \
+  done; \
+  echo "patches change $$(echo $$touched | wc -w) files, none of a partition: $$(echo $$touched)"
+
+.PHONY: r2-source r2-source-selftest
+r2-source:
+	@$(call partition_files_untouched,$(filter %rtl.patch,$(ECO2_PATCHES)))
+	@scripts/eco/patched_copy.sh $(R2_SOURCE) $(ECO2_HASHES) $(R2_TOP) $(ECO2_PATCHES)
+	@$(PYTHON) scripts/eco/grade_design.py --design $(design_file_$(R2_TOP)) --out $(design_file_$(R2_TOP)) \
+	  --clock clk=$(clk_period_1125r2) --clock aclk=$$((2 * $(clk_period_1125r2)))
+	@$(foreach block,$(PARTITIONS),\
+	  $(PYTHON) scripts/eco/grade_design.py --design $(DESIGNS_DIR)/$(block).json \
+	    --out $(call grade_design,$(call grade_folder,$(block),1125r2)) --clock clk=$(clk_period_1125r2) &&) true
+
+# The file check must refuse a patch that changes a bank source.
+r2-source-selftest:
+	@if ( $(call partition_files_untouched,tests/cases/eco/bank_source.patch) ); then \
+	  echo "ERROR r2-source-selftest: a patch of a bank source was taken"; exit 1; \
+	fi; echo "r2-source-selftest: the patch of a bank source was refused"
+
+# ============================================================================
 # ECO 2 layout
 # ============================================================================
 # Release 1.3's shipped top of the grade is tue_top_1125's routed database
@@ -617,6 +711,12 @@ frozen-grade: finish-$(ECO2) $(addprefix abstract-,$(tue_bank_folder_1125) $(tue
 spare-map: finish-$(ECO2) $(addprefix finish-,$(tue_bank_folder_1125) $(tue_norm_folder_1125))
 	$(PYTHON) scripts/spare_map.py $(foreach folder,$(SPARE_FOLDERS),--level $(folder)=$(call level_dir,$(folder))/spares/clusters.txt) \
 	  --used $(GRADE_TOP)=$(ECO2_ECO_DIR)/spares_used.txt --out doc/spare_map.rst
+
+# The same table for revision 2, whose spares no ECO uses yet
+.PHONY: spare-map-r2
+spare-map-r2: $(addprefix finish-,$(R2_FOLDERS))
+	$(PYTHON) scripts/spare_map.py $(foreach folder,$(R2_FOLDERS),--level $(folder)=$(call level_dir,$(folder))/spares/clusters.txt) \
+	  --grade "revision 2 of the 1,125 MHz grade" --target spare-map-r2 --out doc/spare_map_r2.rst
 
 # Worst paths through the ECO's cells, on the flow's extraction
 .PHONY: eco-paths
@@ -714,14 +814,29 @@ design-grade: grade-source
 	    --out $(SIGNOFF_OUT)/design-$$name || exit 1; \
 	done
 
+# Revision 2's top runs every bench run of ECO 2 on its own copy, and each
+# of its configurations gets the design check.
+.PHONY: bench-$(R2_TOP) design-r2
+bench-$(R2_TOP): r2-source
+	$(SIGNOFF) run signoff/$(R2_TOP).toml --only design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/bench-$(R2_TOP)
+
+design-r2: r2-source
+	@for name in $(R2_FOLDERS); do \
+	  $(SIGNOFF) run signoff/$$name.toml --only lock,design -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/design-$$name || exit 1; \
+	done
+
 mutants: bench-$(ECO1)
 	$(SIGNOFF) run signoff/$(ECO1).toml --only mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/mutants
 
 # Four-state simulation of each design file
 SIM_DIR = $(abspath $(BUILD_DIR))/sim
-.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP) sim-four-state-$(ECO2)
-sim-four-state: sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP) sim-four-state-$(ECO2)
+.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP) sim-four-state-$(ECO2) \
+  sim-four-state-$(R2_TOP)
+sim-four-state: sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP) sim-four-state-$(ECO2) \
+  sim-four-state-$(R2_TOP)
 
 sim-four-state-tue_top:
 	$(call four_state,designs/tue_top.json,$(SIM_DIR)/tue_top)
@@ -734,6 +849,9 @@ sim-four-state-$(GRADE_TOP): grade-source
 
 sim-four-state-$(ECO2): eco2-source
 	$(call four_state,$(ECO2_DESIGN),$(SIM_DIR)/$(ECO2))
+
+sim-four-state-$(R2_TOP): r2-source
+	$(call four_state,$(design_file_$(R2_TOP)),$(SIM_DIR)/$(R2_TOP))
 
 # DEF of a placed level, for the checks that OpenROAD and sign-off run
 define def_rules
@@ -751,8 +869,8 @@ picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def
 	@mkdir -p $(call level_dir,$(1))/logs
 	DESIGN_DEF=$$(call picture_def,$(1)) \
 	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	PARTITION_LEFS="$(if $(filter tue_top,$(1)),$(filter %.lef,$(call abstract_files,$(grade_$(1)))))" \
-	PARTITION_DEFS="$(if $(filter tue_top,$(1)),$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(call grade_folder,$(block),$(grade_$(1))))))" \
+	PARTITION_LEFS="$(if $(filter tue_top,$(module_$(1))),$(filter %.lef,$(call abstract_files,$(grade_$(1)))))" \
+	PARTITION_DEFS="$(if $(filter tue_top,$(module_$(1))),$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(call grade_folder,$(block),$(grade_$(1))))))" \
 	$(if $(filter $(1),$(SPARE_FOLDERS)),MARK_CELLS=$(call level_dir,$(1))/spares/cells_added.txt MARK_LABEL="spare cells") \
 	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
 	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1 \
@@ -789,29 +907,53 @@ $(foreach folder,$(FLOW_FOLDERS),$(eval $(call def_rules,$(folder))))
 
 # Gcell usage of the top after global routing: a table from the layout
 # tool, then a summary by region and layer and a heat map
-CONGESTION_DIR = $(call level_dir,tue_top)/congestion
-
-.PHONY: congestion-tue_top
-congestion-tue_top:
-	@mkdir -p $(CONGESTION_DIR)
-	DESIGN_ODB=$(call level_dir,tue_top)/results/5_1_grt.odb CONGESTION_TABLE=$(CONGESTION_DIR)/gcells.csv \
-	THREADS=$(THREADS) $(call layout_script,scripts/congestion.tcl) > $(CONGESTION_DIR)/table.log 2>&1 \
-	  || { tail -n 5 $(CONGESTION_DIR)/table.log; exit 1; }
-	CONGESTION_TABLE=$(CONGESTION_DIR)/gcells.csv CONGESTION_SUMMARY=$(CONGESTION_DIR)/summary.txt \
-	CONGESTION_PNG=$(CONGESTION_DIR)/congestion_top.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+# $(call congestion_rules,FOLDER,PICTURE)
+define congestion_rules
+.PHONY: congestion-$(1)
+congestion-$(1):
+	@mkdir -p $(call level_dir,$(1))/congestion
+	DESIGN_ODB=$(call level_dir,$(1))/results/5_1_grt.odb CONGESTION_TABLE=$(call level_dir,$(1))/congestion/gcells.csv \
+	THREADS=$(THREADS) $$(call layout_script,scripts/congestion.tcl) > $(call level_dir,$(1))/congestion/table.log 2>&1 \
+	  || { tail -n 5 $(call level_dir,$(1))/congestion/table.log; exit 1; }
+	CONGESTION_TABLE=$(call level_dir,$(1))/congestion/gcells.csv \
+	CONGESTION_SUMMARY=$(call level_dir,$(1))/congestion/summary.txt \
+	CONGESTION_PNG=$(call level_dir,$(1))/congestion/$(notdir $(2)) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(PYTHON) scripts/congestion.py
-	cp $(CONGESTION_DIR)/congestion_top.png doc/congestion_top.png
+	cp $(call level_dir,$(1))/congestion/$(notdir $(2)) $(2)
+endef
+
+$(eval $(call congestion_rules,tue_top,doc/congestion_top.png))
+$(eval $(call congestion_rules,$(R2_TOP),doc/congestion_top_1125_r2.png))
 
 # Global-route overflow of each finished top, from a fresh global route of
-# its final placement without repair
-.PHONY: overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP) overflow-$(ECO2)
-overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP) overflow-$(ECO2): overflow-%:
+# its final placement without repair. Revision 2's top must stay at or below
+# release 1.3's shipped top, 1,319 edges (run S54).
+overflow_limit_$(R2_TOP) := 1319
+
+# $(call overflow_judge,LOG,LIMIT)
+overflow_judge = edges=$$(grep 'GRT-9010' $(1) | tail -n 1 | sed -n 's/.*\] \([0-9]*\) gcell edges exceed.*/\1/p'); \
+  if [ -z "$$edges" ]; then echo "ERROR overflow: no edge count in $(1)"; exit 1; fi; \
+  if [ $$edges -gt $(2) ]; then echo "FAIL overflow: $$edges edges, above $(2)"; exit 1; fi; \
+  echo "PASS overflow: $$edges edges, at most $(2)"
+
+.PHONY: overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP) overflow-$(ECO2) overflow-$(R2_TOP) overflow-selftest
+overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP) overflow-$(ECO2) overflow-$(R2_TOP): overflow-%:
 	@$(call flow,$*) RUN_SCRIPT=$(CURDIR)/flow/eco/overflow.tcl RUN_LOG_NAME_STEM=overflow run \
 	  > $(call level_dir,$*)/logs/overflow.log 2>&1; status=$$?; \
 	  line=$$(grep 'GRT-9010\|GRT-0101\|gcell edges exceed' $(call level_dir,$*)/logs/overflow.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ -z "$$line" ]; then \
 	    tail -n 10 $(call level_dir,$*)/logs/overflow.log; echo "ERROR overflow-$*: no overflow figure"; exit 1; \
 	  fi; echo "overflow-$*: $$line"
+	@$(if $(overflow_limit_$*),$(call overflow_judge,$(call level_dir,$*)/logs/overflow.log,$(overflow_limit_$*)))
+
+# The limit must fail on a route one edge above it.
+overflow-selftest:
+	@mkdir -p $(abspath $(BUILD_DIR))/checks
+	@echo '[INFO GRT-9010] 1320 gcell edges exceed the adjusted capacity by 1734 tracks; all have free tracks.' \
+	  > $(abspath $(BUILD_DIR))/checks/overflow_selftest.log
+	@if ( $(call overflow_judge,$(abspath $(BUILD_DIR))/checks/overflow_selftest.log,$(overflow_limit_$(R2_TOP))) ); then \
+	  echo "ERROR overflow-selftest: 1,320 edges went unnoticed"; exit 1; \
+	fi; echo "overflow-selftest: 1,320 edges were refused"
 
 # Constraints and taps of every level before routing
 early-tue_bank: def-tue_bank
@@ -838,13 +980,19 @@ views-order: $(addprefix abstract-,$(PARTITIONS))
 	    --fast $${views}_fast.lib --typical $${views}_typical.lib --slow $${views}_slow.lib || exit 1; \
 	done
 
-# The same on the 1,125 MHz grade's partitions
-.PHONY: views-order-grade
-views-order-grade: $(foreach block,$(PARTITIONS),abstract-$(call grade_folder,$(block),1125))
-	@$(foreach block,$(PARTITIONS),\
-	  views=$(call level_dir,$(call grade_folder,$(block),1125))/abstract/$(block); \
-	  $(PYTHON) scripts/views_order.py --level $(call grade_folder,$(block),1125) \
+# The same on the partitions of the 1,125 MHz grade and of its revision 2
+# $(call views_order_grade,GRADE)
+views_order_grade = $(foreach block,$(PARTITIONS),\
+	  views=$(call level_dir,$(call grade_folder,$(block),$(1)))/abstract/$(block); \
+	  $(PYTHON) scripts/views_order.py --level $(call grade_folder,$(block),$(1)) \
 	    --fast $${views}_fast.lib --typical $${views}_typical.lib --slow $${views}_slow.lib || exit 1;) true
+
+.PHONY: views-order-grade views-order-r2
+views-order-grade: $(foreach block,$(PARTITIONS),abstract-$(call grade_folder,$(block),1125))
+	@$(call views_order_grade,1125)
+
+views-order-r2: $(foreach block,$(PARTITIONS),abstract-$(call grade_folder,$(block),1125r2))
+	@$(call views_order_grade,1125r2)
 
 views-order-selftest: $(addprefix abstract-,$(PARTITIONS))
 	@BUILD_DIR=$(abspath $(BUILD_DIR)) PYTHON=$(PYTHON) scripts/views_order_selftest.sh
@@ -878,8 +1026,8 @@ ci-layout: place-tue_bank
 	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
 
 # The README's test command
-ci: check-tools eco1-source-selftest eco2-source-selftest bench bench-$(ECO2) mutants design-grade \
-  sim-four-state ci-layout ci-early
+ci: check-tools eco1-source-selftest eco2-source-selftest r2-source-selftest bench bench-$(ECO2) \
+  bench-$(R2_TOP) mutants design-grade design-r2 sim-four-state ci-layout ci-early
 
 # ============================================================================
 # Whole sign-off
@@ -887,9 +1035,9 @@ ci: check-tools eco1-source-selftest eco2-source-selftest bench bench-$(ECO2) mu
 # Every level of both grades to GDS, the frozen top and ECO 1 included, then
 # the sign-off command on each, one run at a time, partitions first, and the
 # project's own checks of every level.
-TOPS         := tue_top $(ECO1) $(GRADE_TOP) $(ECO2)
+TOPS         := tue_top $(ECO1) $(GRADE_TOP) $(ECO2) $(R2_TOP)
 GRADE_LEVELS := $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(GRADE_TOP) $(ECO2)
-SIGNOFF_NAMES := $(LEVELS) $(ECO1) $(GRADE_LEVELS)
+SIGNOFF_NAMES := $(LEVELS) $(ECO1) $(GRADE_LEVELS) $(R2_FOLDERS)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_NAMES)) scan-shift
 
@@ -915,6 +1063,12 @@ signoff-$(GRADE_TOP): finish-$(GRADE_TOP) grade-source signoff-tue_bank_1125 sig
 signoff-$(ECO2): finish-$(ECO2) eco2-source signoff-tue_bank_1125 signoff-tue_norm_1125
 	$(SIGNOFF) run signoff/$(ECO2).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(ECO2)
 
+signoff-tue_bank_1125_r2 signoff-tue_norm_1125_r2: signoff-%: finish-% r2-source
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$*
+
+signoff-$(R2_TOP): finish-$(R2_TOP) r2-source signoff-tue_bank_1125_r2 signoff-tue_norm_1125_r2
+	$(SIGNOFF) run signoff/$(R2_TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(R2_TOP)
+
 # Scan shift through every chain. The released partitions and the frozen top
 # are read as placed. The tops made by an ECO are read from their final
 # databases, whose chains differ from those of the stitch, under the module
@@ -930,7 +1084,7 @@ scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) $(addprefix finish-,$(filter $(S
   finish-$(ECO1) finish-$(GRADE_TOP) finish-$(ECO2)
 	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
 	  scan-chains-selftest LEVEL=tue_bank
-	$(foreach level,$(LEVELS) $(ECO1) $(GRADE_LEVELS),\
+	$(foreach level,$(SIGNOFF_NAMES),\
 	  $(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
 	    scan-shift scan-shift-cut LEVEL=$(level) SCAN_ODB=$(call scan_odb,$(level)) \
 	    PARTITION_ODB=$(call scan_partition_odb,$(level)) &&) true
@@ -938,11 +1092,13 @@ scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) $(addprefix finish-,$(filter $(S
 # The three lists of released views are checked again at the end, after every
 # stage of the run. The SLVT share is held on the final databases, after
 # the repairs that follow placement; CI measures it at placement.
-signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2)) frozen-views frozen-eco1 frozen-grade \
-  views-order views-order-grade views-order-selftest flat-timing clock-tree clock-tree-selftest \
+signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2) $(R2_TOP)) frozen-views frozen-eco1 frozen-grade \
+  views-order views-order-grade views-order-r2 views-order-selftest flat-timing clock-tree clock-tree-selftest \
   gds-partitions gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest \
   eco2-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest \
-  eco2-source-selftest spare-map eco2-paths crosstalk-selftest crosstalk
+  eco2-source-selftest r2-source-selftest spare-map eco2-paths crosstalk-selftest crosstalk \
+  crosstalk-judge crosstalk-judge-selftest clock-rule clock-rule-selftest overflow-$(R2_TOP) overflow-selftest \
+  spare-map-r2
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
 	  $(foreach level,$(SIGNOFF_NAMES),CHECK_ODB_$(level)=$(call scan_odb,$(level))) \
 	  selftest $(addprefix check-floorplan-,$(SIGNOFF_NAMES)) $(addprefix check-placed-,$(SIGNOFF_NAMES)) \
@@ -1004,6 +1160,7 @@ define flat_rules
 flat-timing-$(1)-$(2): flat-libs
 	@mkdir -p $(FLAT_DIR)/$(1)
 	CORNER=$(2) LIBS="$$$$(cat $(FLAT_DIR)/$(2).libs)" CLK_PERIOD=$(clk_period_$(grade_$(1))) \
+	BUDGET_SET=$(budget_set_$(grade_$(1))) \
 	TOP_NETLIST=$(call level_dir,$(1))/results/6_final.v TOP_SPEF=$(call level_dir,$(1))/results/6_final.spef \
 	BANK_NETLIST=$(call flat_partition,tue_bank,$(1)).v BANK_SPEF=$(call flat_partition,tue_bank,$(1)).spef \
 	NORM_NETLIST=$(call flat_partition,tue_norm,$(1)).v NORM_SPEF=$(call flat_partition,tue_norm,$(1)).spef \
@@ -1026,14 +1183,16 @@ $(foreach top,$(TOPS),$(foreach corner,slow fast,$(eval $(call flat_rules,$(top)
 CROSSTALK_DIR    = $(abspath $(BUILD_DIR))/crosstalk
 CROSSTALK_JOBS  ?= 8
 CROSSTALK_FLAT_JOBS ?= 4
-CROSSTALK_TOPS  := $(ECO1) $(ECO2)
-CROSSTALK_LEVELS := tue_bank tue_norm $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(CROSSTALK_TOPS)
+CROSSTALK_TOPS  := $(ECO1) $(ECO2) $(R2_TOP)
+CROSSTALK_LEVELS := tue_bank tue_norm $(tue_bank_folder_1125) $(tue_norm_folder_1125) \
+                    $(filter-out $(R2_TOP),$(R2_FOLDERS)) $(CROSSTALK_TOPS)
 crosstalk_parasitics = $(abspath $(BUILD_DIR))/signoff/$(1)/parasitics
 crosstalk_buses = --bus bin_bus=u_bank*/fwd_in* --bus bin_bus=u_bank*/fwd_out* \
   --bus tap_return=u_bank*/ret_out* --bus tap_return=u_bank*/pass_in* --bus tap_return=u_bank*/pass_out*
 
 # $(call crosstalk_level,FOLDER): a partition, or a top with its grade's views
-crosstalk_level = $(PYTHON) scripts/crosstalk/bound.py --name $(1) --module $(module_$(1)) \
+crosstalk_level = BUDGET_SET=$(budget_set_$(grade_$(1))) \
+  $(PYTHON) scripts/crosstalk/bound.py --name $(1) --module $(module_$(1)) \
   --netlist $(call level_dir,$(1))/results/6_final.v --spef =$(call crosstalk_parasitics,$(1)) \
   --libs slow=$(FLAT_DIR)/slow.libs --libs fast=$(FLAT_DIR)/fast.libs \
   $(if $(filter tue_top,$(module_$(1))),\
@@ -1046,7 +1205,8 @@ crosstalk_level = $(PYTHON) scripts/crosstalk/bound.py --name $(1) --module $(mo
 
 # $(call crosstalk_flat,TOP_FOLDER): the top with its partitions' netlists,
 # each partition's parasitics read at every copy
-crosstalk_flat = $(PYTHON) scripts/crosstalk/bound.py --name flat-$(1) --module tue_top \
+crosstalk_flat = BUDGET_SET=$(budget_set_$(grade_$(1))) \
+  $(PYTHON) scripts/crosstalk/bound.py --name flat-$(1) --module tue_top \
   --netlist $(call flat_partition,tue_bank,$(1)).v --netlist $(call flat_partition,tue_norm,$(1)).v \
   --netlist $(call level_dir,$(1))/results/6_final.v --spef =$(call crosstalk_parasitics,$(1)) \
   $(foreach bank,0 1 2 3,--spef u_bank$(bank)=$(call crosstalk_parasitics,$(call grade_folder,tue_bank,$(grade_$(1))))) \
@@ -1071,6 +1231,24 @@ crosstalk: $(addprefix crosstalk-,$(CROSSTALK_LEVELS)) $(addprefix crosstalk-fla
 	  > $(CROSSTALK_DIR)/report.txt
 	@echo "crosstalk: bound of $(words $(CROSSTALK_LEVELS) $(CROSSTALK_TOPS)) levels in $(CROSSTALK_DIR)/report.txt"
 
+# Revision 2's hold rows at FF are judged: every level and the flat top must
+# meet hold in func and shift under the bound.
+CROSSTALK_JUDGED := $(R2_FOLDERS) flat-$(R2_TOP)
+
+.PHONY: crosstalk-judge crosstalk-judge-selftest
+crosstalk-judge: crosstalk
+	@$(PYTHON) scripts/crosstalk/judge.py $(foreach level,$(CROSSTALK_JUDGED),--report $(CROSSTALK_DIR)/$(level)/report.txt)
+
+# The judge must fail on release 1.3's top, which misses hold under the
+# bound, and on a report without its shift row.
+crosstalk-judge-selftest:
+	@for case in top_hold_missed shift_row_missing; do \
+	  if $(PYTHON) scripts/crosstalk/judge.py --report tests/cases/crosstalk/$$case.txt > /dev/null 2>&1; then \
+	    echo "ERROR crosstalk-judge-selftest: $$case was taken"; exit 1; \
+	  fi; \
+	  echo "crosstalk-judge-selftest: $$case refused: $$($(PYTHON) scripts/crosstalk/judge.py --report tests/cases/crosstalk/$$case.txt | grep -m1 FAIL)"; \
+	done
+
 # The bound must refuse the bank's parasitics with every coupling capacitance
 # taken out.
 crosstalk-selftest: | $(CROSSTALK_DIR)
@@ -1087,6 +1265,78 @@ crosstalk-selftest: | $(CROSSTALK_DIR)
 	  echo "ERROR crosstalk-selftest: parasitics without coupling were taken"; exit 1; \
 	fi; grep -m1 '^FAIL' $(CROSSTALK_DIR)/selftest/selftest.log; \
 	echo "crosstalk-selftest: parasitics without coupling were refused"
+
+# ============================================================================
+# Clock spacing rule
+# ============================================================================
+# Revision 2 routes every clock net to a rule of at least twice the minimum
+# spacing on each layer that carries its wires. The check traces the clock
+# nets of each final DEF from its clock ports through buffers, inverters and
+# clock gates to the register, register file and partition clock pins, with
+# the LEF files that the flow reads for the folder. It reads the final DEFs as
+# they stand and builds nothing.
+CLOCK_RULE_DIR     ?= $(abspath $(BUILD_DIR))/checks/clock_rule
+CLOCK_RULE_FOLDERS ?= tue_bank_1125_r2 tue_norm_1125_r2 tue_top_1125_r2
+
+clock_rule_ports_tue_bank := clk
+clock_rule_ports_tue_norm := clk
+clock_rule_ports_tue_top  := clk aclk
+
+# $(call clock_rule_lefs,FOLDER) lists the folder's LEF files in FOLDER.lefs.
+clock_rule_lefs = [ -n "$(module_$(1))" ] || { echo "ERROR clock-rule: $(1) has no module in flow/grades.mk"; exit 1; }; \
+  $(call flow,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS > $(CLOCK_RULE_DIR)/$(1).lefs 2>&1 \
+    && grep -q '^TECH_LEF: .' $(CLOCK_RULE_DIR)/$(1).lefs \
+    || { cat $(CLOCK_RULE_DIR)/$(1).lefs; echo "ERROR clock-rule: no LEF list from the flow for $(1)"; exit 1; }
+
+# $(call clock_rule,NAME,DEF,FOLDER,PORTS,LOG)
+clock_rule = $(PYTHON) scripts/checks/clock_rule.py --name $(1) --def $(2) \
+  --tech-lef "$$(awk '/^TECH_LEF:/ {print $$2}' $(CLOCK_RULE_DIR)/$(3).lefs)" \
+  $$(awk '/^(SC_LEF|ADDITIONAL_LEFS):/ {for (i = 2; i <= NF; i++) printf "--lef %s ", $$i}' $(CLOCK_RULE_DIR)/$(3).lefs) \
+  $(addprefix --clock-port ,$(4)) > $(5) 2>&1
+
+.PHONY: clock-rule clock-rule-selftest
+clock-rule:
+	@mkdir -p $(CLOCK_RULE_DIR)
+	@failed=0; \
+	$(foreach folder,$(CLOCK_RULE_FOLDERS),\
+	  $(call clock_rule_lefs,$(folder)); \
+	  $(call clock_rule,$(folder),$(call level_dir,$(folder))/results/6_final.def,$(folder),$(clock_rule_ports_$(module_$(folder))),$(CLOCK_RULE_DIR)/$(folder).log) \
+	    || failed=1; \
+	  cat $(CLOCK_RULE_DIR)/$(folder).log;) \
+	exit $$failed
+
+# The hand-written gated tree must pass with its four clock nets, and so must
+# the partition's final DEF. The same DEF with the rule taken off every other
+# ruled net, or with the rule cut to the minimum spacing, must fail, and a
+# DEF without nets must stop the check.
+CLOCK_RULE_SELFTEST_FOLDER ?= tue_norm_1125_r2
+CLOCK_RULE_SELFTEST_DEF    ?= $(call level_dir,$(CLOCK_RULE_SELFTEST_FOLDER))/results/6_final.def
+CLOCK_RULE_SELFTEST_PORTS   = $(clock_rule_ports_$(module_$(CLOCK_RULE_SELFTEST_FOLDER)))
+CLOCK_RULE_WORK             = $(CLOCK_RULE_DIR)/selftest
+CLOCK_RULE_CASES           := tests/cases/clock_rule
+
+# $(call clock_rule_expect,NAME,DEF,PORTS,STATUS,PATTERN)
+define clock_rule_expect
+	@$(call clock_rule,$(1),$(2),$(CLOCK_RULE_SELFTEST_FOLDER),$(3),$(CLOCK_RULE_WORK)/$(1).log); status=$$?; \
+	if [ $$status -ne $(4) ] || ! grep -q -E '$(5)' $(CLOCK_RULE_WORK)/$(1).log; then \
+	  cat $(CLOCK_RULE_WORK)/$(1).log; \
+	  echo "ERROR clock-rule-selftest: $(1) ended with status $$status, expected $(4) and '$(5)'"; exit 1; \
+	fi; \
+	grep -m1 -E '^(PASS|FAIL) ' $(CLOCK_RULE_WORK)/$(1).log; echo "clock-rule-selftest: $(1) ended as expected"
+endef
+
+clock-rule-selftest:
+	@mkdir -p $(CLOCK_RULE_WORK)
+	@$(call clock_rule_lefs,$(CLOCK_RULE_SELFTEST_FOLDER))
+	$(call clock_rule_expect,gated_tree,$(CLOCK_RULE_CASES)/gated_tree.def,clk,0,4 clock nets from clk to 4 sinks. 4 with a rule)
+	@sed '/^NETS/,/^END NETS/d' $(CLOCK_RULE_CASES)/gated_tree.def > $(CLOCK_RULE_WORK)/no_nets.def
+	$(call clock_rule_expect,no_nets,$(CLOCK_RULE_WORK)/no_nets.def,clk,2,has no NETS section)
+	$(call clock_rule_expect,final,$(CLOCK_RULE_SELFTEST_DEF),$(CLOCK_RULE_SELFTEST_PORTS),0,^PASS )
+	@awk '/^NETS / {nets = 1} nets && / \+ NONDEFAULTRULE / && ruled++ % 2 == 0 {sub(/ \+ NONDEFAULTRULE [^ ]+/, "")} 1' \
+	  $(CLOCK_RULE_SELFTEST_DEF) > $(CLOCK_RULE_WORK)/rule_removed.def
+	$(call clock_rule_expect,rule_removed,$(CLOCK_RULE_WORK)/rule_removed.def,$(CLOCK_RULE_SELFTEST_PORTS),1,clock nets carry no rule)
+	@sed -f $(CLOCK_RULE_CASES)/minimum_spacing.sed $(CLOCK_RULE_SELFTEST_DEF) > $(CLOCK_RULE_WORK)/minimum_spacing.def
+	$(call clock_rule_expect,minimum_spacing,$(CLOCK_RULE_WORK)/minimum_spacing.def,$(CLOCK_RULE_SELFTEST_PORTS),1,below 2)
 
 # ============================================================================
 # Hand-off views
@@ -1109,6 +1359,7 @@ crosstalk-selftest: | $(CROSSTALK_DIR)
 HANDOFF_GRADE      ?= 1062
 handoff_name_1062  := handoff
 handoff_name_1125  := handoff_1125
+handoff_name_1125r2 := handoff_1125_r2
 HANDOFF_DIR         = $(abspath $(BUILD_DIR))/$(handoff_name_$(HANDOFF_GRADE))
 HANDOFF_WORK        = $(abspath $(BUILD_DIR))/$(handoff_name_$(HANDOFF_GRADE))_check
 HANDOFF_PERIOD      = $(clk_period_$(HANDOFF_GRADE))
@@ -1163,7 +1414,7 @@ handoff-views-$(1): abstract-$(call handoff_from,$(1)) handoff-libs $(if $(filte
 	  $(foreach corner,$(HANDOFF_CORNERS),\
 	  log=$(HANDOFF_WORK)/$(1)/write_$$$${mode}_$(corner).log; \
 	  LEVEL=$(1) MODE=$$$$mode CORNER=$(corner) COMMIT=$$$$commit SDC=$(abspath $(CONSTRAINTS_DIR))/$(1).sdc \
-	  CLK_PERIOD=$(HANDOFF_PERIOD) \
+	  CLK_PERIOD=$(HANDOFF_PERIOD) BUDGET_SET=$(budget_set_$(HANDOFF_GRADE)) \
 	  NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
 	  LIBS="$$$$(cat $(HANDOFF_WORK)/$(corner).libs) $(call handoff_partition_libs,$(1),$(corner))" \
 	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(call handoff_from,$(1))/timing/$$$$mode/$(handoff_signoff_corner_$(corner))/effective.sdc \
@@ -1179,6 +1430,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 handoff:
 	$(MAKE) --no-print-directory handoff-grade HANDOFF_GRADE=1062
 	$(MAKE) --no-print-directory handoff-grade HANDOFF_GRADE=1125
+	$(MAKE) --no-print-directory handoff-grade HANDOFF_GRADE=1125r2
 
 handoff-grade: $(addprefix handoff-views-,$(LEVELS))
 	$(MAKE) --no-print-directory handoff-check HANDOFF_GRADE=$(HANDOFF_GRADE)
@@ -1210,21 +1462,32 @@ handoff-selftest: handoff-libs
 # registers, so that mean, late and early, must also stay within
 # CLOCK_TOLERANCE ps of the released partition's at the slow and the fast
 # corner. Each corner is timed in a run of its own, with its libraries alone.
+#
+# The chip's own port budgets, in the top's constraints, count from the mean
+# clock arrival at the top's own registers, without the partitions', which
+# sign-off reads as macros. That mean, late and early, is logged for each top
+# at both corners, and revision 2's top must keep it within CLOCK_TOLERANCE
+# ps of the grade's shipped top, while its first and last sink may move.
+# Revision 2's partitions have no reference, because its top is laid out
+# anew on them.
 CLOCK_TOLERANCE ?= 10
-CLOCK_FOLDERS := $(LEVELS) $(ECO1) $(GRADE_LEVELS)
+CLOCK_REVISION_FOLDERS := $(R2_FOLDERS)
+CLOCK_FOLDERS := $(LEVELS) $(ECO1) $(GRADE_LEVELS) $(CLOCK_REVISION_FOLDERS)
 CLOCK_PORT_FOLDERS := $(foreach folder,$(CLOCK_FOLDERS),$(if $(filter $(PARTITIONS),$(module_$(folder))),$(folder)))
+CLOCK_TOP_FOLDERS  := $(foreach folder,$(CLOCK_FOLDERS),$(if $(filter tue_top,$(module_$(folder))),$(folder)))
 
 clock_corner_slow := SS
 clock_corner_fast := FF
 
-clock_reference_tue_bank_1125 := tue_bank
-clock_reference_tue_norm_1125 := tue_norm
+clock_reference_tue_bank_1125   := tue_bank
+clock_reference_tue_norm_1125   := tue_norm
+clock_reference_tue_top_1125_r2 := tue_top_1125_eco2
 
-$(foreach block,$(FLOW_FOLDERS),$(eval clock_netlists_$(block) = $(call level_dir,$(block))/results/6_final.v))
-$(foreach block,$(FLOW_FOLDERS),$(eval clock_spefs_$(block) = =$(call level_dir,$(block))/results/6_final.spef))
-$(foreach top,$(TOPS),$(eval clock_netlists_$(top) = $(call flat_partition,tue_bank,$(top)).v \
+$(foreach block,$(CLOCK_PORT_FOLDERS),$(eval clock_netlists_$(block) = $(call level_dir,$(block))/results/6_final.v))
+$(foreach block,$(CLOCK_PORT_FOLDERS),$(eval clock_spefs_$(block) = =$(call level_dir,$(block))/results/6_final.spef))
+$(foreach top,$(CLOCK_TOP_FOLDERS),$(eval clock_netlists_$(top) = $(call flat_partition,tue_bank,$(top)).v \
   $(call flat_partition,tue_norm,$(top)).v $(call level_dir,$(top))/results/6_final.v))
-$(foreach top,$(TOPS),$(eval clock_spefs_$(top) = =$(call level_dir,$(top))/results/6_final.spef \
+$(foreach top,$(CLOCK_TOP_FOLDERS),$(eval clock_spefs_$(top) = =$(call level_dir,$(top))/results/6_final.spef \
   $(foreach bank,0 1 2 3,u_bank$(bank)=$(call flat_partition,tue_bank,$(top)).spef) \
   u_norm=$(call flat_partition,tue_norm,$(top)).spef))
 
@@ -1234,37 +1497,44 @@ clock_log = $(FLAT_DIR)/clock_$(1)$(if $(filter fast,$(2)),_fast).log
 # $(call clock_tree,FOLDER,CORNER,LOG,REFERENCE_LOG)
 define clock_tree
 	LEVEL=$(module_$(1)) CORNER=$(clock_corner_$(2)) LIBS="$$(cat $(FLAT_DIR)/$(2).libs)" \
-	CLK_PERIOD=$(clk_period_$(grade_$(1))) NETLISTS="$(clock_netlists_$(1))" SPEFS="$(clock_spefs_$(1))" \
+	CLK_PERIOD=$(clk_period_$(grade_$(1))) BUDGET_SET=$(budget_set_$(grade_$(1))) \
+	NETLISTS="$(clock_netlists_$(1))" SPEFS="$(clock_spefs_$(1))" \
 	REFERENCE_LOG=$(4) TOLERANCE_PS=$(CLOCK_TOLERANCE) \
 	SDC=$(CURDIR)/constraints/$(module_$(1)).sdc \
 	  sta -no_init -exit scripts/clock_tree.tcl > $(3) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL) |^clock_tree' $(3) || tail -n 20 $(3)
 endef
 
-# $(call clock_tree_run,FOLDER,CORNER): against the released partition's
-# log of the same corner, where the folder has one
+# $(call clock_tree_run,FOLDER,CORNER): against the reference level's log
+# of the same corner, where the folder has one
 clock_tree_run = $(call clock_tree,$(1),$(2),$(call clock_log,$(1),$(2)),$(if $(clock_reference_$(1)),$(call clock_log,$(clock_reference_$(1)),$(2))))
 
 .PHONY: clock-tree clock-tree-selftest
 clock-tree: flat-libs
 	$(foreach level,$(CLOCK_FOLDERS),\
 	  $(call clock_tree_run,$(level),slow); [ $$status -eq 0 ] || exit 1;) \
-	$(foreach level,$(CLOCK_PORT_FOLDERS),\
+	$(foreach level,$(CLOCK_PORT_FOLDERS) $(CLOCK_TOP_FOLDERS),\
 	  $(call clock_tree_run,$(level),fast); [ $$status -eq 0 ] || exit 1;) true
 
-# Each bad reference must fail its own rule and no other: one 20 ps later
-# than the bank's at the first and last sink, and one whose port-register
-# means are 20 ps later, at each corner.
-# $(call clock_selftest,CORNER,REFERENCE,RULE)
+# Each bad reference must fail its own rule, for each clock, and no other:
+# one 20 ps later than the bank's at the first and last sink, one whose
+# port-register means are 20 ps later, at each corner, and one of the grade's
+# shipped top whose means are 20 ps later, at each corner, checked on that
+# top itself. The top's case is 20 ps late at the first and last sink too,
+# which a top is not held to.
+# $(call clock_selftest,FOLDER,CORNER,REFERENCE,RULE,CLOCKS)
 define clock_selftest
-	@log=$(FLAT_DIR)/clock_selftest_$(basename $(2))_$(1).log; \
-	$(call clock_tree,tue_bank_1125,$(1),$$log,$(CURDIR)/tests/cases/clock/$(2)); \
-	if [ $$status -eq 0 ] || ! grep -q -E '$(3).*exceeded' $$log || [ $$(grep -c 'exceeded$$' $$log) -ne 1 ]; then \
-	  echo "ERROR clock-tree-selftest: $(2) at $(clock_corner_$(1)) went unnoticed or failed another rule"; exit 1; \
-	fi; echo "clock-tree-selftest: $(2) at $(clock_corner_$(1)) was found"
+	@log=$(FLAT_DIR)/clock_selftest_$(basename $(3))_$(2).log; \
+	$(call clock_tree,$(1),$(2),$$log,$(CURDIR)/tests/cases/clock/$(3)); \
+	if [ $$status -eq 0 ] || [ $$(grep -c -E '$(4).*exceeded$$' $$log) -ne $(5) ] \
+	   || [ $$(grep -c 'exceeded$$' $$log) -ne $(5) ]; then \
+	  echo "ERROR clock-tree-selftest: $(3) at $(clock_corner_$(2)) went unnoticed or failed another rule"; exit 1; \
+	fi; echo "clock-tree-selftest: $(3) at $(clock_corner_$(2)) was found"
 endef
 
 clock-tree-selftest: flat-libs
-	$(call clock_selftest,slow,reference_late.log,at the first sink)
-	$(call clock_selftest,slow,reference_port_late.log,port registers at SS)
-	$(call clock_selftest,fast,reference_port_late.log,port registers at FF)
+	$(call clock_selftest,tue_bank_1125,slow,reference_late.log,at the first sink,1)
+	$(call clock_selftest,tue_bank_1125,slow,reference_port_late.log,port registers at SS,1)
+	$(call clock_selftest,tue_bank_1125,fast,reference_port_late.log,port registers at FF,1)
+	$(call clock_selftest,tue_top_1125_eco2,slow,reference_top_late.log,top registers at SS,2)
+	$(call clock_selftest,tue_top_1125_eco2,fast,reference_top_late.log,top registers at FF,2)

@@ -31,6 +31,16 @@ if {[info exists ::CLK_PERIOD]} {
     set clk_period 941
 }
 
+# A grade entry may name a budget set of its own, because revision 2 of the
+# 1,125 MHz grade runs at 888 ps too. Without one the period chooses.
+if {[info exists ::BUDGET_SET]} {
+    set budget_set $::BUDGET_SET
+} elseif {[info exists ::env(BUDGET_SET)]} {
+    set budget_set $::env(BUDGET_SET)
+} else {
+    set budget_set ""
+}
+
 # == Clock ===================================================================
 
 set period            [expr {$mode eq "shift" ? 10000 : $clk_period}]
@@ -78,7 +88,13 @@ source /opt/signoff/sdc.tcl
 set registers [at_mean_arrival clk]
 
 # Budgets of each grade, from the partition timing budgets document
-if {$clk_period == 941} {
+if {$budget_set eq "r2"} {
+    set forward_in 520
+    set return_out 520
+    set reset_in   440
+} elseif {$budget_set ne ""} {
+    error "tue_bank.sdc: no budget set '$budget_set'"
+} elseif {$clk_period == 941} {
     set forward_in 550
     set return_out 540
     set reset_in   470

@@ -21,6 +21,10 @@ ifeq ($(CLK_PERIOD),)
   $(error GRADE $(GRADE) is not one of $(GRADES))
 endif
 
+# Settings of the grade entry that the constraints and hooks read
+export BUDGET_SET := $(budget_set_$(GRADE))
+export CLOCK_RULE := $(clock_rule_$(GRADE))
+
 # ============================================================================
 # Platform
 # ============================================================================

@@ -60,6 +60,10 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
 # overflowed at global routing.
 export HOLD_SLACK_MARGIN = 5
 
+# A grade entry may add delay cells after a clock port, to meet the mean
+# clock arrival of the top that it replaces.
+export CLOCK_ROOT_DELAY = $(top_clock_root_delay_$(GRADE))
+
 # The capture inputs read 4.5 ps less hold at the chip than in the top
 # alone, since the mean clock arrival that their budget counts from takes
 # in the partitions' registers there (P14: +0.5 ps flat against +5.4 ps).

@@ -51,7 +51,9 @@ if {$corner ni {SS FF}} {
 set partition [expr {$::env(LEVEL) ne "tue_top"}]
 
 # Reference insertion delays and port-register arrivals of each clock, from
-# the clock-tree log of the level that this one stands in for
+# the clock-tree log of the level that this one stands in for. A partition is
+# held to its port registers and a top to its own registers.
+set kind [expr {$partition ? "port" : "top"}]
 set reference [dict create]
 set reference_ports [dict create]
 if {[info exists ::env(REFERENCE_LOG)] && $::env(REFERENCE_LOG) ne ""} {
@@ -63,17 +65,17 @@ if {[info exists ::env(REFERENCE_LOG)] && $::env(REFERENCE_LOG) ne ""} {
     if {[regexp {^clock_tree \S+ (\S+): insertion ([0-9.]+) to ([0-9.]+) ps} $line -> name first last]} {
       dict set reference $name [list $first $last]
     }
-    if {[regexp {^clock_tree \S+ (\S+): port registers at (\S+), mean ([0-9.]+) ps late and ([0-9.]+) ps early over ([0-9]+) registers} \
-          $line -> name at late early count] && $at eq $corner} {
+    if {[regexp {^clock_tree \S+ (\S+): (port|top) registers at (\S+), mean ([0-9.]+) ps late and ([0-9.]+) ps early over ([0-9]+) registers} \
+          $line -> name measured at late early count] && $measured eq $kind && $at eq $corner} {
       dict set reference_ports $name [list $late $early]
     }
   }
   close $channel
-  if {$corner eq "SS" && [dict size $reference] == 0} {
+  if {$partition && $corner eq "SS" && [dict size $reference] == 0} {
     fail "no insertion delay in $::env(REFERENCE_LOG)"
   }
-  if {$partition && [dict size $reference_ports] == 0} {
-    fail "no port-register arrival at $corner in $::env(REFERENCE_LOG)"
+  if {[dict size $reference_ports] == 0} {
+    fail "no $kind-register arrival at $corner in $::env(REFERENCE_LOG)"
   }
 }
 
@@ -118,10 +120,45 @@ proc port_registers {clock} {
   return [list $clocked [llength $inputs] [llength $outputs]]
 }
 
-# The arrival queries need a timed graph, which a report of one path gives.
-if {$partition} {
-  report_checks -path_delay min_max -group_path_count 1 > /dev/null
+# Registers of the top itself. The top's port budgets count from the mean
+# clock arrival that sign-off's SDC helper takes over every register of the
+# clock, less macros, clock gates and dividers. Sign-off times the top with
+# the partitions as macros, so their registers are left out here as well.
+proc top_registers {clock} {
+  set own [dict create]
+  foreach cell [get_cells -quiet -filter "is_hierarchical == 0" *] {
+    dict set own [get_full_name $cell] 1
+  }
+
+  # clock_arrival measures the rising edge, so a register of the top on the
+  # falling edge stops the check rather than skew the mean.
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    if {[dict exists $own [get_full_name [get_cells -of_objects $pin]]]} {
+      fail "[get_full_name $pin] takes the falling edge of $clock"
+    }
+  }
+
+  set names {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![dict exists $own [get_full_name $cell]]} {
+      continue
+    }
+    set drives_clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[llength [get_property $output clocks]] > 0} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} {
+      lappend names [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $names]
 }
+
+# The arrival queries need a timed graph, which a report of one path gives.
+report_checks -path_delay min_max -group_path_count 1 > /dev/null
 
 # Latency and skew of every clock over all its sinks, register files and
 # partition registers included
@@ -144,7 +181,10 @@ foreach clock [all_clocks] {
     puts [format "clock_tree %s %s: at %s, first sink %.1f ps, last %.1f ps, skew %.1f ps" \
       $::env(LEVEL) $name $corner $minimum $maximum $skew]
   }
-  if {$corner eq "SS" && [dict size $reference] > 0} {
+
+  # First and last sink, at a partition only: a top's may move as long as
+  # the mean at its own registers holds.
+  if {$partition && $corner eq "SS" && [dict size $reference] > 0} {
     if {![dict exists $reference $name]} {
       fail "clock $name has no reference in $::env(REFERENCE_LOG)"
     }
@@ -161,13 +201,16 @@ foreach clock [all_clocks] {
   }
 
   # Port registers of a partition, whose mean arrival the top's port
-  # budgets count from
-  if {!$partition} {
-    continue
+  # budgets count from, or the top's own registers
+  if {$partition} {
+    lassign [port_registers $name] registers from_inputs to_outputs
+    set detail "($from_inputs from inputs, $to_outputs to outputs)"
+  } else {
+    set registers [top_registers $name]
+    set detail "(partitions left out)"
   }
-  lassign [port_registers $name] registers from_inputs to_outputs
   if {[llength $registers] == 0} {
-    fail "no port register on clock $name"
+    fail "no $kind register on clock $name"
   }
   set late 0.0
   set early 0.0
@@ -177,18 +220,18 @@ foreach clock [all_clocks] {
   }
   set late  [expr {$late  / [llength $registers]}]
   set early [expr {$early / [llength $registers]}]
-  puts [format "clock_tree %s %s: port registers at %s, mean %.1f ps late and %.1f ps early over %d registers (%d from inputs, %d to outputs)" \
-    $::env(LEVEL) $name $corner $late $early [llength $registers] $from_inputs $to_outputs]
+  puts [format "clock_tree %s %s: %s registers at %s, mean %.1f ps late and %.1f ps early over %d registers %s" \
+    $::env(LEVEL) $name $kind $corner $late $early [llength $registers] $detail]
   if {[dict size $reference_ports] > 0} {
     if {![dict exists $reference_ports $name]} {
-      fail "clock $name has no port-register reference at $corner in $::env(REFERENCE_LOG)"
+      fail "clock $name has no $kind-register reference at $corner in $::env(REFERENCE_LOG)"
     }
     lassign [dict get $reference_ports $name] reference_late reference_early
     set late_change  [expr {$late - $reference_late}]
     set early_change [expr {$early - $reference_early}]
     set within [expr {abs($late_change) <= $::env(TOLERANCE_PS) && abs($early_change) <= $::env(TOLERANCE_PS)}]
-    puts [format "clock_tree %s %s: port registers at %s %+.1f ps late and %+.1f ps early against %s, limit %s ps%s" \
-      $::env(LEVEL) $name $corner $late_change $early_change [file tail $::env(REFERENCE_LOG)] \
+    puts [format "clock_tree %s %s: %s registers at %s %+.1f ps late and %+.1f ps early against %s, limit %s ps%s" \
+      $::env(LEVEL) $name $kind $corner $late_change $early_change [file tail $::env(REFERENCE_LOG)] \
       $::env(TOLERANCE_PS) [expr {$within ? "" : ", exceeded"}]]
     if {!$within} {
       incr ports_off
@@ -202,7 +245,7 @@ if {$off > 0} {
   puts "FAIL clock_tree: $off clocks of $::env(LEVEL) differ from the reference by more than $::env(TOLERANCE_PS) ps at the first or last sink"
 }
 if {$ports_off > 0} {
-  puts "FAIL clock_tree: $ports_off clocks of $::env(LEVEL) differ from the reference by more than $::env(TOLERANCE_PS) ps at the port registers at $corner"
+  puts "FAIL clock_tree: $ports_off clocks of $::env(LEVEL) differ from the reference by more than $::env(TOLERANCE_PS) ps at the $kind registers at $corner"
 }
 if {$off > 0 || $ports_off > 0} {
   exit 1

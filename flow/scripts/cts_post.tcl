@@ -159,6 +159,60 @@ foreach entry $::register_file_clocks {
 global_connect
 
 # ============================================================================
+# Clock root delay
+# ============================================================================
+# Each CLOCK:CELL:COUNT of CLOCK_ROOT_DELAY puts COUNT cells in series after
+# the clock's port, so that the mean arrival at the top's registers meets the
+# chip's tree, which was balanced on release 1.3's top.
+if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
+  foreach entry $::env(CLOCK_ROOT_DELAY) {
+    lassign [split $entry :] port master count
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 972 "Clock root delay: no net on port $port."
+    }
+    set pin_box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $master -location [list $x $y] \
+                  -buffer_name clock_root_${port}_$index -net_name clock_root_${port}_$index]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+    }
+    [$bterm getNet] setSigType CLOCK
+    puts "clock root delay: $count $master after port $port"
+  }
+}
+
+# ============================================================================
+# Clock spacing rule
+# ============================================================================
+# A grade entry with a clock rule gives every clock net a spacing of that many
+# times the minimum, the leaves and the register file clocks included, so that
+# less of each clock wire's capacitance couples to the signals beside it.
+if {[info exists ::env(CLOCK_RULE)] && $::env(CLOCK_RULE) ne ""} {
+  create_ndr -name clock_spacing -spacing "*$::env(CLOCK_RULE)"
+  assign_ndr -ndr clock_spacing -all_clocks
+
+  set ruled 0
+  set clock_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    incr clock_nets
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      incr ruled
+    }
+  }
+  puts "clock spacing rule: $ruled of $clock_nets clock nets at $::env(CLOCK_RULE) times the minimum spacing"
+}
+
+# ============================================================================
 # Repair against the built tree
 # ============================================================================
 # The port budgets count from the registers' mean clock arrival, which the

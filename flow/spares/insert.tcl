@@ -74,9 +74,62 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A spare flop may be asked to join only a leaf with no clock gate above it,
+# so that a later ECO never gets a flop whose clock stops.
+proc clock_gated {net} {
+  set seen {}
+  while {$net ne "NULL" && [lsearch -exact $seen [$net getName]] < 0} {
+    lappend seen [$net getName]
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return 1
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return 0
+}
+
+if {[info exists ::env(SPARE_UNGATED_LEAF)] && $::env(SPARE_UNGATED_LEAF) eq "1"} {
+  set ungated {}
+  foreach entry $flops {
+    if {![clock_gated [$block findNet [lindex $entry 3]]]} {
+      lappend ungated $entry
+    }
+  }
+  puts "spares: [llength $ungated] of [llength $flops] flops sit on ungated leaves"
+  if {[llength $ungated] == 0} {
+    utl::error FLW 986 "No flop on an ungated leaf for the spare flops."
+  }
+  set flops $ungated
+}
+
+set hard_boxes $macro_boxes
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {![$blockage isSoft]} {
+    lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 set rows {}
 foreach row [$block getRows] {
@@ -100,6 +153,7 @@ set lines [expr {[$core dy] / $step}]
 for {set j 0} {$j <= $lines} {incr j} {
   set row_spans($j) {}
   set blocked_spans($j) {}
+  set hard_spans($j) {}
 }
 proc lattice_lines {y0 y1} {
   global core step lines
@@ -122,8 +176,26 @@ foreach box $macro_boxes {
   }
 }
 
+foreach box $hard_boxes {
+  lassign $box x0 y0 x1 y1
+  lassign [lattice_lines $y0 $y1] first last
+  for {set j $first} {$j <= $last} {incr j} {
+    lappend hard_spans($j) [list $x0 $x1]
+  }
+}
+
+# The grid and the anchors keep clear of soft blockages too. The top's extra
+# regions take rows that only a partition's soft halo covers, such as the
+# port strip, which the layout tool joins to bank 0's halo.
+set ::soft_blockages_free 0
+
 proc site_free {i j} {
-  global core step lines cluster_width dbu row_spans blocked_spans
+  global core step lines cluster_width dbu row_spans blocked_spans hard_spans
+  if {$::soft_blockages_free} {
+    set spans_name hard_spans
+  } else {
+    set spans_name blocked_spans
+  }
   if {$j < 0 || $j > $lines} {
     return 0
   }
@@ -139,7 +211,7 @@ proc site_free {i j} {
   if {!$in_row} {
     return 0
   }
-  foreach span $blocked_spans($j) {
+  foreach span [set ${spans_name}($j)] {
     if {$right > [lindex $span 0] && $left < [lindex $span 1]} {
       return 0
     }
@@ -263,6 +335,43 @@ if {[info exists ::env(SPARE_ANCHORS)]} {
         [expr {[lindex $site 0] / double($dbu)}] [expr {[lindex $site 1] / double($dbu)}]]
     }
   }
+}
+
+# Extra clusters spread along named regions of the top, such as the port
+# strip and the service channel, where their rows are free
+if {[info exists ::env(SPARE_REGIONS)]} {
+  set ::soft_blockages_free 1
+  foreach region $::env(SPARE_REGIONS) {
+    if {![regexp {^(\w+)=([0-9.]+),([0-9.]+),([0-9.]+),([0-9.]+):([0-9]+)$} $region -> name x0 y0 x1 y1 count]} {
+      utl::error FLW 987 "Spare region $region is not NAME=X0,Y0,X1,Y1:COUNT."
+    }
+    set x0 [expr {int($x0 * $dbu)}]
+    set y0 [expr {int($y0 * $dbu)}]
+    set x1 [expr {int($x1 * $dbu)}]
+    set y1 [expr {int($y1 * $dbu)}]
+    set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+    set length [expr {$along_x ? $x1 - $x0 : $y1 - $y0}]
+    set radius [expr {min($length / (2 * $count), 10 * $dbu)}]
+    for {set k 0} {$k < $count} {incr k} {
+      set offset [expr {int(($k + 0.5) * $length / $count)}]
+      if {$along_x} {
+        set x [expr {$x0 + $offset}]
+        set y [expr {($y0 + $y1) / 2}]
+      } else {
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {$y0 + $offset}]
+      }
+      set site [nearest_free $x $y $radius $sites]
+      if {$site eq "" || [lindex $site 0] < $x0 || [lindex $site 0] + $cluster_width > $x1
+          || [lindex $site 1] < $y0 || [lindex $site 1] > $y1} {
+        utl::error FLW 988 "No free site in $name for its cluster [expr {$k + 1}] of $count."
+      }
+      lappend sites $site
+      puts [format "spares: extra cluster in %s at (%.2f, %.2f)" $name \
+        [expr {[lindex $site 0] / double($dbu)}] [expr {[lindex $site 1] / double($dbu)}]]
+    }
+  }
+  set ::soft_blockages_free 0
 }
 
 # ============================================================================
