@@ -64,6 +64,11 @@ export HOLD_SLACK_MARGIN = 5
 # clock arrival of the top that it replaces.
 export CLOCK_ROOT_DELAY = $(top_clock_root_delay_$(GRADE))
 
+# The scan wires between the ports and the partitions take this buffer in
+# revision 2, before global routing (scan_wires_top.tcl).
+top_scan_buffer_1125r2 := BUFx6f_ASAP7_75t_R
+export TOP_SCAN_BUFFER = $(top_scan_buffer_$(GRADE))
+
 # The capture inputs read 4.5 ps less hold at the chip than in the top
 # alone, since the mean clock arrival that their budget counts from takes
 # in the partitions' registers there (P14: +0.5 ps flat against +5.4 ps).
@@ -76,5 +81,5 @@ export PORT_DELAY_CELL  = HB2xp67_ASAP7_75t_R
 # ============================================================================
 # M8 and M9 carry power only.
 export MAX_ROUTING_LAYER    = M7
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/grt_pre_top.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/scan_wires_top.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl
