@@ -11,8 +11,9 @@ concrete cases through it. A second reading of the plan added cases S1 to S4,
 the plan of release 1.1 added cases E1 to E4 (section 4), the plan of
 release 1.1.1 added cases E5 to E10 (section 5), the plan of release 1.2
 added cases E11 to E15 (section 6), the plan of release 1.3 added cases
-E16 to E20 (section 7), and the two plans of release 1.4 added cases E21 to
-E29 (section 8).
+E16 to E20 (section 7), the two plans of release 1.4 added cases E21 to
+E29 (section 8), and the plan of release 2.0 added cases E30 to E33
+(section 9).
 Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow check that covers it. Run names
 are the plusargs of the top-level testbench (``+test=NAME``).
@@ -313,3 +314,46 @@ E29   A utilization band on final databases       serious   The band stays on th
       placement.                                            placed figure; the fill-free figure is       its self-test
                                                             printed unjudged.
 ====  ==========================================  ========  ===========================================  ======================
+
+9 Release 2.0
+=============
+
+Release 2.0 lays out revision 2 of the 1,125 MHz grade anew, with ECO 2's
+function synthesized, a spacing rule on every clock net and hold repaired
+under the crosstalk bound. Its plan was read against the flow, the
+constraints, the spare stage, the clock-tree check, the Makefile and the run
+records of releases 1.0 and 1.4. The table below lists the cases found. Run
+P39 and sign-off runs S111 to S113 are recorded in
+``runs/p39_revision_2.rst``.
+
+====  ==========================================  ========  ===========================================  ======================
+ID    Failing case                                Severity  Fix                                          Covered by
+====  ==========================================  ========  ===========================================  ======================
+E30   The boundary hold margin was taken from     serious   Each partition's margin comes from its FF    hold-cell count of the
+      the setup corner: "up to 21 ps" is the                rows under the bound, measured again on the  top's hold stage and
+      bank's setup row at SS, while the hold                revision's partitions (S111, S112): paths    the bound's flat hold
+      rows at FF give +7.97 / -7.29 ps in the               into a bank take 7.4 ps and out of it 6.7    rows (P39)
+      bank. About 25 ps buffers whole buses                 ps, into the normalizer 3.7 ps and out of
+      (2,430 buffers in P25; 2,611 failed                   it 3.4 ps. The hold cells are counted at
+      global routing in P17).                               the stage's global route, before detailed
+                                                            routing.
+E31   The named congestion lever changes a        serious   Changes stay inside the top's own regions,   ``overflow-
+      frozen outline: the normalizer is at                  the fresh global route is held at or below   tue_top_1125_r2`` and
+      55.6% against the floorplan check's 56%,              1,319 edges, and zero overflow is the goal   ``overflow-selftest``
+      and moving it 2 um south failed global                under the three-attempt rule. Three          (P39); pending row
+      routing in P23.                                       attempts missed it (pending list).
+E32   The revision has no key of its own in       serious   Each grade entry in ``flow/grades.mk``       ``frozen-grade`` on a
+      files that release 1.3's grade also reads:            carries its budget set and spare settings,   rebuild with the
+      the partition SDCs choose budgets by                  passed beside ``CLK_PERIOD``, with release   revision's scripts, and
+      period (888 ps), and the ungated-leaf rule            1.3's values as the default.                 the revision's budget
+      would move the bank's cluster 3 flop of                                                            set in S111 to S113
+      release 1.3's grade.
+E33   No check measures the top's mean clock      serious   The clock-tree check logs the mean at the    ``clock-tree`` and
+      arrival: a top is held only at its first              top's own registers for ``clk`` and          ``clock-tree-selftest``
+      and last sink, so a rule that moves the               ``aclk`` at SS and FF, and holds the         (P39); pending row
+      mean by about 11 ps would pass.                       revision's top to release 1.3's shipped
+                                                            top within 10 ps. The revision misses it on
+                                                            ``clk`` at SS and FF and on ``aclk`` at SS
+                                                            (pending list).
+====  ==========================================  ========  ===========================================  ======================
+

@@ -988,3 +988,131 @@ partitions and on the top's register block comes from short, weakly driven
 nets, where driver sizing is the smallest change. The top's buses would
 take spacing or shielding only if a chip-level run showed them failing.
 Release 1.4 makes none of these changes.
+
+10.6 Revision 2
+---------------
+
+Revision 2 of the 1,125 MHz grade (section 11) repairs hold under the
+bound, and ``make crosstalk-judge`` holds its hold rows to zero. The table
+below gives its rows in ``func`` mode beside the grade's release 1.3 levels
+of section 10.2 (P39, S111 to S113).
+
+========================  =====  ==========  ==========  ============  =========
+Level                     Check  Factor 1    Bound       Bound TNS     Failing
+                                 WNS (ps)    WNS (ps)    (ps)          endpoints
+========================  =====  ==========  ==========  ============  =========
+``tue_bank_1125_r2``      setup  +24.24      -58.37      -2,614.4      178
+``tue_bank_1125_r2``      hold   +15.72      +7.71       0.0           0
+``tue_norm_1125_r2``      setup  +26.00      +2.82       0.0           0
+``tue_norm_1125_r2``      hold   +14.76      +10.67      0.0           0
+``tue_top_1125_r2``       setup  +56.25      -124.62     -7,824.6      189
+``tue_top_1125_r2``       hold   +14.27      +3.75       0.0           0
+flat, revision 2          setup  +24.29      -131.89     -74,160.3     2,032
+flat, revision 2          hold   +14.27      +3.55       0.0           0
+========================  =====  ==========  ==========  ============  =========
+
+The split of the loss over the worst 100 endpoints (section 10.3):
+
+========================  =====  ======  =========  ======
+Level                     Check  Clock   Partition  Top's
+                                 share   share      other
+                                                    share
+========================  =====  ======  =========  ======
+``tue_bank_1125_r2``      setup  44%     56%        0%
+``tue_bank_1125_r2``      hold   47%     53%        0%
+``tue_norm_1125_r2``      setup  50%     50%        0%
+``tue_norm_1125_r2``      hold   62%     38%        0%
+``tue_top_1125_r2``       setup  43%     0%         57%
+``tue_top_1125_r2``       hold   51%     0%         49%
+flat, revision 2          setup  39%     28%        33%
+flat, revision 2          hold   43%     38%        19%
+========================  =====  ======  =========  ======
+
+The coupling share of the clock nets by tree level (section 10.4) with the
+spacing rule on every clock net:
+
+=====================  ======================================================
+Level                  Clock nets, tree level 0 / 1 / 2 / ...
+=====================  ======================================================
+``tue_bank_1125_r2``   26 / 34 / 31 / 25 / 31%
+``tue_norm_1125_r2``   13 / 19 / 22 / 20%
+top (revision 2)       10 / 44 / 35 / 32 / 30 / 30 / 26%
+=====================  ======================================================
+
+The rule halves none of these shares. Against release 1.3's partitions the
+bank's levels moved by -3 to +2 points and the normalizer's by at most 1,
+but for 8 points less at level 1. The top's tree is a new one with seven
+levels, and its shares lie between 26 and 44% below the pin. What moved the
+hold rows is the repair under the bound, not the rule. The bank's setup
+bound is worse than release 1.3's (-58.4 against -40.0 ps), because its
+hold cells lengthen the paths that the bound doubles. The top's worst
+setup path under the bound runs from the normalizer's ``out_tag[0]`` to
+``u_xbar_e.fwd_q[110]``. ECO 2's chain of x1 spare gates is gone from the
+revision's top.
+
+11 Revision 2 of the 1,125 MHz grade
+====================================
+
+Revision 2 re-makes the 1,125 MHz grade in all layers and stands beside
+release 1.3's grade, which stays buildable and held by its list. It has
+ECO 2's function synthesized: STATUS reads 0x0000_07F0 after a core reset
+and ID reads 0x5455_4502, as in ECO 2's top, and latency is 15 cycles in
+every bank. It is a drop-in for release 1.3's shipped levels: ports, pins,
+pin order and outline are held to ``tue_top_1125_eco2``, ``tue_bank_1125``
+and ``tue_norm_1125`` by sign-off's ``frozen`` check. Clocks, modes, port
+budgets and limits are the grade's (section 8).
+
+11.1 Views
+----------
+
+``make handoff`` gathers the revision under ``build/handoff_1125_r2`` from
+the folders ``tue_bank_1125_r2``, ``tue_norm_1125_r2`` and
+``tue_top_1125_r2``, with the same file names and check as the other grades
+(section 1.1). A chip-level run must take one grade's views throughout.
+
+11.2 What differs
+-----------------
+
+- **Layout.** Every level is laid out anew at 888 ps: the partitions from
+  ``rtl/`` with the grade's floorplan, pin and grid scripts, the top from
+  ECO 2's patched copy on section 6 of the plan. The grade entry ``1125r2``
+  in ``flow/grades.mk`` carries the revision's settings, so release 1.3's
+  grade is rebuilt unchanged.
+- **Clock nets.** Every clock net, from the clock pin to the register and
+  register file clock pins, carries a non-default rule of twice the minimum
+  spacing. Two BUFx2 follow the ``aclk`` port of the top.
+- **Hold.** A stage after detailed routing repairs hold at FF under the
+  crosstalk bound (section 10.6). The top's hold cells sit mostly in the
+  crossbars, the middle column and the service channel.
+- **Spare cells.** The same clusters and names as release 1.3 (section 9),
+  every spare flop of a partition on an ungated leaf, and at the top 11 more
+  clusters: 5 beside the register block and the capture logic, 2 in the port
+  strip and 4 in the service channel (``doc/spare_map_r2.rst``).
+- **Budgets.** The partitions' port registers sit within 1.2 ps of release
+  1.3's partitions at SS (bank 210.6 / 178.1 ps late / early, normalizer
+  181.8 / 152.6 ps, measured by the clock-tree check), so the revision's
+  budget set keeps release 1.3's values.
+
+The table below gives the clock figures that the chip's tree must meet,
+measured by the clock-tree check (flat, the layout tool's extraction, the
+derates) on ECO 2's top and on the revision's top (P39). This measure sits
+4 to 13 ps below sign-off's own figure of section 2.2.
+
+======================  ==================  ==================
+Mean at the top's       ``tue_top_1125_``   ``tue_top_1125_r2``
+registers, late /       ``eco2``
+early (ps)
+======================  ==================  ==================
+``clk`` at SS           320.4 / 276.2       337.3 / 290.8
+``clk`` at FF           168.9 / 146.5       181.0 / 156.8
+``aclk`` at SS          240.5 / 201.8       250.4 / 215.6
+``aclk`` at FF          135.3 / 114.0       136.1 / 118.0
+======================  ==================  ==================
+
+The revision's ``clk`` registers are 10 to 17 ps later than ECO 2's, and
+its ``aclk`` registers 14 ps later early at SS, against the plan's 10 ps.
+This is an open item (``signoff/pending``). In a chip whose tree is built
+for release 1.3's top, the revision's registers fire that much later than
+the neighbours', which costs hold on the capture inputs and setup on the
+tap and bus outputs.
+

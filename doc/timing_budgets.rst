@@ -298,6 +298,18 @@ the partitions meet every budget with the slack that their sign-off runs
 report (+23.9 ps for the bank and +22.9 ps for the normalizer, runs S44 and
 S45), and the top keeps +80.4 ps at 888 ps (S46).
 
+Revision 2 of the grade (grade entry ``1125r2``) runs at the same 888 ps and
+takes its partition budgets from a set of its own (``BUDGET_SET=r2``), so
+that a change for it cannot move release 1.3's grade. The budgets count from
+the mean arrival at the partitions' port registers, and revision 2's
+partitions keep that arrival within 1.2 ps of release 1.3's at SS (bank
+210.6 against 211.8 ps late, normalizer 181.8 against 182.9 ps, P39). The
+set therefore holds the values of the table above. Revision 2's partitions
+meet them with +24.2 ps and +26.0 ps, and its top keeps +56.2 ps (S111 to
+S113). Its scan wires to and from the partitions, which the layout mode
+leaves untimed (section 7), take stronger buffers at the top, because flat
+timing found them 159.6 ps late with the top's own repair (P39).
+
 10 Limitations
 ==============
 

@@ -360,9 +360,11 @@ Target                Run by              What it runs
 ``clock-tree``        ``make signoff``    insertion delay and skew of the clocks of every level
                                           and of both ECO tops at the slow corner, with each
                                           partition of the 1,125 MHz grade held within 10 ps of
-                                          the released one at its first and last sink, and a
-                                          reference 20 ps late that must fail
-                                          (``clock-tree-selftest``)
+                                          the released one at its first and last sink, the mean
+                                          arrival at each top's own registers at SS and FF, with
+                                          revision 2's top held within 10 ps of ECO 2's, and
+                                          references 20 ps late that must fail, each its own
+                                          rule alone (``clock-tree-selftest``)
 ``gds-partitions``    ``make signoff``    the partition cells in each top's GDS against its
                                           grade's partition GDS, layer by layer, and the grade's
                                           top against the released partitions, which must fail
@@ -394,6 +396,29 @@ layout checks         ``make signoff``    floorplan, scan chain, constraint, mac
                                           ``check-placed-NAME``), the SLVT share of every final
                                           database (``check-vt-final-NAME``), with their
                                           self-test
+``r2-source``         every consumer of   revision 2's copy of ECO 2's patched sources, refused
+                      revision 2's top    when a patch names a partition source, with a patch of
+                                          a bank source that must be refused
+                                          (``r2-source-selftest``, ``make ci``)
+``design-r2``,        ``make ci``         sign-off's lock and design checks of revision 2's three
+``bench-tue_top_``                        configurations, and every bench run of ECO 2 on
+``1125_r2``                               revision 2's copy through the sign-off command
+``clock-rule``        ``make signoff``    the clock nets of revision 2's final DEFs, traced from
+                                          the clock ports through buffers, inverters and clock
+                                          gates to the register, register file and partition
+                                          clock pins: every one must carry a rule of at least
+                                          twice the minimum spacing on each layer that it uses,
+                                          with a DEF with the rule taken off half the nets and
+                                          one whose rule is at the minimum that must fail
+                                          (``clock-rule-selftest``)
+``crosstalk-judge``   ``make signoff``    the hold rows of the crosstalk bound of revision 2's
+                                          levels and flat top, ``func`` and ``shift``, held to
+                                          zero, with release 1.3's top and a report without its
+                                          ``shift`` row that must fail
+                                          (``crosstalk-judge-selftest``)
+``overflow-``         ``make signoff``    a fresh global route of revision 2's final top held to
+``tue_top_1125_r2``                       1,319 edges over capacity, with a route one edge above
+                                          that must fail (``overflow-selftest``)
 ``handoff``           on request          for each grade in a folder of its own (``build/handoff``
                                           and ``build/handoff_1125``), gathers the views of the
                                           partitions and of the grade's top from

@@ -83,6 +83,9 @@ P32    ``tue_top``   eco        +90.62    0          +9.36     n/a       0    31
 P32    ``tue_bank``  finish     +18.63    0          +12.98    120       0    3,250 (56%)      s36_release_1_2.rst
 P32    ``tue_norm``  finish     +17.49    0          +11.41    0         0    2,808 (57%)      s36_release_1_2.rst
 P32    ``tue_top``   eco        +56.02    0          +12.64    n/a       0    31,600           s36_release_1_2.rst
+P39    ``tue_bank``  finish     +18.66    0          +12.97    17        0    3,283 (57%)      p39_revision_2.rst
+P39    ``tue_norm``  finish     +20.89    0          +15.37    0         0    2,826 (58%)      p39_revision_2.rst
+P39    ``tue_top``   finish     +95.39    0          +17.13    826       0    31,743           p39_revision_2.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -141,6 +144,13 @@ three SHA-256 lists, so it has no rows of its own either. P38 is the whole
 ``make signoff`` run at commit 52b9c7e, whose stage stamps name paths
 relative to the checkout. Its views equal P37's, held by the same lists,
 and it has no rows of its own either.
+
+P39 is the first whole layout of revision 2 of the 1,125 MHz grade
+(``tue_bank_1125_r2``, ``tue_norm_1125_r2``, ``tue_top_1125_r2``) at commit
+d85ade1, built in P38's build folder, whose other levels it left as they
+were. Its rows give the flow's figures at the final database, after the hold
+stage and the spare stage, and the overflow of the flow's own global route
+after repair.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -258,5 +268,9 @@ S107   ``tue_bank``  P38     PASS, ``tue_bank_1125``, rows unchanged            
 S108   ``tue_norm``  P38     PASS, ``tue_norm_1125``, rows unchanged                          s103_relative_stamps.rst
 S109   ``tue_top``   P38     PASS, ``tue_top_1125``, goals, rows unchanged                    s103_relative_stamps.rst
 S110   ``tue_top``   P38     PASS, ECO 2 (``tue_top_1125_eco2``), ``frozen`` and goals        s103_relative_stamps.rst
+S111   ``tue_bank``  P39     PASS, ``tue_bank_1125_r2``, rows added                           p39_revision_2.rst
+S112   ``tue_norm``  P39     PASS, ``tue_norm_1125_r2``, rows added                           p39_revision_2.rst
+S113   ``tue_top``   P39     PASS, ``tue_top_1125_r2``, rows added; an earlier run failed     p39_revision_2.rst
+                             ``slack`` on scan wires and ``levels``
 =====  ============  ======  ===============================================================  ========================
 

@@ -39,6 +39,26 @@ tue_bank_1125,setup_slack_ns,0.024227
 tue_bank_1125,synth_cells,13025
 tue_bank_1125,timed_endpoints,12261
 tue_bank_1125,wire_length_um,121909
+tue_bank_1125_r2,bench_latency_bank0,15
+tue_bank_1125_r2,bench_latency_bank1,15
+tue_bank_1125_r2,bench_latency_bank2,15
+tue_bank_1125_r2,bench_latency_bank3,15
+tue_bank_1125_r2,bench_latency_max,15
+tue_bank_1125_r2,bench_latency_min,15
+tue_bank_1125_r2,bench_products,8
+tue_bank_1125_r2,bench_update_cycles,132.94
+tue_bank_1125_r2,cell_area_um2,2122.5
+tue_bank_1125_r2,core_area_um2,5768.43
+tue_bank_1125_r2,die_area_um2,6123
+tue_bank_1125_r2,excepted_endpoints,0
+tue_bank_1125_r2,exceptions,1
+tue_bank_1125_r2,hold_slack_ns,0.015723
+tue_bank_1125_r2,period_ns,0.888
+tue_bank_1125_r2,power_mw,48.1492
+tue_bank_1125_r2,setup_slack_ns,0.024243
+tue_bank_1125_r2,synth_cells,13025
+tue_bank_1125_r2,timed_endpoints,12261
+tue_bank_1125_r2,wire_length_um,122431
 tue_norm,bench_latency_bank0,15
 tue_norm,bench_latency_bank1,15
 tue_norm,bench_latency_bank2,15
@@ -79,6 +99,26 @@ tue_norm_1125,setup_slack_ns,0.024237
 tue_norm_1125,synth_cells,16454
 tue_norm_1125,timed_endpoints,11432
 tue_norm_1125,wire_length_um,77348.8
+tue_norm_1125_r2,bench_latency_bank0,15
+tue_norm_1125_r2,bench_latency_bank1,15
+tue_norm_1125_r2,bench_latency_bank2,15
+tue_norm_1125_r2,bench_latency_bank3,15
+tue_norm_1125_r2,bench_latency_max,15
+tue_norm_1125_r2,bench_latency_min,15
+tue_norm_1125_r2,bench_products,8
+tue_norm_1125_r2,bench_update_cycles,132.94
+tue_norm_1125_r2,cell_area_um2,2515.17
+tue_norm_1125_r2,core_area_um2,4895.28
+tue_norm_1125_r2,die_area_um2,5216
+tue_norm_1125_r2,excepted_endpoints,0
+tue_norm_1125_r2,exceptions,1
+tue_norm_1125_r2,hold_slack_ns,0.01476
+tue_norm_1125_r2,period_ns,0.888
+tue_norm_1125_r2,power_mw,22.1074
+tue_norm_1125_r2,setup_slack_ns,0.026
+tue_norm_1125_r2,synth_cells,16454
+tue_norm_1125_r2,timed_endpoints,11432
+tue_norm_1125_r2,wire_length_um,77560.8
 tue_top,bench_latency_bank0,15
 tue_top,bench_latency_bank1,15
 tue_top,bench_latency_bank2,15
@@ -148,6 +188,29 @@ tue_top_1125_eco2,synth_cells,6668
 tue_top_1125_eco2,timed_endpoints,18411
 tue_top_1125_eco2,update_cycles_at_8_products,132.94
 tue_top_1125_eco2,wire_length_um,170596
+tue_top_1125_r2,bench_latency_bank0,15
+tue_top_1125_r2,bench_latency_bank1,15
+tue_top_1125_r2,bench_latency_bank2,15
+tue_top_1125_r2,bench_latency_bank3,15
+tue_top_1125_r2,bench_latency_max,15
+tue_top_1125_r2,bench_latency_min,15
+tue_top_1125_r2,bench_products,8
+tue_top_1125_r2,bench_update_cycles,132.94
+tue_top_1125_r2,cell_area_um2,1964
+tue_top_1125_r2,core_area_um2,36646.5
+tue_top_1125_r2,die_area_um2,37840
+tue_top_1125_r2,excepted_endpoints,12
+tue_top_1125_r2,exceptions,7
+tue_top_1125_r2,hold_slack_ns,0.014265
+tue_top_1125_r2,latency_spread,0
+tue_top_1125_r2,max_delays_ns,0.47
+tue_top_1125_r2,period_ns,0.888
+tue_top_1125_r2,power_mw,227.358
+tue_top_1125_r2,setup_slack_ns,0.056249
+tue_top_1125_r2,synth_cells,6662
+tue_top_1125_r2,timed_endpoints,18411
+tue_top_1125_r2,update_cycles_at_8_products,132.94
+tue_top_1125_r2,wire_length_um,164054
 tue_top_eco1,bench_latency_bank0,15
 tue_top_eco1,bench_latency_bank1,15
 tue_top_eco1,bench_latency_bank2,15
