@@ -1510,11 +1510,15 @@ endef
 clock_tree_run = $(call clock_tree,$(1),$(2),$(call clock_log,$(1),$(2)),$(if $(clock_reference_$(1)),$(call clock_log,$(clock_reference_$(1)),$(2))))
 
 .PHONY: clock-tree clock-tree-selftest
+# Every level is measured before the check fails, so that one run shows every
+# miss.
 clock-tree: flat-libs
+	@failed=; \
 	$(foreach level,$(CLOCK_FOLDERS),\
-	  $(call clock_tree_run,$(level),slow); [ $$status -eq 0 ] || exit 1;) \
+	  $(call clock_tree_run,$(level),slow); [ $$status -eq 0 ] || failed="$$failed $(level)@SS";) \
 	$(foreach level,$(CLOCK_PORT_FOLDERS) $(CLOCK_TOP_FOLDERS),\
-	  $(call clock_tree_run,$(level),fast); [ $$status -eq 0 ] || exit 1;) true
+	  $(call clock_tree_run,$(level),fast); [ $$status -eq 0 ] || failed="$$failed $(level)@FF";) \
+	if [ -n "$$failed" ]; then echo "ERROR clock-tree: failed at$$failed"; exit 1; fi
 
 # Each bad reference must fail its own rule, for each clock, and no other:
 # one 20 ps later than the bank's at the first and last sink, one whose
