@@ -18,6 +18,7 @@ module tue_capture
   input  logic                  enable,
   input  logic [15:0]           mu,
   input  logic [3:0]            leak_shift,
+  input  logic [1:0]            leak_interval,
   output logic [3:0]            update,
   output logic                  lane_error,
   output logic                  pair_error,
@@ -48,7 +49,7 @@ module tue_capture
   logic                  pair_last_q;
   logic                  k6_last_q;
 
-  logic [3:0]            update_q;
+  logic [6:0]            update_q;
   logic [15:0]           mu_q;
   logic [3:0]            shift_q;
   logic                  leak_q;
@@ -66,6 +67,7 @@ module tue_capture
   logic                  first_pair;
   logic [15:0]           mu_fresh;
   logic [3:0]            shift_fresh;
+  logic [2:0]            interval_bits;
   logic                  leak_fresh;
   logic [3:0]            shift_now;
   logic                  leak_now;
@@ -144,23 +146,35 @@ module tue_capture
   assign first_pair  = candidate_k == 7'd0;
   assign mu_fresh    = enable ? mu : 16'd0;
   assign shift_fresh = enable ? leak_shift : 4'd0;
-  assign leak_fresh  = (update_q == 4'd15) & (shift_fresh != 4'd0);
+
+  // An update leaks when the low 4 + INTERVAL bits of its count are zero,
+  // that is when they are all ones before the count steps.
+  always_comb begin
+    case (leak_interval)
+      2'd0:    interval_bits = 3'b000;
+      2'd1:    interval_bits = 3'b001;
+      2'd2:    interval_bits = 3'b011;
+      default: interval_bits = 3'b111;
+    endcase
+  end
+
+  assign leak_fresh = (&update_q[3:0]) & (&(update_q[6:4] | ~interval_bits)) & (shift_fresh != 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      update_q <= 4'd15;
+      update_q <= 7'd127;
       mu_q     <= '0;
       shift_q  <= '0;
       leak_q   <= 1'b0;
     end else if (pair_issue & first_pair) begin
-      update_q <= update_q + 4'd1;
+      update_q <= update_q + 7'd1;
       mu_q     <= mu_fresh;
       shift_q  <= shift_fresh;
       leak_q   <= leak_fresh;
     end
   end
 
-  assign update = update_q;
+  assign update = update_q[3:0];
 
   // Normalizer inputs
   assign shift_now  = first_pair ? shift_fresh : shift_q;

@@ -21,6 +21,7 @@ module tue_regs (
   output logic        enable,
   output logic [15:0] mu,
   output logic [3:0]  leak_shift,
+  output logic [1:0]  leak_interval,
   input  logic [3:0]  update,
   input  logic        lane_error,
   input  logic        pair_error,
@@ -42,6 +43,7 @@ module tue_regs (
   logic        enable_q;
   logic [15:0] mu_q;
   logic [3:0]  leak_shift_q;
+  logic [1:0]  leak_interval_q;
   logic [1:0]  status_error_q;
 
   logic        new_request;
@@ -125,7 +127,8 @@ module tue_regs (
     if (rst) begin
       enable_q     <= 1'b0;
       mu_q         <= 16'h2000;
-      leak_shift_q <= 4'd0;
+      leak_shift_q    <= 4'd0;
+      leak_interval_q <= 2'd0;
     end else begin
       if (register_write & ctrl_hit & request_wstrb[0]) begin
         enable_q <= request_wdata[0];
@@ -137,14 +140,16 @@ module tue_regs (
         mu_q[15:8] <= request_wdata[15:8];
       end
       if (register_write & leak_hit & request_wstrb[0]) begin
-        leak_shift_q <= request_wdata[3:0];
+        leak_shift_q    <= request_wdata[3:0];
+        leak_interval_q <= request_wdata[5:4];
       end
     end
   end
 
-  assign enable     = enable_q;
-  assign mu         = mu_q;
-  assign leak_shift = leak_shift_q;
+  assign enable        = enable_q;
+  assign mu            = mu_q;
+  assign leak_shift    = leak_shift_q;
+  assign leak_interval = leak_interval_q;
 
   // Status error bits
   // A new error wins over a clear in the same cycle.
@@ -168,7 +173,7 @@ module tue_regs (
       read_value[15:0] = mu_q;
     end
     if (leak_hit) begin
-      read_value[3:0] = leak_shift_q;
+      read_value[5:0] = {leak_interval_q, leak_shift_q};
     end
     if (status_hit) begin
       read_value[7:0] = {update, 2'b00, status_error_q};

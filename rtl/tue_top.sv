@@ -61,6 +61,7 @@ module tue_top
   logic                  enable;
   logic [15:0]           mu;
   logic [3:0]            leak_shift;
+  logic [1:0]            leak_interval;
   logic [3:0]            update;
   logic                  lane_error;
   logic                  pair_error;
@@ -139,29 +140,30 @@ module tue_top
 
   // Capture and issue
   tue_capture u_capture (
-    .clk         (clk),
-    .rst         (core_reset),
-    .core_ready  (core_ready),
-    .cap_valid   (cap_valid),
-    .cap_ready   (cap_ready),
-    .cap_bin     (cap_bin),
-    .cap_x       (cap_x),
-    .cap_err     (cap_err),
-    .enable      (enable),
-    .mu          (mu),
-    .leak_shift  (leak_shift),
-    .update      (update),
-    .lane_error  (lane_error),
-    .pair_error  (pair_error),
-    .tap_request (tap_request),
-    .tap_bank    (request_address[13:12]),
-    .tap_issue   (tap_issue),
-    .norm_valid  (in_valid),
-    .norm_k      (in_k),
-    .norm_x      (in_x),
-    .norm_err    (in_err),
-    .norm_mu     (in_mu),
-    .norm_tag    (in_tag)
+    .clk           (clk),
+    .rst           (core_reset),
+    .core_ready    (core_ready),
+    .cap_valid     (cap_valid),
+    .cap_ready     (cap_ready),
+    .cap_bin       (cap_bin),
+    .cap_x         (cap_x),
+    .cap_err       (cap_err),
+    .enable        (enable),
+    .mu            (mu),
+    .leak_shift    (leak_shift),
+    .leak_interval (leak_interval),
+    .update        (update),
+    .lane_error    (lane_error),
+    .pair_error    (pair_error),
+    .tap_request   (tap_request),
+    .tap_bank      (request_address[13:12]),
+    .tap_issue     (tap_issue),
+    .norm_valid    (in_valid),
+    .norm_k        (in_k),
+    .norm_x        (in_x),
+    .norm_err      (in_err),
+    .norm_mu       (in_mu),
+    .norm_tag      (in_tag)
   );
 
   // Step normalizer
@@ -316,6 +318,7 @@ module tue_top
     .enable          (enable),
     .mu              (mu),
     .leak_shift      (leak_shift),
+    .leak_interval   (leak_interval),
     .update          (update),
     .lane_error      (lane_error),
     .pair_error      (pair_error),
