@@ -5,6 +5,7 @@
 module tue_axi_bridge (
   input  logic        aclk,
   input  logic        rst,
+  input  logic        rst_first,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -202,11 +203,14 @@ module tue_axi_bridge (
   end
 
   // Port outputs
+  // Both VALIDs also fall with the synchronizer's first stage, so that they
+  // are low at every edge after one at which aresetn was low, the first edge
+  // after its rise included, while rst clears the response registers.
   assign s_axi_awready = awready;
   assign s_axi_wready  = wready;
   assign s_axi_arready = arready;
-  assign s_axi_bvalid  = bvalid_q & ~rst;
-  assign s_axi_rvalid  = rvalid_q & ~rst;
+  assign s_axi_bvalid  = bvalid_q & ~rst & ~rst_first;
+  assign s_axi_rvalid  = rvalid_q & ~rst & ~rst_first;
   assign s_axi_bresp   = {error_q, 1'b0};
   assign s_axi_rresp   = {error_q, 1'b0};
   assign s_axi_rdata   = rdata_q;

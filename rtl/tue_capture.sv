@@ -75,6 +75,12 @@ module tue_capture
   logic                  will_block;
   logic                  slot_needed;
 
+  // Cycles that a tap access may wait for a slot before capture holds off
+  localparam int TAP_WAIT_LIMIT = 8;
+
+  logic [3:0]            tap_wait_q;
+  logic                  tap_starved;
+
   // Capture register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,6 +113,20 @@ module tue_capture
   // Tap access slot
   assign bank_busy = pair_last_q & (k6_last_q == tap_bank[0]);
   assign tap_issue = tap_request & ~pair_issue & ~bank_busy;
+
+  // A pending access counts the cycles that it has waited. A stream whose
+  // pairs all use the access's bank column never leaves it a free cycle, so
+  // once it has waited TAP_WAIT_LIMIT cycles the capture stage stops taking
+  // pairs until the access has issued.
+  assign tap_starved = tap_request & (tap_wait_q == 4'(TAP_WAIT_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (rst | ~tap_request | tap_issue) begin
+      tap_wait_q <= '0;
+    end else if (~tap_starved) begin
+      tap_wait_q <= tap_wait_q + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,7 +210,9 @@ module tue_capture
   // Ready drops for one cycle after accepting a pair that must wait, so
   // that no pair is taken in behind it. An access slot is opened the same
   // way after a pair of the other half, so that the pair left out is the one
-  // that would have used the target bank.
+  // that would have used the target bank. A starved access holds ready low
+  // until the edge at which it issues, so that the pairs in flight drain and
+  // leave its bank column free within three cycles.
   assign accept_now  = |(cap_valid & {2{ready_q}});
   assign will_block  = pair_issue & (cap_bin[6] == candidate_k[6]);
   assign slot_needed = tap_request & ~tap_issue & (cap_bin[6] != tap_bank[0]);
@@ -199,7 +221,7 @@ module tue_capture
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= core_ready & ~(accept_now & (will_block | slot_needed));
+      ready_q <= core_ready & ~(accept_now & (will_block | slot_needed)) & ~(tap_starved & ~tap_issue);
     end
   end
 

@@ -6,7 +6,8 @@ module tue_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_first
 );
 
   logic reset_async;
@@ -32,5 +33,9 @@ module tue_reset_sync (
   end
 
   assign rst = hold_stage[1];
+
+  // The first plain stage is high from the first edge at which the pin was
+  // low, one edge before rst, for outputs that must fall at once.
+  assign rst_first = hold_stage[0];
 
 endmodule

@@ -53,6 +53,7 @@ module tue_top
 
   logic                  core_reset;
   logic                  bus_reset;
+  logic                  bus_reset_first;
   logic                  partition_reset_q;
   logic [7:0]            sweep_count_q;
   logic                  sweep_done_q;
@@ -111,14 +112,18 @@ module tue_top
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .rst       (core_reset)
+    .rst       (core_reset),
+    // verilator lint_off PINCONNECTEMPTY
+    .rst_first ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   tue_reset_sync u_bus_reset_sync (
     .clk       (aclk),
     .rst_n     (aresetn),
     .scan_mode (scan_mode),
-    .rst       (bus_reset)
+    .rst       (bus_reset),
+    .rst_first (bus_reset_first)
   );
 
   // Partition reset and clear sweep
@@ -332,6 +337,7 @@ module tue_top
   tue_axi_bridge u_bridge (
     .aclk            (aclk),
     .rst             (bus_reset),
+    .rst_first       (bus_reset_first),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
