@@ -18,16 +18,20 @@ include tools/tools.mk
 include flow/grades.mk
 include flow/spares/spares.mk
 
-# Folders that the whole flow builds from rtl/: the released levels, the
-# partitions of the 1,125 MHz grade and every level of its revision 2, whose
-# top is synthesized from ECO 2's patched copy
+# Folders that the whole flow builds: every level of the released grade from
+# rtl/, and every level of the 1,125 MHz grade and of its revision 2, whose
+# tops are synthesized from the grade's patched copy
 R2_FOLDERS   := tue_bank_1125_r2 tue_norm_1125_r2 tue_top_1125_r2
-FLOW_FOLDERS := $(LEVELS) tue_bank_1125 tue_norm_1125 $(R2_FOLDERS)
+FLOW_FOLDERS := $(LEVELS) tue_bank_1125 tue_norm_1125 tue_top_1125 $(R2_FOLDERS)
 
+# The tops of the 1,125 MHz grade are synthesized from copies that their
+# source targets make.
+GRADE_TOP := tue_top_1125
 R2_TOP    := tue_top_1125_r2
-R2_SOURCE  = $(BUILD_DIR)/$(R2_TOP)/source
-design_file_$(R2_TOP)   = $(R2_SOURCE)/designs/$(R2_TOP).json
-source_target_$(R2_TOP) = r2-source
+design_file_$(GRADE_TOP)   = $(BUILD_DIR)/$(GRADE_TOP)/source/designs/$(GRADE_TOP).json
+source_target_$(GRADE_TOP) = grade-source
+design_file_$(R2_TOP)      = $(BUILD_DIR)/$(R2_TOP)/source/designs/$(R2_TOP).json
+source_target_$(R2_TOP)    = r2-source
 
 # Every stage already takes THREADS threads.
 .NOTPARALLEL:
@@ -321,15 +325,21 @@ route:  $(addprefix route-,$(LEVELS))
 finish: $(addprefix finish-,$(LEVELS))
 
 # ============================================================================
-# Frozen views of release 1.0
+# Released partitions
 # ============================================================================
-# The partitions and the top of release 1.0 are frozen. Their views built
-# here must equal those of the closure run (P22), whose SHA-256 stand in
-# flow/eco/release_1_0.sha256, before an ECO may start from them.
-.PHONY: frozen-views frozen-views-selftest
-frozen-views: finish-tue_top $(addprefix abstract-,$(PARTITIONS))
+# The partitions of the released grade and of release 1.3's 1,125 MHz grade
+# are frozen. Their views built here must equal the releases', listed in
+# flow/eco/release_1_0.sha256 (P22) and flow/eco/release_1_3.sha256 (P36),
+# whose top entries name tops that are no longer built.
+.PHONY: frozen-views frozen-grade frozen-views-selftest
+frozen-views: $(addprefix abstract-,$(PARTITIONS))
 	@set -o pipefail; $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
-	  --list flow/eco/release_1_0.sha256 | grep -v '^PASS'
+	  --list flow/eco/release_1_0.sha256 $(addprefix --folder ,$(PARTITIONS)) | grep -v '^PASS'
+
+frozen-grade: $(addprefix abstract-,$(tue_bank_folder_1125) $(tue_norm_folder_1125))
+	@set -o pipefail; $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
+	  --list flow/eco/release_1_3.sha256 --label "release 1.3" \
+	  --folder $(tue_bank_folder_1125) --folder $(tue_norm_folder_1125) | grep -v '^PASS'
 
 # The comparison must fail on a list with one wrong hash.
 frozen-views-selftest:
@@ -337,266 +347,26 @@ frozen-views-selftest:
 	@sed '0,/^[0-9a-f]\{64\}/s//0000000000000000000000000000000000000000000000000000000000000000/' \
 	  flow/eco/release_1_0.sha256 > $(abspath $(BUILD_DIR))/frozen/selftest.sha256
 	@if $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
-	     --list $(abspath $(BUILD_DIR))/frozen/selftest.sha256 > $(abspath $(BUILD_DIR))/frozen/selftest.log 2>&1; then \
+	     --list $(abspath $(BUILD_DIR))/frozen/selftest.sha256 $(addprefix --folder ,$(PARTITIONS)) \
+	     > $(abspath $(BUILD_DIR))/frozen/selftest.log 2>&1; then \
 	  echo "ERROR frozen-views-selftest: a wrong hash went unnoticed"; exit 1; \
 	else grep -m1 '^FAIL' $(abspath $(BUILD_DIR))/frozen/selftest.log; echo "frozen-views-selftest: the wrong hash was found"; fi
 
 # ============================================================================
-# ECO 1 sources
+# 1,125 MHz grade sources
 # ============================================================================
-# ECO 1 (release 1.1, the leak interval) is a patch of the frozen RTL and one
-# of its testbench, model and run list, in eco/eco1. The copy is made afresh
-# from the checkout at every call, and the patched rtl/ must equal release
-# 1.1's, listed in eco/eco1/rtl_1_1.sha256. Its design file, which names the
-# copy, is build/tue_top_eco1/source/designs/tue_top_eco1.json.
-ECO1          := tue_top_eco1
-ECO1_SOURCE    = $(BUILD_DIR)/$(ECO1)/source
-ECO1_DESIGN    = $(ECO1_SOURCE)/designs/$(ECO1).json
-ECO1_PATCHES  := eco/eco1/rtl.patch eco/eco1/test.patch
-ECO1_HASHES   := eco/eco1/rtl_1_1.sha256
+# The 1,125 MHz grade differs from rtl/ in STATUS, which shows the whole
+# update count, and in ID. Its patches of the RTL and of the testbench and
+# model are in designs/grade_1125, and the patched rtl/ must equal
+# designs/grade_1125/rtl.sha256. The copy is made afresh at every call, for
+# each top of the grade in its own folder, build/FOLDER/source, with a design
+# file that carries the grade's clocks. The patches must touch no partition
+# source, so the copy is refused when a patch names a file of a partition's
+# design file. The partitions' design files carry the grade's clock too.
+GRADE_PATCHES := designs/grade_1125/rtl.patch designs/grade_1125/test.patch
+GRADE_HASHES  := designs/grade_1125/rtl.sha256
+GRADE_DESIGN   = $(call level_dir,$(GRADE_TOP))/source/designs/$(GRADE_TOP).json
 
-.PHONY: eco1-source eco1-source-selftest
-eco1-source:
-	@scripts/eco/patched_copy.sh $(ECO1_SOURCE) $(ECO1_HASHES) $(ECO1) $(ECO1_PATCHES)
-
-# The copy must be refused for a patch that does not apply, one that needs
-# an offset, and an RTL patch without its tue_top part.
-ECO1_SELFTEST = $(BUILD_DIR)/$(ECO1)/source_selftest
-eco1-source-selftest:
-	@mkdir -p $(ECO1_SELFTEST)
-	@sed '/^diff --git a\/rtl\/tue_top.sv/,$$d' eco/eco1/rtl.patch > $(ECO1_SELFTEST)/no_top.patch
-	@for patch_file in tests/cases/eco/stale_context.patch tests/cases/eco/moved_hunk.patch \
-	                   $(ECO1_SELFTEST)/no_top.patch; do \
-	  if scripts/eco/patched_copy.sh $(ECO1_SELFTEST)/copy $(ECO1_HASHES) $(ECO1) $$patch_file \
-	       > $(ECO1_SELFTEST)/copy.log 2>&1; then \
-	    echo "ERROR eco1-source-selftest: $$patch_file was taken"; exit 1; \
-	  fi; \
-	  echo "eco1-source-selftest: $$(basename $$patch_file) refused: $$(grep -m1 '^ERROR' $(ECO1_SELFTEST)/copy.log)"; \
-	done
-
-# ============================================================================
-# ECO 1 layout
-# ============================================================================
-# Release 1.1's top is the frozen top's routed database with the cones of the
-# changed compare points replaced. The module, its constraints and its flow
-# settings stay those of tue_top; every result goes to build/tue_top_eco1,
-# each step saving its database under build/tue_top_eco1/eco.
-#   synth-tue_top_eco1   synthesis of the patched copy
-#   eco-compare   compare points that differ between the two syntheses, the
-#                 patch, and the frozen list of removed cells held to the one
-#                 in signoff/tue_top_eco1.toml
-#   eco-patch     cones replaced, new registers on the scan chains
-#   eco-equiv     patched netlist proved equal to the ECO's synthesis
-#   eco-place     new cells placed with every other cell locked
-#   eco-repair    setup and hold repair on the changed nets only
-#   eco-route     incremental routing and fill
-#   finish-tue_top_eco1  extraction, reports, GDS and the chain table
-ECO1_DIR    = $(call level_dir,$(ECO1))
-ECO_DIR     = $(ECO1_DIR)/eco
-ECO_BASE    = $(call level_dir,tue_top)/results
-ECO_WINDOW ?= 4
-eco_scripts = scripts/eco/compare.py scripts/eco/netlist.py scripts/eco/logic.py scripts/eco/frozen_list.py
-eco_flow = ECO_DIR=$(ECO_DIR) ECO_BASE_RESULTS=$(ECO_BASE) ECO_PATCH=$(ECO_DIR)/patch.tcl \
-  ECO_WINDOW=$(ECO_WINDOW) $(call flow,$(ECO1)) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) run
-eco_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
-  $(filter %.lef,$(call abstract_files,1062))
-
-.PHONY: synth-$(ECO1) eco-compare eco-patch eco-equiv eco-equiv-selftest eco-place eco-repair eco-route finish-$(ECO1)
-
-# The source list is read after eco1-source has made the copy.
-synth-$(ECO1): eco1-source $(call partition_abstracts,1062)
-	$(call stage,$(ECO1),synth,,\
-	  $(ECO1_DESIGN) $(call source_list,$(ECO1_DESIGN)) \
-	  tools/synth.tcl $(call config_files,$(ECO1)) $(call level_sdc,$(ECO1)) $(call abstract_files,1062),\
-	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $(SYNTH_SETTINGS) grade=1062,\
-	  $(ECO1_DIR)/synth/synth.v,\
-	  mkdir -p $(ECO1_DIR)/synth && \
-	  $(call flow,$(ECO1)) $(addprefix print-,$(flow_vars)) > $(ECO1_DIR)/synth/flow.vars && \
-	  $(call synthesize,tue_top,$(ECO1_DESIGN),$(ECO1_DIR)/synth,$(ECO1_DIR)/synth/flow.vars))
-
-eco-compare: frozen-views synth-$(ECO1)
-	$(call stage,$(ECO1),eco_compare,synth,\
-	  $(call level_dir,tue_top)/synth/synth.v $(ECO_BASE)/6_final.v $(eco_scripts) signoff/$(ECO1).toml,\
-	  $(FLOW_HOME),\
-	  $(ECO_DIR)/patch.tcl,\
-	  mkdir -p $(ECO_DIR) && $(PYTHON) scripts/eco/compare.py --top tue_top \
-	    $(addprefix --lef ,$(eco_lefs)) \
-	    $$(sed -n 's/^SLOW_LIB_FILES: //p' $(ECO1_DIR)/synth/flow.vars | xargs -n1 printf -- '--liberty %s ') \
-	    --base-synth $(call level_dir,tue_top)/synth/synth.v --new-synth $(ECO1_DIR)/synth/synth.v \
-	    --base-layout $(ECO_BASE)/6_final.v --out $(ECO_DIR) && \
-	  $(PYTHON) scripts/eco/frozen_list.py --removed $(ECO_DIR)/cells_removed.txt --config signoff/$(ECO1).toml)
-
-# The except list check must fail on a configuration that lacks one cell.
-.PHONY: frozen-list-selftest
-frozen-list-selftest:
-	@if $(PYTHON) scripts/eco/frozen_list.py --removed tests/cases/eco/cells_removed.txt \
-	     --config tests/cases/eco/missing_cell.toml > /dev/null 2>&1; then \
-	  echo "ERROR frozen-list-selftest: a missing cell went unnoticed"; exit 1; \
-	fi
-	@$(PYTHON) scripts/eco/frozen_list.py --removed tests/cases/eco/cells_removed.txt --config tests/cases/eco/complete.toml
-	@echo "frozen-list-selftest: the missing cell was found"
-
-eco-patch: eco-compare
-	$(call stage,$(ECO1),eco_patch,eco_compare,\
-	  flow/eco/patch.tcl $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(call config_files,$(ECO1)),\
-	  $(call pnr_settings,$(ECO1)),\
-	  $(ECO_DIR)/1_patch.odb,\
-	  cp $(ECO_BASE)/6_final.sdc $(ECO_DIR)/base.sdc && $(call eco_flow,patch))
-
-eco-equiv: eco-patch
-	$(call stage,$(ECO1),eco_equiv,eco_patch,\
-	  tools/equiv_eco.sh tools/equiv_eco.yaml scripts/equiv_netlist.tcl,\
-	  $(EQUIV_SETTINGS),\
-	  $(ECO_DIR)/equiv/report.json,\
-	  $(call equiv_eco,tue_top,$(ECO1),$(ECO1_DESIGN),$(ECO_DIR)/1_patch.odb))
-
-# The same proof must fail on a copy with one gate changed.
-eco-equiv-selftest: eco-patch
-	@$(call equiv_eco,tue_top,$(ECO1),$(ECO1_DESIGN),$(ECO_DIR)/1_patch.odb,--changed)
-
-eco-place: eco-equiv
-	$(call stage,$(ECO1),eco_place,eco_equiv,\
-	  flow/eco/place.tcl $(call config_files,$(ECO1)),\
-	  $(call pnr_settings,$(ECO1)) window=$(ECO_WINDOW),\
-	  $(ECO_DIR)/2_place.odb,\
-	  $(call eco_flow,place))
-
-eco-repair: eco-place
-	$(call stage,$(ECO1),eco_repair,eco_place,\
-	  flow/eco/repair.tcl flow/scripts/stage_report.tcl $(call config_files,$(ECO1)),\
-	  $(call pnr_settings,$(ECO1)),\
-	  $(ECO_DIR)/3_repair.odb,\
-	  $(call eco_flow,repair))
-
-eco-route: eco-repair
-	$(call stage,$(ECO1),eco_route,eco_repair,\
-	  flow/eco/route.tcl $(call config_files,$(ECO1)),\
-	  $(call pnr_settings,$(ECO1)),\
-	  $(ECO1_DIR)/results/6_1_fill.odb,\
-	  $(call eco_flow,route))
-
-finish-$(ECO1): eco-route $(call partition_finishes,1062)
-	$(call stage,$(ECO1),finish,eco_route,\
-	  $(call layout_files,$(ECO1)) $(call partition_gds,1062) scripts/scan_chains.tcl,\
-	  $(call pnr_settings,$(ECO1)),\
-	  $(addprefix $(ECO1_DIR)/results/6_final,.odb .def .v .spef .gds),\
-	  cp $(ECO_DIR)/base.sdc $(ECO1_DIR)/results/6_1_fill.sdc && \
-	  cp $(ECO_DIR)/base.sdc $(ECO1_DIR)/results/6_final.sdc && \
-	  $(call flow,$(ECO1)) do-6_report do-gds && \
-	  cat $(ECO_DIR)/cells_patch.txt $(ECO_DIR)/cells_repair.txt | grep -v '^#' > $(ECO_DIR)/cells_added.txt && \
-	  mkdir -p $(ECO1_DIR)/scan && \
-	  DESIGN_ODB=$(ECO1_DIR)/results/6_final.odb CHAINS=$(ECO1_DIR)/scan/chains_eco.txt \
-	    $(call layout_script,scripts/scan_chains.tcl))
-
-# ============================================================================
-# 1,125 MHz grade top
-# ============================================================================
-# The grade's top is a timing ECO on ECO 1's routed top, read with the
-# grade's partition views and constraints at 888 ps: setup repair by sizing
-# only, hold repair, and incremental routing, into build/tue_top_1125. Its
-# design file names ECO 1's patched copy with the grade's clocks.
-GRADE_TOP        := tue_top_1125
-GRADE_TOP_DIR     = $(call level_dir,$(GRADE_TOP))
-GRADE_ECO_DIR     = $(GRADE_TOP_DIR)/eco
-GRADE_DESIGN      = $(GRADE_TOP_DIR)/source/designs/$(GRADE_TOP).json
-GRADE_SETUP_MARGIN ?= 10
-
-# ECO 1's views must equal release 1.1's (P28), listed in
-# flow/eco/release_1_1.sha256, before the grade's top may start from them.
-.PHONY: frozen-eco1
-frozen-eco1: finish-$(ECO1)
-	@set -o pipefail; $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
-	  --list flow/eco/release_1_1.sha256 --label "release 1.1" | grep -v '^PASS'
-
-.PHONY: grade-source eco-timing finish-$(GRADE_TOP)
-
-# The grade's partitions take the released design files with the grade's
-# clock, so that the bench and the power workload run at 888 ps.
-grade_design = $(call level_dir,$(1))/source/designs/$(1).json
-
-grade-source: eco1-source
-	@$(PYTHON) scripts/eco/grade_design.py --design $(ECO1_DESIGN) --out $(GRADE_DESIGN) \
-	  --clock clk=$(clk_period_1125) --clock aclk=$$((2 * $(clk_period_1125)))
-	@$(foreach block,$(PARTITIONS),\
-	  $(PYTHON) scripts/eco/grade_design.py --design $(DESIGNS_DIR)/$(block).json \
-	    --out $(call grade_design,$(call grade_folder,$(block),1125)) --clock clk=$(clk_period_1125) &&) true
-
-eco-timing: frozen-eco1 $(call partition_abstracts,1125)
-	$(call stage,$(GRADE_TOP),eco_timing,,\
-	  $(ECO1_DIR)/results/6_final.odb $(ECO1_DIR)/results/6_final.spef flow/eco/timing.tcl \
-	  flow/scripts/stage_report.tcl $(call layout_files,$(GRADE_TOP)),\
-	  $(call pnr_settings,$(GRADE_TOP)) setup_margin=$(GRADE_SETUP_MARGIN),\
-	  $(GRADE_TOP_DIR)/results/6_1_fill.odb,\
-	  mkdir -p $(GRADE_ECO_DIR) $(GRADE_TOP_DIR)/results && \
-	  ln -sf $(ECO1_DIR)/results/6_final.odb $(GRADE_ECO_DIR)/base.odb && \
-	  cp $(call level_sdc,$(GRADE_TOP)) $(GRADE_ECO_DIR)/grade.sdc && \
-	  echo '# none.sdc : no constraints until the parasitics are read' > $(GRADE_ECO_DIR)/none.sdc && \
-	  ECO_DIR=$(GRADE_ECO_DIR) ECO_BASE_RESULTS=$(ECO1_DIR)/results ECO_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) \
-	    $(call flow,$(GRADE_TOP)) RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=eco_timing run)
-
-# The top's clusters are added to the timing ECO's routed database.
-.PHONY: spares-$(GRADE_TOP)
-spares-$(GRADE_TOP): eco-timing
-	$(call stage,$(GRADE_TOP),spares,eco_timing,\
-	  $(call layout_files,$(GRADE_TOP)) flow/spares/insert.tcl flow/spares/spares.mk,\
-	  $(call pnr_settings,$(GRADE_TOP)) $(call spare_settings,$(GRADE_TOP)),\
-	  $(GRADE_TOP_DIR)/results/6_1_fill.odb,\
-	  $(call spare_flow,$(GRADE_TOP),$(GRADE_ECO_DIR)/route.odb,$(GRADE_TOP_DIR)/results/6_1_fill.sdc))
-
-finish-$(GRADE_TOP): spares-$(GRADE_TOP) $(call partition_finishes,1125)
-	$(call stage,$(GRADE_TOP),finish,spares,\
-	  $(call layout_files,$(GRADE_TOP)) $(call partition_gds,1125) scripts/scan_chains.tcl,\
-	  $(call pnr_settings,$(GRADE_TOP)),\
-	  $(addprefix $(GRADE_TOP_DIR)/results/6_final,.odb .def .v .spef .gds),\
-	  cp $(GRADE_TOP_DIR)/results/6_1_fill.sdc $(GRADE_TOP_DIR)/results/6_final.sdc && \
-	  $(call flow,$(GRADE_TOP)) do-6_report do-gds && \
-	  mkdir -p $(GRADE_TOP_DIR)/scan && \
-	  DESIGN_ODB=$(GRADE_TOP_DIR)/results/6_final.odb CHAINS=$(GRADE_TOP_DIR)/scan/chains_eco.txt \
-	    $(call layout_script,scripts/scan_chains.tcl))
-
-# ============================================================================
-# ECO 2 sources
-# ============================================================================
-# ECO 2 (release 1.3, the whole update count in STATUS and a new ID) is a
-# patch of ECO 1's patched copy and one of its testbench and model, in
-# eco/eco2. The copy takes ECO 1's patches and then ECO 2's, and its rtl/ must
-# equal eco/eco2/rtl_1_3.sha256. Its design file carries the grade's clocks.
-ECO2          := tue_top_1125_eco2
-ECO2_SOURCE    = $(BUILD_DIR)/$(ECO2)/source
-ECO2_DESIGN    = $(ECO2_SOURCE)/designs/$(ECO2).json
-ECO2_PATCHES  := $(ECO1_PATCHES) eco/eco2/rtl.patch eco/eco2/test.patch
-ECO2_HASHES   := eco/eco2/rtl_1_3.sha256
-
-.PHONY: eco2-source eco2-source-selftest
-eco2-source:
-	@scripts/eco/patched_copy.sh $(ECO2_SOURCE) $(ECO2_HASHES) $(ECO2) $(ECO2_PATCHES)
-	@$(PYTHON) scripts/eco/grade_design.py --design $(ECO2_DESIGN) --out $(ECO2_DESIGN) \
-	  --clock clk=$(clk_period_1125) --clock aclk=$$((2 * $(clk_period_1125)))
-
-# The copy must be refused without ECO 1's patches, whose lines ECO 2's
-# patch changes, and for an RTL patch without its tue_capture part.
-ECO2_SELFTEST = $(BUILD_DIR)/$(ECO2)/source_selftest
-eco2-source-selftest:
-	@mkdir -p $(ECO2_SELFTEST)
-	@sed '/^diff --git a\/rtl\/tue_capture.sv/,/^diff --git a\/rtl\/tue_regs.sv/{/^diff --git a\/rtl\/tue_regs.sv/!d}' \
-	  eco/eco2/rtl.patch > $(ECO2_SELFTEST)/no_capture.patch
-	@for patches in "eco/eco2/rtl.patch eco/eco2/test.patch" \
-	                "$(ECO1_PATCHES) $(ECO2_SELFTEST)/no_capture.patch eco/eco2/test.patch"; do \
-	  if scripts/eco/patched_copy.sh $(ECO2_SELFTEST)/copy $(ECO2_HASHES) $(ECO2) $$patches \
-	       > $(ECO2_SELFTEST)/copy.log 2>&1; then \
-	    echo "ERROR eco2-source-selftest: the patches $$patches were taken"; exit 1; \
-	  fi; \
-	  echo "eco2-source-selftest: $$(echo $$patches | wc -w) patches refused: $$(grep -m1 '^ERROR' $(ECO2_SELFTEST)/copy.log)"; \
-	done
-
-# ============================================================================
-# Revision 2 sources
-# ============================================================================
-# Revision 2 of the grade synthesizes its top from ECO 2's patched copy, made
-# afresh into build/tue_top_1125_r2/source, and its partitions from rtl/. The
-# patches must touch no partition source, so the copy is refused when a
-# patch names a file of a partition's design file. The partitions' design
-# files carry the grade's clock, as release 1.3's do.
 # $(call partition_files_untouched,PATCH...)
 partition_files_untouched = \
   touched=$$(sed -n 's|^diff --git a/\(rtl/[^ ]*\) .*|\1|p' $(1) | sort -u); \
@@ -611,128 +381,60 @@ partition_files_untouched = \
   done; \
   echo "patches change $$(echo $$touched | wc -w) files, none of a partition: $$(echo $$touched)"
 
-.PHONY: r2-source r2-source-selftest
-r2-source:
-	@$(call partition_files_untouched,$(filter %rtl.patch,$(ECO2_PATCHES)))
-	@scripts/eco/patched_copy.sh $(R2_SOURCE) $(ECO2_HASHES) $(R2_TOP) $(ECO2_PATCHES)
-	@$(PYTHON) scripts/eco/grade_design.py --design $(design_file_$(R2_TOP)) --out $(design_file_$(R2_TOP)) \
-	  --clock clk=$(clk_period_1125r2) --clock aclk=$$((2 * $(clk_period_1125r2)))
-	@$(foreach block,$(PARTITIONS),\
-	  $(PYTHON) scripts/eco/grade_design.py --design $(DESIGNS_DIR)/$(block).json \
-	    --out $(call grade_design,$(call grade_folder,$(block),1125r2)) --clock clk=$(clk_period_1125r2) &&) true
+# $(call grade_copy,TOP_FOLDER,GRADE)
+grade_copy = \
+  $(call partition_files_untouched,$(filter %rtl.patch,$(GRADE_PATCHES))) && \
+  scripts/eco/patched_copy.sh $(BUILD_DIR)/$(1)/source $(GRADE_HASHES) $(1) $(GRADE_PATCHES) && \
+  $(PYTHON) scripts/eco/grade_design.py --design $(design_file_$(1)) --out $(design_file_$(1)) \
+    --clock clk=$(clk_period_$(2)) --clock aclk=$$((2 * $(clk_period_$(2)))) && \
+  $(foreach block,$(PARTITIONS),\
+    $(PYTHON) scripts/eco/grade_design.py --design $(DESIGNS_DIR)/$(block).json \
+      --out $(call grade_design,$(call grade_folder,$(block),$(2))) --clock clk=$(clk_period_$(2)) &&) true
 
-# The file check must refuse a patch that changes a bank source.
-r2-source-selftest:
+grade_design = $(call level_dir,$(1))/source/designs/$(1).json
+
+.PHONY: grade-source grade-source-selftest r2-source r2-source-selftest
+grade-source:
+	@$(call grade_copy,$(GRADE_TOP),1125)
+
+# The copy must be refused for a patch that does not apply, one that needs
+# an offset, and an RTL patch without its tue_capture part. The file check
+# must refuse a patch that changes a bank source.
+GRADE_SELFTEST = $(BUILD_DIR)/$(GRADE_TOP)/source_selftest
+grade-source-selftest:
+	@mkdir -p $(GRADE_SELFTEST)
+	@sed '/^diff --git a\/rtl\/tue_capture.sv/,/^diff --git a\/rtl\/tue_regs.sv/{/^diff --git a\/rtl\/tue_regs.sv/!d}' \
+	  designs/grade_1125/rtl.patch > $(GRADE_SELFTEST)/no_capture.patch
+	@for patches in tests/cases/eco/stale_context.patch tests/cases/eco/moved_hunk.patch \
+	                "$(GRADE_SELFTEST)/no_capture.patch designs/grade_1125/test.patch"; do \
+	  if scripts/eco/patched_copy.sh $(GRADE_SELFTEST)/copy $(GRADE_HASHES) $(GRADE_TOP) $$patches \
+	       > $(GRADE_SELFTEST)/copy.log 2>&1; then \
+	    echo "ERROR grade-source-selftest: the patches $$patches were taken"; exit 1; \
+	  fi; \
+	  echo "grade-source-selftest: $$(basename $$(echo $$patches | cut -d' ' -f1)) refused: $$(grep -m1 '^ERROR' $(GRADE_SELFTEST)/copy.log)"; \
+	done
 	@if ( $(call partition_files_untouched,tests/cases/eco/bank_source.patch) ); then \
-	  echo "ERROR r2-source-selftest: a patch of a bank source was taken"; exit 1; \
-	fi; echo "r2-source-selftest: the patch of a bank source was refused"
+	  echo "ERROR grade-source-selftest: a patch of a bank source was taken"; exit 1; \
+	fi; echo "grade-source-selftest: the patch of a bank source was refused"
 
-# ============================================================================
-# ECO 2 layout
-# ============================================================================
-# Release 1.3's shipped top of the grade is tue_top_1125's routed database
-# with spare cells joined by metal alone (flow/eco/eco2.tcl), into
-# build/tue_top_1125_eco2, each step saving its database under its eco/.
-#   synth-tue_top_1125_eco2  synthesis of ECO 2's patched copy
-#   eco2-patch    spares joined to the nets that the change needs
-#   eco2-equiv    patched netlist proved equal to ECO 2's synthesis
-#   eco2-route    hold repair with spare buffers, incremental routing
-#   finish-tue_top_1125_eco2  extraction, reports, GDS and the chain table
-ECO2_DIR      = $(call level_dir,$(ECO2))
-ECO2_ECO_DIR  = $(ECO2_DIR)/eco
-ECO2_BASE     = $(GRADE_TOP_DIR)/results
-eco2_flow = ECO_DIR=$(ECO2_ECO_DIR) ECO_BASE_RESULTS=$(ECO2_BASE) \
-  $(call flow,$(ECO2)) RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=$(1) run
+# Revision 2 of the grade takes the same copy into its own folder.
+r2-source:
+	@$(call grade_copy,$(R2_TOP),1125r2)
 
-.PHONY: synth-$(ECO2) eco2-patch eco2-equiv eco2-equiv-selftest eco2-route finish-$(ECO2)
+r2-source-selftest: grade-source-selftest
 
-synth-$(ECO2): eco2-source $(call partition_abstracts,1125)
-	$(call stage,$(ECO2),synth,,\
-	  $(ECO2_DESIGN) $(call source_list,$(ECO2_DESIGN)) \
-	  tools/synth.tcl $(call config_files,$(ECO2)) $(call level_sdc,$(ECO2)) $(call abstract_files,1125),\
-	  $(FLOW_HOME) $(SLVT_MAX_SHARE) $(SYNTH_SETTINGS) grade=1125,\
-	  $(ECO2_DIR)/synth/synth.v,\
-	  mkdir -p $(ECO2_DIR)/synth && \
-	  $(call flow,$(ECO2)) $(addprefix print-,$(flow_vars)) > $(ECO2_DIR)/synth/flow.vars && \
-	  CLK_PERIOD=$(clk_period_1125) \
-	  $(call synthesize,tue_top,$(ECO2_DESIGN),$(ECO2_DIR)/synth,$(ECO2_DIR)/synth/flow.vars))
+# The spare map of each grade with spares, a generated table in doc/ that the
+# integration notes point to. No ECO uses the spares yet.
+GRADE_SPARE_FOLDERS := $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(GRADE_TOP)
 
-eco2-patch: synth-$(ECO2) finish-$(GRADE_TOP)
-	$(call stage,$(ECO2),eco2_patch,synth,\
-	  flow/eco/eco2_patch.tcl flow/eco/spare_query.tcl $(ECO2_BASE)/6_final.odb $(call config_files,$(ECO2)),\
-	  $(call pnr_settings,$(ECO2)),\
-	  $(ECO2_ECO_DIR)/1_patch.odb,\
-	  mkdir -p $(ECO2_ECO_DIR) && cp $(ECO2_BASE)/6_final.sdc $(ECO2_ECO_DIR)/base.sdc && \
-	  $(call eco2_flow,eco2_patch))
+.PHONY: spare-map spare-map-r2
+spare-map: $(addprefix finish-,$(GRADE_SPARE_FOLDERS))
+	$(PYTHON) scripts/spare_map.py $(foreach folder,$(GRADE_SPARE_FOLDERS),--level $(folder)=$(call level_dir,$(folder))/spares/clusters.txt) \
+	  --out doc/spare_map.rst
 
-eco2-equiv: eco2-patch
-	$(call stage,$(ECO2),eco2_equiv,eco2_patch,\
-	  tools/equiv_eco.sh tools/equiv_eco.yaml scripts/equiv_netlist.tcl,\
-	  $(EQUIV_SETTINGS),\
-	  $(ECO2_ECO_DIR)/equiv/report.json,\
-	  $(call equiv_eco,tue_top,$(ECO2),$(ECO2_DESIGN),$(ECO2_ECO_DIR)/1_patch.odb))
-
-# The same proof must fail on a copy with one gate changed.
-eco2-equiv-selftest: eco2-patch
-	@$(call equiv_eco,tue_top,$(ECO2),$(ECO2_DESIGN),$(ECO2_ECO_DIR)/1_patch.odb,--changed)
-
-eco2-route: eco2-equiv
-	$(call stage,$(ECO2),eco2_route,eco2_equiv,\
-	  flow/eco/eco2_route.tcl flow/eco/spare_query.tcl flow/scripts/stage_report.tcl $(call layout_files,$(ECO2)),\
-	  $(call pnr_settings,$(ECO2)),\
-	  $(ECO2_DIR)/results/6_1_fill.odb,\
-	  mkdir -p $(ECO2_DIR)/results && cp $(call level_sdc,$(ECO2)) $(ECO2_ECO_DIR)/grade.sdc && \
-	  $(call eco2_flow,eco2_route))
-
-finish-$(ECO2): eco2-route $(call partition_finishes,1125)
-	$(call stage,$(ECO2),finish,eco2_route,\
-	  $(call layout_files,$(ECO2)) $(call partition_gds,1125) scripts/scan_chains.tcl,\
-	  $(call pnr_settings,$(ECO2)),\
-	  $(addprefix $(ECO2_DIR)/results/6_final,.odb .def .v .spef .gds),\
-	  cp $(ECO2_ECO_DIR)/base.sdc $(ECO2_DIR)/results/6_1_fill.sdc && \
-	  cp $(ECO2_ECO_DIR)/base.sdc $(ECO2_DIR)/results/6_final.sdc && \
-	  $(call flow,$(ECO2)) do-6_report do-gds && \
-	  mkdir -p $(ECO2_DIR)/scan && \
-	  DESIGN_ODB=$(ECO2_DIR)/results/6_final.odb CHAINS=$(ECO2_DIR)/scan/chains_eco.txt \
-	    $(call layout_script,scripts/scan_chains.tcl))
-
-# Release 1.3's grade as built in P36: the three base levels with their spare
-# cells and ECO 2's top, listed in flow/eco/release_1_3.sha256. The spare
-# stage and the grade's flow must rebuild them unchanged, so that ECO 2's
-# metal still matches the shipped base.
-.PHONY: frozen-grade
-frozen-grade: finish-$(ECO2) $(addprefix abstract-,$(tue_bank_folder_1125) $(tue_norm_folder_1125))
-	@set -o pipefail; $(PYTHON) scripts/eco/release_files.py --build $(abspath $(BUILD_DIR)) \
-	  --list flow/eco/release_1_3.sha256 --label "release 1.3" | grep -v '^PASS'
-
-# The spare map of the grade, a generated table in doc/ that the integration
-# notes point to
-.PHONY: spare-map
-spare-map: finish-$(ECO2) $(addprefix finish-,$(tue_bank_folder_1125) $(tue_norm_folder_1125))
-	$(PYTHON) scripts/spare_map.py $(foreach folder,$(SPARE_FOLDERS),--level $(folder)=$(call level_dir,$(folder))/spares/clusters.txt) \
-	  --used $(GRADE_TOP)=$(ECO2_ECO_DIR)/spares_used.txt --out doc/spare_map.rst
-
-# The same table for revision 2, whose spares no ECO uses yet
-.PHONY: spare-map-r2
 spare-map-r2: $(addprefix finish-,$(R2_FOLDERS))
 	$(PYTHON) scripts/spare_map.py $(foreach folder,$(R2_FOLDERS),--level $(folder)=$(call level_dir,$(folder))/spares/clusters.txt) \
 	  --grade "revision 2 of the 1,125 MHz grade" --target spare-map-r2 --out doc/spare_map_r2.rst
-
-# Worst paths through the ECO's cells, on the flow's extraction
-.PHONY: eco-paths
-eco-paths: finish-$(ECO1)
-	@$(call eco_flow,paths) > $(ECO_DIR)/paths.log 2>&1; status=$$?; \
-	grep -E '^eco paths|ERROR' $(ECO_DIR)/paths.log || tail -n 20 $(ECO_DIR)/paths.log; exit $$status
-
-# ============================================================================
-# ECO 2 paths
-# ============================================================================
-# ECO 2's changed register ends before detailed routing: the changed nets on
-# their global routes, every other net extracted from its wires
-.PHONY: eco2-paths
-eco2-paths: eco2-route
-	@$(call eco2_flow,eco2_paths) > $(ECO2_ECO_DIR)/eco2_paths.log 2>&1; status=$$?; \
-	grep -E '^eco2 paths|ERROR' $(ECO2_ECO_DIR)/eco2_paths.log || tail -n 20 $(ECO2_ECO_DIR)/eco2_paths.log; exit $$status
 
 # ============================================================================
 # Partition abstracts
@@ -763,7 +465,7 @@ abstract-$(1): $(call abstract_stage,$(1))-$(1)
 	  done)
 endef
 
-$(foreach folder,$(FLOW_FOLDERS) $(ECO1) $(GRADE_TOP) $(ECO2),$(eval $(call abstract_rules,$(folder))))
+$(foreach folder,$(FLOW_FOLDERS),$(eval $(call abstract_rules,$(folder))))
 
 # ============================================================================
 # Simulation and equivalence
@@ -780,7 +482,7 @@ PICTURE_WIDTH ?= 1200
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff-ci
 
-.PHONY: check-tools bench bench-tue_top bench-$(ECO1) mutants ci ci-layout ci-early
+.PHONY: check-tools bench bench-tue_top mutants ci ci-layout ci-early
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do \
@@ -788,34 +490,27 @@ check-tools:
 	done
 
 # Each sign-off run gets a folder of its own, because a run empties it. The
-# frozen top's bench runs as released; ECO 1 carries the released RTL, so
-# coverage and mutants run on it.
-bench: bench-tue_top bench-$(ECO1)
+# released top carries rtl/ as it stands, so coverage and mutants run on it.
+bench: bench-tue_top
 
 bench-tue_top:
-	$(SIGNOFF) run signoff/tue_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/tue_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/bench-tue_top
 
-bench-$(ECO1): eco1-source
-	$(SIGNOFF) run signoff/$(ECO1).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_OUT)/bench-$(ECO1)
+# The 1,125 MHz grade's bench runs on its patched copy at the grade's
+# period, and each configuration of the grade gets the design check.
+.PHONY: bench-$(GRADE_TOP) design-grade
+bench-$(GRADE_TOP): grade-source
+	$(SIGNOFF) run signoff/$(GRADE_TOP).toml --only design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/bench-$(GRADE_TOP)
 
-# ECO 2's bench runs on its patched copy at the grade's period.
-.PHONY: bench-$(ECO2)
-bench-$(ECO2): eco2-source
-	$(SIGNOFF) run signoff/$(ECO2).toml --only design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_OUT)/bench-$(ECO2)
-
-# The 1,125 MHz grade's design files, its top's naming ECO 1's patched copy
-.PHONY: design-grade
 design-grade: grade-source
-	@for name in $(filter-out $(ECO2),$(GRADE_LEVELS)); do \
+	@for name in $(GRADE_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$name.toml --only lock,design -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/design-$$name || exit 1; \
 	done
 
-# Revision 2's top runs every bench run of ECO 2 on its own copy, and each
-# of its configurations gets the design check.
+# Revision 2's top runs the same bench on its own copy.
 .PHONY: bench-$(R2_TOP) design-r2
 bench-$(R2_TOP): r2-source
 	$(SIGNOFF) run signoff/$(R2_TOP).toml --only design,bench -j $(SIGNOFF_JOBS) \
@@ -827,28 +522,20 @@ design-r2: r2-source
 	    --out $(SIGNOFF_OUT)/design-$$name || exit 1; \
 	done
 
-mutants: bench-$(ECO1)
-	$(SIGNOFF) run signoff/$(ECO1).toml --only mutants -j $(SIGNOFF_JOBS) \
+mutants: bench-tue_top
+	$(SIGNOFF) run signoff/tue_top.toml --only mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/mutants
 
 # Four-state simulation of each design file
 SIM_DIR = $(abspath $(BUILD_DIR))/sim
-.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP) sim-four-state-$(ECO2) \
-  sim-four-state-$(R2_TOP)
-sim-four-state: sim-four-state-tue_top sim-four-state-$(ECO1) sim-four-state-$(GRADE_TOP) sim-four-state-$(ECO2) \
-  sim-four-state-$(R2_TOP)
+.PHONY: sim-four-state sim-four-state-tue_top sim-four-state-$(GRADE_TOP) sim-four-state-$(R2_TOP)
+sim-four-state: sim-four-state-tue_top sim-four-state-$(GRADE_TOP) sim-four-state-$(R2_TOP)
 
 sim-four-state-tue_top:
 	$(call four_state,designs/tue_top.json,$(SIM_DIR)/tue_top)
 
-sim-four-state-$(ECO1): eco1-source
-	$(call four_state,$(ECO1_DESIGN),$(SIM_DIR)/$(ECO1))
-
 sim-four-state-$(GRADE_TOP): grade-source
 	$(call four_state,$(GRADE_DESIGN),$(SIM_DIR)/$(GRADE_TOP))
-
-sim-four-state-$(ECO2): eco2-source
-	$(call four_state,$(ECO2_DESIGN),$(SIM_DIR)/$(ECO2))
 
 sim-four-state-$(R2_TOP): r2-source
 	$(call four_state,$(design_file_$(R2_TOP)),$(SIM_DIR)/$(R2_TOP))
@@ -880,28 +567,6 @@ picture-$(1): $$(if $$(wildcard $(call level_dir,$(1))/results/6_final.def),,def
 endef
 
 picture_def = $(firstword $(wildcard $(call level_dir,$(1))/results/6_final.def) $(call level_dir,$(1))/results/3_place.def)
-
-# The picture of a top made by an ECO marks the cells that the ECO added.
-# $(call eco_picture_rules,FOLDER,CELL_LIST,LABEL,PICTURE)
-define eco_picture_rules
-.PHONY: picture-$(1)
-picture-$(1):
-	@mkdir -p $(call level_dir,$(1))/logs
-	DESIGN_DEF=$(call level_dir,$(1))/results/6_final.def \
-	MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	PARTITION_LEFS="$(filter %.lef,$(call abstract_files,$(grade_$(1))))" \
-	PARTITION_DEFS="$(foreach block,$(PARTITIONS),$(block)=$$(call picture_def,$(call grade_folder,$(block),$(grade_$(1)))))" \
-	MARK_CELLS=$(2) MARK_LABEL="$(3)" \
-	PICTURE_PNG=$(call level_dir,$(1))/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_HOME=$(FLOW_HOME) \
-	  $(PYTHON) scripts/picture.py > $(call level_dir,$(1))/logs/picture.log 2>&1 \
-	  || { grep -v 'No mapping for layer' $(call level_dir,$(1))/logs/picture.log | tail -n 5; exit 1; }
-	@tail -n 1 $(call level_dir,$(1))/logs/picture.log
-	cp $(call level_dir,$(1))/$(1).png $(4)
-endef
-
-$(eval $(call eco_picture_rules,$(ECO1),$(ECO_DIR)/cells_added.txt,cells added by ECO 1,doc/layout_top_eco1.png))
-$(eval $(call eco_picture_rules,$(GRADE_TOP),$(GRADE_TOP_DIR)/spares/cells_added.txt,spare cells,doc/layout_top_1125.png))
-$(eval $(call eco_picture_rules,$(ECO2),$(ECO2_ECO_DIR)/spares_used.txt,spare cells that ECO 2 uses,doc/layout_top_1125_eco2.png))
 
 $(foreach folder,$(FLOW_FOLDERS),$(eval $(call def_rules,$(folder))))
 
@@ -936,8 +601,8 @@ overflow_judge = edges=$$(grep 'GRT-9010' $(1) | tail -n 1 | sed -n 's/.*\] \([0
   if [ $$edges -gt $(2) ]; then echo "FAIL overflow: $$edges edges, above $(2)"; exit 1; fi; \
   echo "PASS overflow: $$edges edges, at most $(2)"
 
-.PHONY: overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP) overflow-$(ECO2) overflow-$(R2_TOP) overflow-selftest
-overflow-tue_top overflow-$(ECO1) overflow-$(GRADE_TOP) overflow-$(ECO2) overflow-$(R2_TOP): overflow-%:
+.PHONY: overflow-tue_top overflow-$(GRADE_TOP) overflow-$(R2_TOP) overflow-selftest
+overflow-tue_top overflow-$(GRADE_TOP) overflow-$(R2_TOP): overflow-%:
 	@$(call flow,$*) RUN_SCRIPT=$(CURDIR)/flow/eco/overflow.tcl RUN_LOG_NAME_STEM=overflow run \
 	  > $(call level_dir,$*)/logs/overflow.log 2>&1; status=$$?; \
 	  line=$$(grep 'GRT-9010\|GRT-0101\|gcell edges exceed' $(call level_dir,$*)/logs/overflow.log | tail -n 1); \
@@ -1026,18 +691,18 @@ ci-layout: place-tue_bank
 	$(MAKE) --no-print-directory equiv-placed-selftest equiv-placed-tue_bank
 
 # The README's test command
-ci: check-tools eco1-source-selftest eco2-source-selftest r2-source-selftest bench bench-$(ECO2) \
+ci: check-tools grade-source-selftest bench bench-$(GRADE_TOP) \
   bench-$(R2_TOP) mutants design-grade design-r2 sim-four-state ci-layout ci-early
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Every level of both grades to GDS, the frozen top and ECO 1 included, then
-# the sign-off command on each, one run at a time, partitions first, and the
-# project's own checks of every level.
-TOPS         := tue_top $(ECO1) $(GRADE_TOP) $(ECO2) $(R2_TOP)
-GRADE_LEVELS := $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(GRADE_TOP) $(ECO2)
-SIGNOFF_NAMES := $(LEVELS) $(ECO1) $(GRADE_LEVELS) $(R2_FOLDERS)
+# Every level of every grade to GDS, then the sign-off command on each, one
+# run at a time, partitions first, and the project's own checks of every
+# level.
+TOPS          := tue_top $(GRADE_TOP) $(R2_TOP)
+GRADE_LEVELS  := $(tue_bank_folder_1125) $(tue_norm_folder_1125) $(GRADE_TOP)
+SIGNOFF_NAMES := $(LEVELS) $(GRADE_LEVELS) $(R2_FOLDERS)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_NAMES)) scan-shift
 
@@ -1054,14 +719,8 @@ signoff-tue_bank_1125 signoff-tue_norm_1125: signoff-%: finish-% grade-source
 signoff-tue_top: finish-tue_top signoff-tue_bank signoff-tue_norm
 	$(SIGNOFF) run signoff/tue_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tue_top
 
-signoff-$(ECO1): finish-$(ECO1) eco1-source signoff-tue_bank signoff-tue_norm
-	$(SIGNOFF) run signoff/$(ECO1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(ECO1)
-
 signoff-$(GRADE_TOP): finish-$(GRADE_TOP) grade-source signoff-tue_bank_1125 signoff-tue_norm_1125
 	$(SIGNOFF) run signoff/$(GRADE_TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(GRADE_TOP)
-
-signoff-$(ECO2): finish-$(ECO2) eco2-source signoff-tue_bank_1125 signoff-tue_norm_1125
-	$(SIGNOFF) run signoff/$(ECO2).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(ECO2)
 
 signoff-tue_bank_1125_r2 signoff-tue_norm_1125_r2: signoff-%: finish-% r2-source
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$*
@@ -1069,19 +728,16 @@ signoff-tue_bank_1125_r2 signoff-tue_norm_1125_r2: signoff-%: finish-% r2-source
 signoff-$(R2_TOP): finish-$(R2_TOP) r2-source signoff-tue_bank_1125_r2 signoff-tue_norm_1125_r2
 	$(SIGNOFF) run signoff/$(R2_TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(R2_TOP)
 
-# Scan shift through every chain. The released partitions and the frozen top
-# are read as placed. The tops made by an ECO are read from their final
-# databases, whose chains differ from those of the stitch, under the module
-# name tue_top. Every level with spare cells is read from its final database
-# too, so that its spare flops are on it, and a top of the grade takes its
+# Scan shift through every chain. The released grade's levels are read as
+# placed. Every level with spare cells is read from its final database, so
+# that its spare flops are on it, and a top of the grade takes its
 # partitions' netlists from the same databases.
-scan_odb = $(if $(filter $(ECO1) $(GRADE_TOP) $(ECO2) $(SPARE_FOLDERS),$(1)),results/6_final.odb,results/3_place.odb)
+scan_odb = $(if $(filter $(SPARE_FOLDERS),$(1)),results/6_final.odb,results/3_place.odb)
 
 # $(call scan_partition_odb,FOLDER): database of the partitions that a top reads
 scan_partition_odb = $(call scan_odb,$(call grade_folder,tue_bank,$(grade_$(1))))
 
-scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) $(addprefix finish-,$(filter $(SPARE_FOLDERS),$(FLOW_FOLDERS))) \
-  finish-$(ECO1) finish-$(GRADE_TOP) finish-$(ECO2)
+scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) $(addprefix finish-,$(filter $(SPARE_FOLDERS),$(FLOW_FOLDERS)))
 	$(MAKE) --no-print-directory -f tests/scan/scan_shift.mk BUILD_DIR=$(BUILD_DIR) \
 	  scan-chains-selftest LEVEL=tue_bank
 	$(foreach level,$(SIGNOFF_NAMES),\
@@ -1089,14 +745,14 @@ scan-shift: $(addprefix place-,$(FLOW_FOLDERS)) $(addprefix finish-,$(filter $(S
 	    scan-shift scan-shift-cut LEVEL=$(level) SCAN_ODB=$(call scan_odb,$(level)) \
 	    PARTITION_ODB=$(call scan_partition_odb,$(level)) &&) true
 
-# The three lists of released views are checked again at the end, after every
-# stage of the run. The SLVT share is held on the final databases, after
-# the repairs that follow placement; CI measures it at placement.
-signoff: $(addprefix signoff-,tue_top $(ECO1) $(GRADE_TOP) $(ECO2) $(R2_TOP)) frozen-views frozen-eco1 frozen-grade \
+# The released partitions are checked against their lists again at the
+# end, after every stage of the run. The SLVT share is held on the final
+# databases, after the repairs that follow placement; CI measures it at
+# placement.
+signoff: $(addprefix signoff-,$(TOPS)) frozen-views frozen-grade \
   views-order views-order-grade views-order-r2 views-order-selftest flat-timing clock-tree clock-tree-selftest \
-  gds-partitions gds-partitions-selftest scan-shift sim-four-state eco-equiv-selftest \
-  eco2-equiv-selftest frozen-views-selftest frozen-list-selftest eco1-source-selftest \
-  eco2-source-selftest r2-source-selftest spare-map eco2-paths crosstalk-selftest crosstalk \
+  gds-partitions gds-partitions-selftest scan-shift sim-four-state frozen-views-selftest grade-source-selftest \
+  spare-map crosstalk-selftest crosstalk \
   crosstalk-judge crosstalk-judge-selftest clock-rule clock-rule-selftest overflow-$(R2_TOP) overflow-selftest \
   spare-map-r2
 	$(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD_DIR=$(BUILD_DIR) \
@@ -1183,7 +839,7 @@ $(foreach top,$(TOPS),$(foreach corner,slow fast,$(eval $(call flat_rules,$(top)
 CROSSTALK_DIR    = $(abspath $(BUILD_DIR))/crosstalk
 CROSSTALK_JOBS  ?= 8
 CROSSTALK_FLAT_JOBS ?= 4
-CROSSTALK_TOPS  := $(ECO1) $(ECO2) $(R2_TOP)
+CROSSTALK_TOPS  := $(TOPS)
 CROSSTALK_LEVELS := tue_bank tue_norm $(tue_bank_folder_1125) $(tue_norm_folder_1125) \
                     $(filter-out $(R2_TOP),$(R2_FOLDERS)) $(CROSSTALK_TOPS)
 crosstalk_parasitics = $(abspath $(BUILD_DIR))/signoff/$(1)/parasitics
@@ -1472,7 +1128,7 @@ handoff-selftest: handoff-libs
 # anew on them.
 CLOCK_TOLERANCE ?= 10
 CLOCK_REVISION_FOLDERS := $(R2_FOLDERS)
-CLOCK_FOLDERS := $(LEVELS) $(ECO1) $(GRADE_LEVELS) $(CLOCK_REVISION_FOLDERS)
+CLOCK_FOLDERS := $(LEVELS) $(GRADE_LEVELS) $(CLOCK_REVISION_FOLDERS)
 CLOCK_PORT_FOLDERS := $(foreach folder,$(CLOCK_FOLDERS),$(if $(filter $(PARTITIONS),$(module_$(folder))),$(folder)))
 CLOCK_TOP_FOLDERS  := $(foreach folder,$(CLOCK_FOLDERS),$(if $(filter tue_top,$(module_$(folder))),$(folder)))
 
@@ -1481,7 +1137,7 @@ clock_corner_fast := FF
 
 clock_reference_tue_bank_1125   := tue_bank
 clock_reference_tue_norm_1125   := tue_norm
-clock_reference_tue_top_1125_r2 := tue_top_1125_eco2
+clock_reference_tue_top_1125_r2 := $(GRADE_TOP)
 
 $(foreach block,$(CLOCK_PORT_FOLDERS),$(eval clock_netlists_$(block) = $(call level_dir,$(block))/results/6_final.v))
 $(foreach block,$(CLOCK_PORT_FOLDERS),$(eval clock_spefs_$(block) = =$(call level_dir,$(block))/results/6_final.spef))
@@ -1523,13 +1179,14 @@ clock-tree: flat-libs
 # Each bad reference must fail its own rule, for each clock, and no other:
 # one 20 ps later than the bank's at the first and last sink, one whose
 # port-register means are 20 ps later, at each corner, and one of the grade's
-# shipped top whose means are 20 ps later, at each corner, checked on that
-# top itself. The top's case is 20 ps late at the first and last sink too,
+# top whose means are 20 ps later, at each corner, checked on that top
+# itself. The top's case is made from the top's own log of the clock-tree
+# run, every time 20 ps later, so it is late at the first and last sink too,
 # which a top is not held to.
 # $(call clock_selftest,FOLDER,CORNER,REFERENCE,RULE,CLOCKS)
 define clock_selftest
-	@log=$(FLAT_DIR)/clock_selftest_$(basename $(3))_$(2).log; \
-	$(call clock_tree,$(1),$(2),$$log,$(CURDIR)/tests/cases/clock/$(3)); \
+	@log=$(FLAT_DIR)/clock_selftest_$(basename $(notdir $(3)))_$(2).log; \
+	$(call clock_tree,$(1),$(2),$$log,$(if $(filter /%,$(3)),$(3),$(CURDIR)/tests/cases/clock/$(3))); \
 	if [ $$status -eq 0 ] || [ $$(grep -c -E '$(4).*exceeded$$' $$log) -ne $(5) ] \
 	   || [ $$(grep -c 'exceeded$$' $$log) -ne $(5) ]; then \
 	  echo "ERROR clock-tree-selftest: $(3) at $(clock_corner_$(2)) went unnoticed or failed another rule"; exit 1; \
@@ -1540,5 +1197,12 @@ clock-tree-selftest: flat-libs
 	$(call clock_selftest,tue_bank_1125,slow,reference_late.log,at the first sink,1)
 	$(call clock_selftest,tue_bank_1125,slow,reference_port_late.log,port registers at SS,1)
 	$(call clock_selftest,tue_bank_1125,fast,reference_port_late.log,port registers at FF,1)
-	$(call clock_selftest,tue_top_1125_eco2,slow,reference_top_late.log,top registers at SS,2)
-	$(call clock_selftest,tue_top_1125_eco2,fast,reference_top_late.log,top registers at FF,2)
+	@for corner in slow fast; do \
+	  measured=$(FLAT_DIR)/clock_$(GRADE_TOP)$$( [ $$corner = fast ] && echo _fast).log; \
+	  grep -q '^PASS clock_tree\|^FAIL clock_tree' $$measured 2>/dev/null \
+	    || { echo "ERROR clock-tree-selftest: no clock-tree log of $(GRADE_TOP) at $$corner, run make clock-tree first"; exit 1; }; \
+	  awk '{ for (i = 1; i < NF; i++) if ($$(i + 1) ~ /^(ps|to)/ && $$i ~ /^-?[0-9.]+$$/) $$i = sprintf("%.1f", $$i + 20); print }' \
+	    $$measured > $(FLAT_DIR)/reference_top_late_$$corner.log; \
+	done
+	$(call clock_selftest,$(GRADE_TOP),slow,$(FLAT_DIR)/reference_top_late_slow.log,top registers at SS,2)
+	$(call clock_selftest,$(GRADE_TOP),fast,$(FLAT_DIR)/reference_top_late_fast.log,top registers at FF,2)

@@ -13,12 +13,12 @@ GRADES := 1062 1125 1125r2
 
 tue_bank_folder_1062 := tue_bank
 tue_norm_folder_1062 := tue_norm
-tue_top_folder_1062  := tue_top_eco1
+tue_top_folder_1062  := tue_top
 clk_period_1062      := 941
 
 tue_bank_folder_1125 := tue_bank_1125
 tue_norm_folder_1125 := tue_norm_1125
-tue_top_folder_1125  := tue_top_1125_eco2
+tue_top_folder_1125  := tue_top_1125
 clk_period_1125      := 888
 
 tue_bank_folder_1125r2 := tue_bank_1125_r2
@@ -49,22 +49,18 @@ top_clock_root_delay_1125r2 := aclk:BUFx2_ASAP7_75t_R:2
 # ============================================================================
 # Build folders
 # ============================================================================
-# Module and grade of each folder under build/. tue_top holds the frozen top
-# of release 1.0, tue_top_eco1 release 1.1's top made from it by ECO 1,
-# tue_top_1125 the 1,125 MHz top made from ECO 1's by a timing ECO, with
-# spare cells, and tue_top_1125_eco2 the grade's shipped top, made from it by
-# ECO 2 in metal only.
-FOLDERS := tue_bank tue_norm tue_top tue_top_eco1 tue_bank_1125 tue_norm_1125 tue_top_1125 \
-           tue_top_1125_eco2 tue_bank_1125_r2 tue_norm_1125_r2 tue_top_1125_r2
+# Module and grade of each folder under build/. Every top is laid out from
+# its grade's sources through the whole flow: tue_top from rtl/, and
+# tue_top_1125 and tue_top_1125_r2 from the 1,125 MHz grade's patched copy.
+FOLDERS := tue_bank tue_norm tue_top tue_bank_1125 tue_norm_1125 tue_top_1125 \
+           tue_bank_1125_r2 tue_norm_1125_r2 tue_top_1125_r2
 
 module_tue_bank      := tue_bank
 module_tue_norm      := tue_norm
 module_tue_top       := tue_top
-module_tue_top_eco1  := tue_top
 module_tue_bank_1125 := tue_bank
 module_tue_norm_1125 := tue_norm
 module_tue_top_1125  := tue_top
-module_tue_top_1125_eco2 := tue_top
 module_tue_bank_1125_r2  := tue_bank
 module_tue_norm_1125_r2  := tue_norm
 module_tue_top_1125_r2   := tue_top
@@ -72,11 +68,9 @@ module_tue_top_1125_r2   := tue_top
 grade_tue_bank      := 1062
 grade_tue_norm      := 1062
 grade_tue_top       := 1062
-grade_tue_top_eco1  := 1062
 grade_tue_bank_1125 := 1125
 grade_tue_norm_1125 := 1125
 grade_tue_top_1125  := 1125
-grade_tue_top_1125_eco2 := 1125
 grade_tue_bank_1125_r2  := 1125r2
 grade_tue_norm_1125_r2  := 1125r2
 grade_tue_top_1125_r2   := 1125r2

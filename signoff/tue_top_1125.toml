@@ -14,56 +14,21 @@ related_clocks = [["clk", "aclk"]]
 # The layout is given as DEF, because the router's database format is its own.
 
 [files]
-synth = "build/tue_top_eco1/synth/synth.v"
+synth = "build/tue_top_1125/synth/synth.v"
 def   = "build/tue_top_1125/results/6_final.def"
 gds   = "build/tue_top_1125/results/6_final.gds"
 
 # ============================================================================
-# Frozen base
+# Frozen ports
 # ============================================================================
-# The grade's top is made on ECO 1's routed top by sizing and hold repair,
-# then takes its spare clusters in the fill's gaps, so the synthesis above is
-# ECO 1's, and every placed cell keeps its place.
+# The grade's top is laid out from the grade's patched copy, whose synthesis
+# stands above, with the released top's pins and outline, so the chip takes
+# either grade in the same place.
 
 [frozen]
-start  = "build/tue_top_eco1/results/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the grade is a drop-in for release 1.1's top, and its timing ECO locks every placed cell"
-
-# ============================================================================
-# Bounds of the ECO
-# ============================================================================
-
-# Repair only sizes cells and adds hold buffers, and every kept cell is
-# locked in place.
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Setup met at 888 ps before repair (+56 ps by the flow's estimate), so no
-# cell was resized (runs P30 and P31).
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# 83 hold buffers on the ends that met hold by less than the repair's
-# padding for coupling and variation (run P31), and 12 spare clusters of 12
-# cells each. Sign-off counts 132 of the 144 spare cells as added: the 12
-# spare TIEHI cells have no pin connected (run P33).
-[[goal]]
-figure = "cells_added"
-max = 215
-
-# The 168 nets of the hold buffers (run P31), and 32 of the spare stage: the
-# tie nets, the leaf clock nets that took a spare flop and the neighbours
-# that the router moved (run P33)
-[[goal]]
-figure = "nets_rerouted"
-max = 200
+start  = "build/tue_top/results/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is a drop-in for the released top: same outline, same pins in the same order"
 
 # ============================================================================
 # Modes

@@ -21,13 +21,13 @@ gds   = "build/tue_top_1125_r2/results/6_final.gds"
 # ============================================================================
 # Frozen ports
 # ============================================================================
-# The revision's top is laid out anew from ECO 2's patched copy, whose
-# synthesis stands above, and is a drop-in for release 1.3's shipped top.
+# The revision's top is laid out from the grade's patched copy, whose
+# synthesis stands above, with the released top's pins and outline.
 
 [frozen]
-start  = "build/tue_top_1125_eco2/results/6_final.def"
+start  = "build/tue_top/results/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip places the revision's top in release 1.3's outline and reaches the same pins"
+reason = "the chip places the revision's top in the released top's outline and reaches the same pins"
 
 # ============================================================================
 # Modes

@@ -23,17 +23,14 @@ level_dir = $(abspath $(BUILD_DIR))/$(1)
 level_config = $(CURDIR)/flow/$(module_$(1)).mk GRADE=$(grade_$(1))
 
 # Database of each level under build/LEVEL, from CHECK_ODB_LEVEL when given.
-# A level changed by an ECO is checked on the patched database, and its chain
+# A level with spare cells is checked on its final database, and its chain
 # table is traced from that database.
 check_odb  = $(call level_dir,$(1))/$(or $(CHECK_ODB_$(1)),results/3_place.odb)
 chains_dir = $(call level_dir,$(1))/scan/$(basename $(notdir $(or $(CHECK_ODB_$(1)),results/3_place.odb)))
 
 # A level with spare cells checked on a later database than its placement
 # has its utilization judged on the placed area, measured first, plus the
-# spare cells that build/LEVEL/spares/cells_added.txt names. The grade's top
-# is an ECO of the frozen top's routed database, so its placed area is
-# tue_top's.
-placed_folder_tue_top_1125 := tue_top
+# spare cells that build/LEVEL/spares/cells_added.txt names.
 spare_final = $(and $(filter $(1),$(SPARE_FOLDERS)),$(filter-out results/3_place.odb,$(or $(CHECK_ODB_$(1)),results/3_place.odb)))
 placed_odb  = $(call level_dir,$(or $(placed_folder_$(1)),$(1)))/results/3_place.odb
 placed_area = $(call level_dir,$(1))/checks/placed_utilization.txt

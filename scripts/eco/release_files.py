@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--list", required=True, help="file of 'sha256  path below the build folder' lines")
     parser.add_argument("--write", action="store_true", help="write the list from the build instead")
     parser.add_argument("--label", default="release 1.0")
+    parser.add_argument("--folder", action="append", default=[],
+                        help="check only the entries of this build folder (repeatable)")
     args = parser.parse_args()
 
     with open(args.list) as handle:
@@ -59,6 +61,16 @@ def main():
     entries = [line.split() for line in lines if line.strip() and not line.startswith("#")]
     if not entries:
         sys.exit(f"ERROR release_files: {args.list} lists no file")
+
+    # Levels laid out anew since the release are left out by naming the
+    # folders that must still hold; each named folder must have entries.
+    if args.folder:
+        if args.write:
+            sys.exit("ERROR release_files: --folder and --write exclude each other")
+        for folder in args.folder:
+            if not any(path.split("/", 1)[0] == folder for _, path in entries):
+                sys.exit(f"ERROR release_files: {args.list} lists nothing under {folder}/")
+        entries = [entry for entry in entries if entry[1].split("/", 1)[0] in args.folder]
 
     if args.write:
         with open(args.list, "w") as handle:

@@ -13,8 +13,8 @@ LEVEL     ?= tue_bank
 SEED      ?= 1
 
 # Database under build/LEVEL, a folder of flow/grades.mk, with the module and
-# grade given there. An ECO of a level keeps the module's name; it is read
-# from the patched database, whose chains differ from those of the stitch.
+# grade given there. A level with spare cells is read from its final
+# database, which holds the spare flops.
 DESIGN    := $(module_$(LEVEL))
 GRADE     := $(grade_$(LEVEL))
 SCAN_ODB  ?= results/3_place.odb
