@@ -94,10 +94,14 @@ the 128 pairs with k in bit-reversed order: 0, 64, 32, 96, 16 and so on. A
 block may follow the previous one at once. Every pair updates the taps of
 both its bins, and both updated bins leave on the tap output.
 
-``cap_ready`` is low while the core is in reset, during the clear sweep after
-it, and for single cycles in which the block opens a slot for a tap access or
-holds a pair that waits. The source must keep a pair, unchanged, until it is
-accepted. Data on a lane whose ``cap_valid`` is low is ignored.
+``cap_ready`` is low while the core is in reset and during the clear sweep
+after it. It is also low for single cycles in which the block opens a slot
+for a tap access or holds a pair that waits, and for up to four cycles in a
+row while a tap access that has waited 8 cycles drains the capture stage
+(Openbill-TUE design specification, section 7.3). It can also be low for one
+cycle after a transfer that is discarded (section 3.2). The source must keep
+a pair, unchanged, until it is accepted. Data on a lane whose ``cap_valid`` is
+low is ignored.
 
 3.2 Pairs that break the rules
 ------------------------------
@@ -116,6 +120,9 @@ a pair repeated at once (k, k)                    processed; the second waits   
 a pair skipped, so that two pairs in a row        processed; the second waits    none
 have equal k[6]
 ================================================  =============================  ==============
+
+The bit reads 1 in every STATUS read whose address is accepted after the
+transfer, until it is cleared.
 
 A pair waits in the capture stage when the previous pair used the same banks
 in the cycle before. The wait is one cycle. While pairs wait, ``cap_ready``
@@ -141,19 +148,33 @@ is low.
 5.1 Transfers
 -------------
 
-The slave follows AXI4-Lite with 16-bit addresses and 32-bit data, without
-the PROT signals. Address bits [1:0] are ignored. The slave handles one access
-at a time. It takes a write address and its data in either order. It
-chooses its next access at a rising edge of ``aclk`` from the VALID signals
-that it samples there. A write address or write data waiting at that edge is
-taken before a waiting read address, and a read address that waits alone at
-that edge is accepted at the next edge, ahead of a write that arrives in
-between. A new access is accepted only after the response of
-the previous one has been accepted by the master.
+The slave follows AXI4-Lite with 16-bit addresses and 32-bit data, without the
+PROT signals. Address bits [1:0] are ignored. The slave handles one access at
+a time. It takes a write address and its data in either order. It chooses its
+next access at a rising edge of ``aclk`` from the VALID signals that it
+samples there. The first edge at which it chooses is the first ``aclk`` edge
+after the handshake of the previous response. A write address or write data
+waiting at that edge is taken before a waiting read address, and a read
+address that waits alone at that edge is accepted at the next edge, ahead of a
+write that arrives in between. A new access is accepted only after the
+response of the previous one has been accepted by the master.
 
 A write's response (BVALID) is sent once the write has taken effect. For a tap
 write that is after the bank has written the tap. A read's response (RVALID)
-is sent with its data. The responses are listed below.
+is sent with its data. The time from an access's last handshake (the later
+of AW and W for a write, AR for a read) to its response VALID depends on
+where the access goes, as the table below gives. For an access whose last
+handshake is at ``aclk`` edge n, BVALID or RVALID rises at edge n + T, under
+any capture input that section 3 allows and with the core out of reset.
+
+=================================  ===================
+Access                             T (``aclk`` cycles)
+=================================  ===================
+register, or answered with SLVERR  2
+tap read or write                  9 to 15
+=================================  ===================
+
+The responses are listed below.
 
 ===================================================  ======  ===========================
 Access                                               BRESP   Effect
@@ -263,25 +284,29 @@ and clears its memories in a sweep of 128 cycles: every tap becomes 0 and
 every smoothed power becomes 0. ``cap_ready`` rises, and AXI4-Lite accesses are
 accepted again, within 140 ``clk`` cycles after ``rst_n`` rises.
 
-A core reset alone leaves the AXI4-Lite channels running. An access that the
-slave holds when the core reset takes effect, or that it has accepted and not
-yet answered, is answered with SLVERR and has no effect. AWREADY, WREADY and
-ARREADY are low from the first ``aclk`` edge after the core reset takes
-effect until the sweep ends. An access accepted at that edge is answered
-with SLVERR.
+A core reset alone leaves the AXI4-Lite channels running. A response that the
+core sent before the reset took effect is still delivered unchanged, by the
+first ``aclk`` edge after that edge. Every other access is answered with
+SLVERR. AWREADY, WREADY and ARREADY are low from the first ``aclk`` edge after
+the core reset takes effect until the sweep ends. An access accepted at that
+edge is answered with SLVERR.
 
 7.2 AXI4-Lite reset (``aresetn``)
 ---------------------------------
 
-``aresetn`` may fall at any time. It takes effect two or three ``aclk`` edges
-after the fall, and from that edge on the slave's VALID and READY outputs are
-low and any access that it holds is dropped without a response. The core keeps
-running, and the capture and tap interfaces are not affected. An access that
-had already been passed to the core may still take effect, but its response
-is never sent. When ``aresetn`` rises, the slave leaves reset four or five
-``aclk`` edges later, and keeps AWREADY, WREADY and ARREADY low until any such
-access has left the core. The first access after that receives its own
-response.
+``aresetn`` may fall at any time. BVALID and RVALID go low one or two ``aclk``
+edges after the fall, so they are low at every ``aclk`` edge that follows an
+edge at which ``aresetn`` is low, the first edge after its rise included. The
+reset takes effect one edge later, two or three ``aclk`` edges after the fall.
+From that edge on AWREADY, WREADY and ARREADY are low and any access that the
+slave holds is dropped without a response. A response that the master has not
+taken by the edge at which BVALID and RVALID go low is cleared and never sent.
+The core keeps running, and the capture and tap interfaces are not affected.
+An access that had already been passed to the core may still take effect, but
+its response is never sent. When ``aresetn`` rises, the slave leaves reset
+four or five ``aclk`` edges later, and keeps AWREADY, WREADY and ARREADY low
+until any such access has left the core. The first access after that receives
+its own response.
 
 8 Ordering where requests meet
 ==============================
@@ -294,10 +319,14 @@ Case                                                   Outcome
 =====================================================  ===============================================
 update and tap access on the same bin                  The access takes effect between two updates of
                                                        the bin, at one point between the end of its
-                                                       address handshake and its response. Where in
-                                                       that window is free. A read returns the value
-                                                       after every update ordered before it. Updates
-                                                       ordered after a write apply to the written value.
+                                                       address handshake and its response. An update
+                                                       is ordered before the access when its taps left
+                                                       before the access's address handshake, and
+                                                       after it when its pair is accepted after the
+                                                       access's response. In between, the order is
+                                                       free. A read returns the value after every
+                                                       update ordered before it. Updates ordered after
+                                                       a write apply to the written value.
 two tap accesses                                       in the order of their responses (one at a time)
 write and read waiting at the same ``aclk`` edge        the write first
 MU, LEAK or CTRL write and a pair with k = 0           a write answered before the pair's acceptance

@@ -83,10 +83,13 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. The
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
 goes through its own ``tue_reset_sync``: two flops that are set asynchronously
 by the reset and released synchronously, followed by two plain flops of the
-same clock. All logic and every port gate use only the last of the four, so
+same clock. All logic and every port gate use the last of the four, so
 both assertion and release reach the logic synchronously, and a reset that
 falls close to an edge cannot leave flops in disagreement. The two extra flops
-make assertion take effect two or three edges after the pin falls.
+make assertion take effect two or three edges after the pin falls. BVALID and
+RVALID alone are also gated by the first plain flop (``rst_first``), one edge
+earlier, so that they are low at every ``aclk`` edge after one at which
+``aresetn`` was low (interface specification, section 7.2).
 
 All other flops have synchronous resets, because no ASAP7 scan flop has an
 asynchronous one. Each partition receives its reset as a registered input
@@ -211,8 +214,8 @@ Each of the eight error components c of a bin (I and Q of four modes, from
 where >>> is an arithmetic shift. The rounding is half up, and the result is
 saturated to the symmetric range, because +127.5 would otherwise wrap and
 -128 would give a product of -128 x -128 that overflows 16 bits. A bin whose
-power is 0 (after the clear sweep) has z = 17 and sh = 0, so its scaled error
-saturates for any mu above 1.
+power is 0 (after the clear sweep) has z = 17, sh = 0 and S = mu - 1, so its
+scaled error saturates once \|c\| (mu - 1) exceeds 127.
 
 6 Tap bank
 ==========
@@ -286,7 +289,8 @@ SRAM. No operation enters during the sweep.
 
 The capture stage holds up to two pairs: the capture register at the port and
 one further entry. ``cap_ready`` is a register, high when at most one entry
-will be occupied after the next edge, gated by the registered core reset.
+will be occupied after the next edge and no tap access needs the capture
+stage drained (section 7.3), gated by the registered core reset.
 Pairs that break the lane rules are discarded there (interface specification,
 section 3.2).
 
@@ -321,6 +325,50 @@ bank's bin[6]. Because k[6] alternates, the access then issues into the free
 half of the gap, and no accepted pair waits for it. The access itself waits in
 the top. Only a slot marker (valid and bank) travels through the normalizer's
 tag, so it reaches the crossbar in step with the pairs around it.
+
+A stream at full rate whose pairs all have the k[6] of the target bank's
+column, which repeated and skipped pairs allow (interface specification,
+section 3.2), gives no such slot. Every cycle then either issues a pair of
+that column or follows one, so the column is never free. The issue stage
+therefore counts the cycles that a pending access has waited (``tap_wait_q``).
+Once the count reaches 8, ``cap_ready`` is held low from the next edge until
+the edge at which the access issues. At most one pair is then left in the
+capture stage. In the longest case that pair waits one cycle and issues, its
+column is busy in the next cycle, and the access issues in the cycle after,
+four cycles after the count reached 8. An access therefore waits at most 12
+cycles at the issue stage, and ``cap_ready`` is low for at most four cycles in
+a row, the one-cycle drop for a waiting pair just before the hold included.
+Against a stream of one column at full rate, which is accepted every second
+cycle, each such access costs one pair (two cycles of capture).
+
+The response time of an access is the sum of the stages below, counted in
+``clk`` edges from the ``aclk`` edge h of its last handshake, for an access
+that waits w cycles (0 to 12) at the issue stage. The bridge samples the
+register block only at ``aclk`` edges, which are every second ``clk`` edge
+from h.
+
+==============  =============================================================
+Edge            Register loaded
+==============  =============================================================
+h               handshake held in the bridge
+h + 2           request toggle (launch, next ``aclk`` edge)
+h + 3           register block: response of a register access, or tap request
+h + 4           BVALID or RVALID of a register access (next ``aclk`` edge)
+h + 4 + w       normalizer input register (issue, edge 1 of section 4)
+h + 9 + w       normalizer output register with the slot marker (edge 6)
+h + 10 + w      forward register in the crossbar half (edge 7)
+h + 11 + w      bank input register (edge 8)
+h + 15 + w      bank output register, and the SRAM samples a tap write
+h + 16 + w      return register in the crossbar half
+h + 17 + w      register block: response of a tap access
+h + 18 + w      BVALID or RVALID of a tap access, w even (next ``aclk`` edge)
+h + 19 + w      BVALID or RVALID of a tap access, w odd (next ``aclk`` edge)
+==============  =============================================================
+
+A register access is therefore answered two ``aclk`` cycles after its last
+handshake. A tap access is answered 9 ``aclk`` cycles after it when it does
+not wait, and at most 15 ``aclk`` cycles (30 ``clk`` cycles, at w = 11 or 12)
+after it. These are the bounds of the interface specification, section 5.1.
 
 7.4 Crossbar halves
 -------------------
@@ -443,7 +491,8 @@ answers a tap write after the bank's write-back and a tap read when its data
 returns.
 
 When the core reset takes effect, the bridge answers its outstanding access
-with SLVERR, and keeps its ready outputs low until the sweep ends. When the
+with SLVERR, unless the register block had already sent its response, which
+is passed on unchanged, and keeps its ready outputs low until the sweep ends. When the
 bridge's own reset takes effect, the register block marks the outstanding
 access as orphaned and drops its response, and reports busy until it has
 left the core. The bridge keeps its ready outputs low while busy.
