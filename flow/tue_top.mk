@@ -64,8 +64,13 @@ export HOLD_SLACK_MARGIN = 5
 # clock arrival of the top that it replaces.
 export CLOCK_ROOT_DELAY = $(top_clock_root_delay_$(GRADE))
 
-# The scan wires between the ports and the partitions take this buffer in
-# revision 2, before global routing (scan_wires_top.tcl).
+# The scan wires between the ports and the partitions take this buffer
+# before global routing (scan_wires_top.tcl), in every grade, because every
+# top is laid out through the whole flow. Without it the released grade's top
+# missed setup from u_bank3's scan_out[3] to the port scan_out[15] by 11.4 ps
+# in func at SS (run P40, first attempt).
+top_scan_buffer_1062   := BUFx6f_ASAP7_75t_R
+top_scan_buffer_1125   := BUFx6f_ASAP7_75t_R
 top_scan_buffer_1125r2 := BUFx6f_ASAP7_75t_R
 export TOP_SCAN_BUFFER = $(top_scan_buffer_$(GRADE))
 

@@ -6,10 +6,10 @@ source $::env(PROJECT_ROOT)/tools/grt_pre_top.tcl
 
 # The partitions' timing views carry no setup arc at their scan inputs, and
 # the layout flow's timing shows no path from their scan outputs either, so
-# the repair leaves the top's scan wires to and from the partitions alone. On revision 2's top
-# they came out as chains of BUFx2 across the strip, 700 ps long, which
-# sign-off and flat timing time in func (run P39). Where the grade gives
-# TOP_SCAN_BUFFER, every buffer on those chains takes that cell.
+# the repair leaves the top's scan wires to and from the partitions alone.
+# They come out as chains of BUFx2 across the strip, up to 700 ps long, which
+# sign-off and flat timing time in func (runs P39 and P40). Where the grade
+# gives TOP_SCAN_BUFFER, every buffer on those chains takes that cell.
 if {![info exists ::env(TOP_SCAN_BUFFER)] || $::env(TOP_SCAN_BUFFER) eq ""} {
   return
 }
