@@ -68,9 +68,11 @@ export CLOCK_ROOT_DELAY = $(top_clock_root_delay_$(GRADE))
 # before global routing (scan_wires_top.tcl), in every grade, because every
 # top is laid out through the whole flow. Without it the released grade's top
 # missed setup from u_bank3's scan_out[3] to the port scan_out[15] by 11.4 ps
-# in func at SS (run P40, first attempt).
+# in func at SS (run P40, first attempt). At 888 ps the wire from scan_in[9]
+# to bank 2 missed flat setup by 35.9 ps with BUFx6f, and BUFx12f gives
+# +12.1 ps.
 top_scan_buffer_1062   := BUFx6f_ASAP7_75t_R
-top_scan_buffer_1125   := BUFx6f_ASAP7_75t_R
+top_scan_buffer_1125   := BUFx12f_ASAP7_75t_R
 top_scan_buffer_1125r2 := BUFx6f_ASAP7_75t_R
 export TOP_SCAN_BUFFER = $(top_scan_buffer_$(GRADE))
 
