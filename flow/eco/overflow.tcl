@@ -23,6 +23,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "overflow: wires of $stripped nets taken off"
 
+# The final database already holds the stronger scan-wire buffers, and its
+# fill leaves no site to place them again, so the hook keeps only its global
+# route settings.
+unset -nocomplain ::env(TOP_SCAN_BUFFER)
 source_step_tcl PRE GLOBAL_ROUTE
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
