@@ -60,6 +60,13 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
 # overflowed at global routing.
 export HOLD_SLACK_MARGIN = 5
 
+# Slew is repaired to a tighter target in the 1,125 MHz grade's top, because
+# sign-off's extraction read 345.6 ps at a hold buffer on u_bank1's
+# ret_out[194], over the limit of 320 ps, where the flow's estimate met it
+# (run P40, first attempt).
+top_slew_margin_1125 := 20
+export SLEW_MARGIN = $(top_slew_margin_$(GRADE))
+
 # A grade entry may add delay cells after a clock port, to meet the mean
 # clock arrival of the top that it replaces.
 export CLOCK_ROOT_DELAY = $(top_clock_root_delay_$(GRADE))
