@@ -720,16 +720,8 @@ changes, as listed below.
 
 The partitions, their ports, the forward bus, the latency and the update
 period are unchanged. With INTERVAL at 0 the block behaves as release 1.0
-cycle for cycle. The change was made as an ECO on release 1.0's routed top,
-which kept its partitions, pins and placement. At the top it gave setup
-+133.3 ps at SS, hold +10.45 ps at FF and an IR drop of 1.45% (run S24),
-against +133.8 ps, +10.4 ps and 1.45% in the closure run (S15).
-
-Since release 1.1.1 the RTL in the repository is release 1.0's, which
-builds the frozen top, and the change is ECO 1, a patch of that RTL and of
-its testbench that the build applies to a copy. The design this document
-describes is the patched one. Release 1.1.1 gave the same figures (runs
-S30 for the frozen top and S31 for ECO 1).
+cycle for cycle. ``rtl/`` holds release 1.1's design, and every top is laid
+out from it through the whole flow.
 
 17 Speed grades
 ===============
@@ -753,15 +745,15 @@ uncertainty, corners, OCV, port budgets     sections 3 and 14        the same
 SLVT share, IR drop, layers, cell ceilings  sections 12 and 14       the same
 ==========================================  =======================  =======================
 
-The grade changes no RTL and adds no pipeline stage. Its partitions are
+The grade changes STATUS and ID only (section 18.2) and adds no pipeline
+stage. Its partitions are
 synthesized and laid out again from the same RTL and floorplan scripts at
 0.888 ns, with the partition budgets derived at that period (Openbill-TUE
 partition timing budgets, section 9). Their pins, pin order and outline
 equal the released partitions', and each keeps its clock insertion delay at
-SS within 10 ps of the released one, because the top's clock tree was
-balanced on it. The grade's top is release 1.1's routed top with the
-grade's partitions and hold buffers added at 888 ps. Its own placement,
-wiring and clock tree are otherwise those of release 1.1. The constraints of
+SS within 10 ps of the released one. The grade's top is laid out through
+the whole flow at 888 ps with the grade's partitions, on the released top's
+pins and outline. The constraints of
 every level take the ``clk`` period from the variable ``CLK_PERIOD`` (941 ps
 by default), and ``aclk`` is always twice it.
 
@@ -770,8 +762,8 @@ prices their leakage at 0.12 instead of 0.08, and a leakage-recovery pass
 after global routing keeps its final share at 26.8% (run P31). The bank
 keeps 9.7%.
 
-18 Spare cells and ECO 2
-========================
+18 Spare cells and the grade's registers
+========================================
 
 A function change to a part whose base layers are made must cost metal masks
 only, so every level of the 1,125 MHz grade holds spare cells from release
@@ -805,42 +797,18 @@ C is the cluster's number in its level. The clusters stand on a grid over
 the level's free rows, found from the rows, macros and blockages, whose
 pitch (about 20 um) gives about 1% of the level's own cells. The top places
 its grid in its own regions and adds three clusters beside the register
-block and two beside the capture logic, where ECO 1's cells went. The
-clusters are added to each routed database after the layout of release 1.2,
-with every other cell locked, in the gaps of the fill, and their tie and
-clock nets are routed incrementally. Their places are listed in the spare
-map (Openbill-TUE spare map).
+block and two beside the capture logic. The clusters are added to each
+routed database after fill, with every other cell locked, in the gaps of
+the fill, and their tie and clock nets are routed incrementally. Their
+places are listed in the spare map (Openbill-TUE spare map).
 
-18.2 ECO 2
-----------
+18.2 STATUS and ID of the grade
+-------------------------------
 
-ECO 2 widens STATUS.UPDATE to the whole seven-bit update count at [10:4] and
-makes ID 0x5455_4502, in the 1,125 MHz grade only (interface specification,
-sections 6 and 10). The count leaves the issue stage whole, and the register
-block reads it on a STATUS read. The RTL change is a patch in ``eco/eco2``,
-applied after ECO 1's patches to a copy of the sources.
-
-The layout change joins spare cells of the grade's top to the read path of
-the register block's response register, with no cell added, removed, moved
-or resized. The table below lists the changes, each proved by equivalence
-against the synthesis of the patched copy.
-
-=====  ======================================================================
-Bit    Change
-=====  ======================================================================
-10, 9  the inverter ahead of the bit's last gate is replaced by a spare OAI22
-       that also takes the STATUS read term and the inverse of the count bit
-8      the ID read term at one input of the bit's OA331 gate also takes the
-       STATUS read term and count bit 4, through a spare OAI22 and inverter
-1      the input of the bit's last gate takes the ID read term as one more
-       factor, through a spare NAND2 and inverter
-0      the ID read term at two inputs of the bit's AO331 gate is replaced by
-       a constant 1 from a spare inverter on its tie low
-=====  ======================================================================
-
-The paths from the read address to these five register inputs had 40 to 75
-ps of slack at SS before the change by the flow's estimate. Bits 10 and 9
-therefore swap an inverter for one spare gate on their late input, and the
-other changes sit on the ID read term, except bit 1, whose late input
-passes two spare gates.
+The 1,125 MHz grade widens STATUS.UPDATE to the whole seven-bit update count
+at [10:4] and makes ID 0x5455_4502 (interface specification, section 6).
+The count leaves the issue stage whole, and the register block reads it on
+a STATUS read. The change is a patch of ``rtl/`` and of the testbench in
+``designs/grade_1125``, which the build applies to a copy for each top of
+the grade.
 
