@@ -156,22 +156,20 @@ reported as a mismatch.
 5 Runs
 ======
 
-The table below lists the runs of release 1.1. The checkout holds release
-1.0's testbench, model and run list for the frozen top, and ECO 1 carries the
-changes of release 1.1 as a test patch (``eco/eco1/test.patch``) that the
-build applies to a copy with the RTL patch. The ``interval`` run, the
-INTERVAL races of ``leak`` and the LEAK read-back of ``registers`` are part
-of that patch, and release 1.0's bench has two ``random`` runs of one seed
-each in their place. Each run ends within 400,000 ``clk`` cycles (1,200,000
-for ``access``) or fails on its watchdog. Sign-off's bench check takes at
-most twelve runs, so the two seeds of ``random`` run one after the other in
-one simulation, with a power-on reset between them.
+The table below lists the runs of the released grade, as the top's design
+file (``designs/tue_top.json``) gives them. Sign-off's bench check takes at
+most twelve entries, so some runs share one simulation: ``+then`` names a
+second run that starts from its own power-on reset after the first
+(``registers`` after ``lanes``, ``steps`` after ``saturation``), and the two
+seeds of ``random`` run one after the other with a power-on reset between
+them. Each simulation ends within 400,000 ``clk`` cycles (1,200,000 for
+``access``) or fails on its watchdog.
 
-ECO 2 (release 1.3, the 1,125 MHz grade's shipped top) carries its changes
-as a second test patch (``eco/eco2/test.patch``), applied after ECO 1's to
-the copy of ECO 2 and written from the interface specification apart from
-the RTL patch. The run list stays at twelve. The patch changes the model and
-the bench as listed below.
+The 1,125 MHz grade carries its changes as a test patch
+(``designs/grade_1125/test.patch``), applied with the grade's RTL patch to
+the copy of each of its tops and written from the interface specification
+apart from the RTL patch. The run list is the same. The patch changes the
+model and the bench as listed below.
 
 - STATUS resets to 0x0000_07F0, the status model keeps the seven-bit count
   and checks UPDATE at [10:4] with bits [31:11] and [3:2] at 0, and ID reads
@@ -208,8 +206,22 @@ Run                Coverage                                                     
 ``aresets``        ``aresetn`` alone in mid-traffic at the same four offsets    interface specification 7.2,
                    of an ``aclk`` period with a tap write or read outstanding;  review R8, S1
                    the next access checked for its own response
+``buspulse``       a read or a write left with its response waiting while       interface specification 7.2
+                   ``aresetn`` pulses low for one ``aclk`` period and for
+                   longer ones, falling anywhere in the cycle, with the
+                   master leaving reset at the rise and taking any response at
+                   once; fails when BVALID or RVALID is high at an edge that
+                   follows an edge with ``aresetn`` low, when a response from
+                   before the reset is taken, or when the next read does not
+                   get its own response
 ``access``         tap reads and writes of every bank at every position of the  design specification 7.3,
                    block under full traffic (1,024 combinations, all reached)   review R1, S3
+``column``         a capture stream with a pair in every cycle, every pair of   interface specification 3.1
+                   one k[6] (0, then 1), with tap reads and writes of bins in   and 8, design specification
+                   that column and a register read (ID, then STATUS); fails     7.1 and 7.3
+                   when an access is not answered within a bound counted from
+                   its last handshake, or when a pair changes before its
+                   acceptance
 ``hazards``        weak bins sent as A,B and a free cycle, so that 624 pairs    interface specification 3.2
                    issue three cycles after their own k (fewer fail the run),   and 8, design specification
                    with their taps read back; pairs A,A and A,C and A,B,A and   5.1, review R5, S2
@@ -268,6 +280,13 @@ Run                Coverage                                                     
                    with INTERVAL from 0 to 3
 =================  ===========================================================  ==============================
 
+The ``column`` and ``buspulse`` runs were each seen to fail on the RTL
+without the two mends at the top's ports, as run P40's record gives. Without
+the capture stage's wait count, a tap access waits for as long as the stream
+keeps its column busy. Without the gating of BVALID and RVALID by the bus
+reset synchronizer's first plain stage, a response from before a pulse of
+one period can be taken at the first edge after the rise.
+
 6 Figures
 =========
 
@@ -299,134 +318,123 @@ built from the repository root::
         -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
         model/tue_model_pkg.sv tb/tue_tb_pkg.sv tb/tue_tb.sv
 
-(for ECO 1, from ``build/tue_top_eco1/source`` after ``make eco1-source``),
 and each run is started as
-``tue_tb +test=NAME [+seed=N] [+seeds=N] +period_ns=0.941``, where ``+seeds`` (ECO 1's testbench)
-repeats ``random`` for that many seeds from ``+seed``. The 1,125 MHz grade
-runs the same testbench on ECO 1's copy with ``+period_ns=0.888``. The library file gives
-the kit's clock-gate cell. The commands of the simulator are kept in
-``tools/``.
+``tue_tb +test=NAME [+then=NAME] [+seed=N] [+seeds=N] +period_ns=0.941``,
+where ``+seeds`` repeats ``random`` for that many seeds from ``+seed``. The
+1,125 MHz grade runs its patched testbench from the copy of each of its tops
+(``build/tue_top_1125/source`` after ``make grade-source``,
+``build/tue_top_1125_r2/source`` after ``make r2-source``) with
+``+period_ns=0.888``. The library file gives the kit's clock-gate cell. The
+commands of the simulator are kept in ``tools/``.
 
 The table below gives where each run and check is made. ``make ci`` is the
 CI entry and runs on the RTL and the placed tap bank. ``make signoff`` runs
 outside CI and takes every level to GDS first.
 
-====================  ==================  ==========================================================
-Target                Run by              What it runs
-====================  ==================  ==========================================================
-``eco1-source``       every consumer of   ECO 1's copy made afresh: both patches applied with no
-                      ECO 1's sources     offset or fuzz, the patched ``rtl/`` held to release
-                                          1.1's SHA-256, with a stale patch, a moved hunk and an
-                                          RTL patch without ``tue_top.sv`` that must be refused
-                                          (``eco1-source-selftest``, ``make ci``)
-``bench``             ``make ci``         the frozen top's bench (release 1.0's runs) with lock and
-                                          design checks (``bench-tue_top``), and every run of
-                                          section 5 on ECO 1's copy with its lock, design and
-                                          coverage checks (``bench-tue_top_eco1``), each through
-                                          the sign-off command
-``mutants``           ``make ci``         the sign-off mutation check of ``tue_top_eco1`` over the
-                                          runs of section 5
-``design-grade``      ``make ci``         sign-off's lock and design checks of the 1,125 MHz
-                                          grade's three configurations, on design files written
-                                          from the released ones with the grade's clocks
-                                          (``grade-source``)
-``sim-four-state``    ``make ci``,        every run of the three top design files (frozen top, ECO
-                      ``make signoff``    1 and the 1,125 MHz grade, at its ``clk`` period) on the
-                                          RTL in the
-                      ``make signoff``    simulator, with every register and memory starting
-                                          unknown
-``ci-layout``         ``make ci``         the placed tap bank: the layout checks below, the chain
-                                          tracer's self-test, scan shift through its chains with
-                                          the first chain cut in a copy, and its placed netlist
-                                          proved equal to the RTL, with a changed copy that must
-                                          be found unequal
-``ci-early``          ``make ci``         sign-off's early check of every level, on the placed
-                                          partitions and the synthesized top, and ``views-order``
-                                          on the placed partitions' views
-``views-order``       ``make ci``,        each partition's slow, typical and fast timing views:
-                      ``make signoff``    every delay table through a cell must rise from fast to
-                                          typical to slow (tables equal at every corner, wires
-                                          and ideal clocks, are counted apart), with a self-test
-                                          in which one corner's view stands in for others
-``signoff-NAME``      ``make signoff``    the whole sign-off run of each configuration, partitions
-                                          first, then ``tue_top`` and ``tue_top_eco1``, then the
-                                          1,125 MHz grade's partitions and ``tue_top_1125``, whose
-                                          gate-level check repeats every bench run on the
-                                          synthesized and the final netlist, from three random
-                                          starts and from all ones
-``flat-timing``       ``make signoff``    each top (the frozen one, ECO 1 and the 1,125 MHz grade)
-                                          with its grade's partition netlists and parasitics, at
-                                          the slow and the fast corner and its grade's period
-``clock-tree``        ``make signoff``    insertion delay and skew of the clocks of every level
-                                          and of both ECO tops at the slow corner, with each
-                                          partition of the 1,125 MHz grade held within 10 ps of
-                                          the released one at its first and last sink, the mean
-                                          arrival at each top's own registers at SS and FF, with
-                                          revision 2's top held within 10 ps of ECO 2's, and
-                                          references 20 ps late that must fail, each its own
-                                          rule alone (``clock-tree-selftest``)
-``gds-partitions``    ``make signoff``    the partition cells in each top's GDS against its
-                                          grade's partition GDS, layer by layer, and the grade's
-                                          top against the released partitions, which must fail
-                                          (``gds-partitions-selftest``)
-``scan-shift``        ``make signoff``    scan shift through every chain of the placed partitions
-                                          of both grades and the frozen top, and of the routed
-                                          tops of ECO 1 and the 1,125 MHz grade, with the
-                                          chain table traced from the same database, and a copy
-                                          with the first chain cut, which must fail on that chain
-                                          alone
-``frozen-views``      ``make signoff``    the partitions' and the frozen top's views held to
-                                          release 1.0's SHA-256 before ECO 1 starts, with a wrong
-                                          hash that must be found (``frozen-views-selftest``)
-``frozen-eco1``       ``make signoff``    ECO 1's synthesis, database, DEF, netlist, SPEF, GDS and
-                                          chain table held to release 1.1's (P28) before the
-                                          grade's top starts, and again at the end
-``eco-compare``       ``make signoff``    the routed cells that ECO 1 removes held to the
-                                          ``[frozen]`` except list of ``tue_top_eco1``, with a
-                                          list short of one cell that must fail
-                                          (``frozen-list-selftest``)
-``eco-equiv``         ``make signoff``    ECO 1's patched top (before placement) proved equal to
-                                          its synthesis in functional mode, with a copy with one
-                                          gate changed that must be found unequal
-                                          (``eco-equiv-selftest``)
-``eco-paths``         on request          the worst setup and hold paths through ECO 1's cells
-layout checks         ``make signoff``    floorplan, scan chain, constraint, macro and supply
-                                          checks of the placed partitions and frozen top and of
-                                          the ECO tops' routed databases (``check-floorplan-NAME``,
-                                          ``check-placed-NAME``), the SLVT share of every final
-                                          database (``check-vt-final-NAME``), with their
-                                          self-test
-``r2-source``         every consumer of   revision 2's copy of ECO 2's patched sources, refused
-                      revision 2's top    when a patch names a partition source, with a patch of
-                                          a bank source that must be refused
-                                          (``r2-source-selftest``, ``make ci``)
-``design-r2``,        ``make ci``         sign-off's lock and design checks of revision 2's three
-``bench-tue_top_``                        configurations, and every bench run of ECO 2 on
-``1125_r2``                               revision 2's copy through the sign-off command
-``clock-rule``        ``make signoff``    the clock nets of revision 2's final DEFs, traced from
-                                          the clock ports through buffers, inverters and clock
-                                          gates to the register, register file and partition
-                                          clock pins: every one must carry a rule of at least
-                                          twice the minimum spacing on each layer that it uses,
-                                          with a DEF with the rule taken off half the nets and
-                                          one whose rule is at the minimum that must fail
-                                          (``clock-rule-selftest``)
-``crosstalk-judge``   ``make signoff``    the hold rows of the crosstalk bound of revision 2's
-                                          levels and flat top, ``func`` and ``shift``, held to
-                                          zero, with release 1.3's top and a report without its
-                                          ``shift`` row that must fail
-                                          (``crosstalk-judge-selftest``)
-``overflow-``         ``make signoff``    a fresh global route of revision 2's final top held to
-``tue_top_1125_r2``                       1,319 edges over capacity, with a route one edge above
-                                          that must fail (``overflow-selftest``)
-``handoff``           on request          for each grade in a folder of its own (``build/handoff``
-                                          and ``build/handoff_1125``), gathers the views of the
-                                          partitions and of the grade's top from
-                                          their routed layouts and times every level, mode and
-                                          corner with its hand-off SDC alone against the sign-off
-                                          run of its configuration, within 1 ps;
-                                          ``handoff-selftest`` feeds it bad SDCs
-====================  ==================  ==========================================================
+============================  ==================  ==========================================================
+Target                        Run by              What it runs
+============================  ==================  ==========================================================
+``grade-source``              every consumer of   the grade's copy made afresh in
+                              a top of the        ``build/tue_top_1125/source``, and by ``r2-source`` in
+                              1,125 MHz grade     ``build/tue_top_1125_r2/source``: both patches applied
+                                                  with no offset or fuzz, the patched ``rtl/`` held to the
+                                                  grade's SHA-256 list, design files with the grade's
+                                                  clocks, and the copy refused when a patch names a
+                                                  partition source. A stale patch, a moved hunk, an RTL
+                                                  patch without its ``tue_capture.sv`` part and a patch of a
+                                                  bank source must be refused (``grade-source-selftest``,
+                                                  ``make ci``)
+``bench``                     ``make ci``         every run of section 5 on ``rtl/``, with the lock, design
+                                                  and coverage checks of ``tue_top`` (``bench-tue_top``),
+                                                  through the sign-off command
+``bench-tue_top_1125``        ``make ci``         every run of the grade's bench on the copy of
+                                                  ``tue_top_1125``, and by ``bench-tue_top_1125_r2`` on that
+                                                  of ``tue_top_1125_r2``, each through the sign-off command
+                                                  with the design check
+``mutants``                   ``make ci``         the sign-off mutation check of ``tue_top`` over the runs
+                                                  of section 5
+``design-grade``              ``make ci``         sign-off's lock and design checks of the three
+                                                  configurations of the 1,125 MHz grade, and by
+                                                  ``design-r2`` of the three of its revision 2, on design
+                                                  files written from the released ones with the grade's
+                                                  clocks
+``sim-four-state``            ``make ci``,        every run of the three top design files (``tue_top``,
+                              ``make signoff``    ``tue_top_1125`` and ``tue_top_1125_r2``, each at its
+                                                  ``clk`` period) on the RTL in the simulator, with every
+                                                  register and memory starting unknown
+``ci-layout``                 ``make ci``         the placed tap bank: the layout checks below, the chain
+                                                  tracer's self-test, scan shift through its chains with the
+                                                  first chain cut in a copy, and its placed netlist proved
+                                                  equal to the RTL, with a changed copy that must be found
+                                                  unequal
+``ci-early``                  ``make ci``         sign-off's early check of every level, on the placed
+                                                  partitions and the synthesized top, and ``views-order`` on
+                                                  the placed partitions' views
+``views-order``               ``make ci``,        each partition's slow, typical and fast timing views, in
+                              ``make signoff``    every grade: every delay table through a cell must rise
+                                                  from fast to typical to slow (tables equal at every
+                                                  corner, wires and ideal clocks, are counted apart), with a
+                                                  self-test in which one corner's view stands in for others
+``signoff-NAME``              ``make signoff``    the whole sign-off run of each of the nine configurations,
+                                                  each grade's partitions before its top. The gate-level
+                                                  check repeats every bench run on the synthesized and the
+                                                  final netlist, from three random starts and from all ones
+``flat-timing``               ``make signoff``    each top (``tue_top``, ``tue_top_1125`` and
+                                                  ``tue_top_1125_r2``) with its grade's partition netlists
+                                                  and parasitics, at the slow and the fast corner and its
+                                                  grade's period
+``clock-tree``                ``make signoff``    insertion delay and skew of the clocks of every level at
+                                                  the slow corner, each partition of the 1,125 MHz grade
+                                                  held within 10 ps of the released one at its first and
+                                                  last sink and at its port registers, and the mean arrival
+                                                  at each top's own registers at SS and FF, with revision
+                                                  2's top held within 10 ps of ``tue_top_1125``. References
+                                                  20 ps late must fail, each its own rule alone, the top's
+                                                  made from ``tue_top_1125``'s own log of the run
+                                                  (``clock-tree-selftest``)
+``gds-partitions``            ``make signoff``    the partition cells in each top's GDS against its grade's
+                                                  partition GDS, layer by layer, and the grade's top against
+                                                  the released partitions, which must fail
+                                                  (``gds-partitions-selftest``)
+``scan-shift``                ``make signoff``    scan shift through every chain of the nine levels, the
+                                                  released grade's as placed and every level with spare
+                                                  cells on its final database, with the chain table traced
+                                                  from the same database, and a copy with the first chain
+                                                  cut, which must fail on that chain alone
+``frozen-views``              ``make signoff``    the released partitions' views held to release 1.0's
+                                                  SHA-256 list, and by ``frozen-grade`` the 1,125 MHz
+                                                  grade's partitions to release 1.3's, after every stage of
+                                                  the run, with a wrong hash that must be found
+                                                  (``frozen-views-selftest``)
+layout checks                 ``make signoff``    floorplan, scan chain, constraint, macro and supply checks
+                                                  of every level, the released grade's on the placed
+                                                  databases and every level with spare cells on its final
+                                                  database (``check-floorplan-NAME``,
+                                                  ``check-placed-NAME``), the SLVT share of every final
+                                                  database (``check-vt-final-NAME``), with their self-test
+``clock-rule``                ``make signoff``    the clock nets of revision 2's final DEFs, traced from the
+                                                  clock ports through buffers, inverters and clock gates to
+                                                  the register, register file and partition clock pins:
+                                                  every one must carry a rule of at least twice the minimum
+                                                  spacing on each layer that it uses, with a DEF with the
+                                                  rule taken off half the nets and one whose rule is at the
+                                                  minimum that must fail (``clock-rule-selftest``)
+``crosstalk-judge``           ``make signoff``    the hold rows of the crosstalk bound of revision 2's
+                                                  levels and flat top, ``func`` and ``shift``, held to zero,
+                                                  with a report of release 1.3's top and one without its
+                                                  ``shift`` row that must fail
+                                                  (``crosstalk-judge-selftest``)
+``overflow-tue_top_1125_r2``  ``make signoff``    a fresh global route of revision 2's final top held to at
+                                                  most 1,319 gcell edges over capacity, with a route one
+                                                  edge above that must fail (``overflow-selftest``)
+``handoff``                   on request          for each grade in a folder of its own (``build/handoff``,
+                                                  ``build/handoff_1125`` and ``build/handoff_1125_r2``),
+                                                  gathers the views of the partitions and of the grade's top
+                                                  from their routed layouts and times every level, mode and
+                                                  corner with its hand-off SDC alone against the sign-off
+                                                  run of its configuration, within 1 ps;
+                                                  ``handoff-selftest`` feeds it bad SDCs
+============================  ==================  ==========================================================
 
 8 Not covered
 =============
@@ -443,16 +451,17 @@ The points below are not checked by this testbench:
   3 to 2), although the changes that it runs move each INTERVAL bit both
   ways,
 - a STATUS error bit set and cleared in one cycle is accepted either way,
-  because the edge on which a set lands is not visible at the ports.
-- in ECO 2's bench only the ``lanes`` run places STATUS reads on purpose
-  around a pair with k = 0 at the count's wraps. A probe of the other runs
-  found none of their STATUS reads inside that window.
+  because the edge on which a set lands is not visible at the ports,
+- in the 1,125 MHz grade's bench only the ``lanes`` run places STATUS reads
+  on purpose around a pair with k = 0 at the count's wraps. A probe of the
+  runs of release 1.3's bench found none of their STATUS reads inside that
+  window.
 
 The mutants in the table below were left by the sign-off mutation check and
 cannot change any port of ``tue_top``, so no run can catch them. Some change
 a port of their partition, but only in cycles in which the top does not use
-it. Each was planted by hand in a copy of the RTL, and every run of section 5
-passed with it.
+it. Each was planted by hand in a copy of the RTL, and every run of release
+1.3's list passed with it.
 
 ==========================================  ===========================================================
 Mutant                                      Reason

@@ -86,6 +86,9 @@ P32    ``tue_top``   eco        +56.02    0          +12.64    n/a       0    31
 P39    ``tue_bank``  finish     +18.66    0          +12.97    17        0    3,283 (57%)      p39_revision_2.rst
 P39    ``tue_norm``  finish     +20.89    0          +15.37    0         0    2,826 (58%)      p39_revision_2.rst
 P39    ``tue_top``   finish     +95.39    0          +17.13    826       0    31,743           p39_revision_2.rst
+P40    ``tue_top``   finish     +74.24    0          +6.79     602       0    31,624           p40_port_mends.rst
+P40    ``tue_top``   finish     +94.77    0          +8.10     699       0    31,777           p40_port_mends.rst
+P40    ``tue_top``   finish     +114.78   0          +16.99    581       0    31,661           p40_port_mends.rst
 =====  ============  =========  ========  =========  ========  ========  ===  ===============  ==========================
 
 A positive WNS column gives the worst slack where no endpoint fails. The
@@ -151,6 +154,14 @@ d85ade1, built in P38's build folder, whose other levels it left as they
 were. Its rows give the flow's figures at the final database, after the hold
 stage and the spare stage, and the overflow of the flow's own global route
 after repair.
+
+P40 lays out every top anew with the mends at the top's ports, in the
+clean ``make signoff`` run at commit 9e9b32d: its rows are the released
+grade's top (``tue_top``), the 1,125 MHz grade's (``tue_top_1125``) and
+revision 2's (``tue_top_1125_r2``), in that order. The partitions of both
+released grades come out equal to their releases' lists, and revision 2's
+partitions give the same flow figures as in P39, so they have no rows of
+their own.
 
 The sign-off command's whole runs are listed below, each on the layout of
 the run named.
@@ -272,5 +283,14 @@ S111   ``tue_bank``  P39     PASS, ``tue_bank_1125_r2``, rows added             
 S112   ``tue_norm``  P39     PASS, ``tue_norm_1125_r2``, rows added                           p39_revision_2.rst
 S113   ``tue_top``   P39     PASS, ``tue_top_1125_r2``, rows added; an earlier run failed     p39_revision_2.rst
                              ``slack`` on scan wires and ``levels``
+S114   ``tue_bank``  P40     PASS, partition of release 1.0, rows unchanged                   p40_port_mends.rst
+S115   ``tue_norm``  P40     PASS, partition of release 1.0, rows unchanged                   p40_port_mends.rst
+S116   ``tue_top``   P40     PASS, the released grade's top with the mends, rows renewed       p40_port_mends.rst
+S117   ``tue_bank``  P40     PASS, ``tue_bank_1125``, rows unchanged                          p40_port_mends.rst
+S118   ``tue_norm``  P40     PASS, ``tue_norm_1125``, rows unchanged                          p40_port_mends.rst
+S119   ``tue_top``   P40     PASS, ``tue_top_1125`` laid out anew, rows renewed               p40_port_mends.rst
+S120   ``tue_bank``  P40     PASS, ``tue_bank_1125_r2``, rows unchanged                       p40_port_mends.rst
+S121   ``tue_norm``  P40     PASS, ``tue_norm_1125_r2``, rows unchanged                       p40_port_mends.rst
+S122   ``tue_top``   P40     PASS, ``tue_top_1125_r2`` with the mends, rows renewed           p40_port_mends.rst
 =====  ============  ======  ===============================================================  ========================
 

@@ -127,21 +127,21 @@ tue_top,bench_latency_max,15
 tue_top,bench_latency_min,15
 tue_top,bench_products,8
 tue_top,bench_update_cycles,132.94
-tue_top,cell_area_um2,1807.34
+tue_top,cell_area_um2,1915.77
 tue_top,core_area_um2,36646.5
 tue_top,die_area_um2,37840
 tue_top,excepted_endpoints,12
 tue_top,exceptions,7
-tue_top,hold_slack_ns,0.010376
+tue_top,hold_slack_ns,0.007961
 tue_top,latency_spread,0
 tue_top,max_delays_ns,0.47
 tue_top,period_ns,0.941
-tue_top,power_mw,217.212
-tue_top,setup_slack_ns,0.133833
-tue_top,synth_cells,6703
-tue_top,timed_endpoints,18386
+tue_top,power_mw,217.868
+tue_top,setup_slack_ns,0.077838
+tue_top,synth_cells,6666
+tue_top,timed_endpoints,18431
 tue_top,update_cycles_at_8_products,132.94
-tue_top,wire_length_um,168171
+tue_top,wire_length_um,162958
 tue_top_1125,bench_latency_bank0,15
 tue_top_1125,bench_latency_bank1,15
 tue_top_1125,bench_latency_bank2,15
@@ -150,21 +150,21 @@ tue_top_1125,bench_latency_max,15
 tue_top_1125,bench_latency_min,15
 tue_top_1125,bench_products,8
 tue_top_1125,bench_update_cycles,132.94
-tue_top_1125,cell_area_um2,1833.6
+tue_top_1125,cell_area_um2,2069.14
 tue_top_1125,core_area_um2,36646.5
 tue_top_1125,die_area_um2,37840
 tue_top_1125,excepted_endpoints,12
 tue_top_1125,exceptions,7
-tue_top_1125,hold_slack_ns,0.011703
+tue_top_1125,hold_slack_ns,0.007716
 tue_top_1125,latency_spread,0
 tue_top_1125,max_delays_ns,0.47
 tue_top_1125,period_ns,0.888
-tue_top_1125,power_mw,227.264
-tue_top_1125,setup_slack_ns,0.080042
-tue_top_1125,synth_cells,6655
-tue_top_1125,timed_endpoints,18411
+tue_top_1125,power_mw,228.355
+tue_top_1125,setup_slack_ns,0.081287
+tue_top_1125,synth_cells,6679
+tue_top_1125,timed_endpoints,18431
 tue_top_1125,update_cycles_at_8_products,132.94
-tue_top_1125,wire_length_um,170507
+tue_top_1125,wire_length_um,168307
 tue_top_1125_eco2,bench_latency_bank0,15
 tue_top_1125_eco2,bench_latency_bank1,15
 tue_top_1125_eco2,bench_latency_bank2,15
@@ -196,21 +196,21 @@ tue_top_1125_r2,bench_latency_max,15
 tue_top_1125_r2,bench_latency_min,15
 tue_top_1125_r2,bench_products,8
 tue_top_1125_r2,bench_update_cycles,132.94
-tue_top_1125_r2,cell_area_um2,1964
+tue_top_1125_r2,cell_area_um2,1953.43
 tue_top_1125_r2,core_area_um2,36646.5
 tue_top_1125_r2,die_area_um2,37840
 tue_top_1125_r2,excepted_endpoints,12
 tue_top_1125_r2,exceptions,7
-tue_top_1125_r2,hold_slack_ns,0.014265
+tue_top_1125_r2,hold_slack_ns,0.016245
 tue_top_1125_r2,latency_spread,0
 tue_top_1125_r2,max_delays_ns,0.47
 tue_top_1125_r2,period_ns,0.888
-tue_top_1125_r2,power_mw,227.358
-tue_top_1125_r2,setup_slack_ns,0.056249
-tue_top_1125_r2,synth_cells,6662
-tue_top_1125_r2,timed_endpoints,18411
+tue_top_1125_r2,power_mw,227.346
+tue_top_1125_r2,setup_slack_ns,0.114263
+tue_top_1125_r2,synth_cells,6672
+tue_top_1125_r2,timed_endpoints,18431
 tue_top_1125_r2,update_cycles_at_8_products,132.94
-tue_top_1125_r2,wire_length_um,164054
+tue_top_1125_r2,wire_length_um,165589
 tue_top_eco1,bench_latency_bank0,15
 tue_top_eco1,bench_latency_bank1,15
 tue_top_eco1,bench_latency_bank2,15
