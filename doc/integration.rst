@@ -853,9 +853,10 @@ Level                     Check  Factor 1    Bound       Bound TNS     Failing  
 ``tue_norm_1125``         hold   +11.71      +0.88       0.0           0          -0.25
 ========================  =====  ==========  ==========  ============  =========  ===========
 
-P40 does not give the worst slack under the bound of the tops, alone or flat
-with their partitions, because its crosstalk bound had not reached the tops
-when these notes were written.
+These notes do not record the worst slack under the bound of the tops,
+alone or flat with their partitions: P40's bound of the tops was still
+running when they were written. ``make crosstalk`` writes it to
+``build/crosstalk/report.txt``.
 
 10.3 Where the loss lies
 ------------------------
@@ -882,8 +883,8 @@ Level                     Check  Loss     Data     Launch   Capture  Credit  Clo
 ``tue_norm_1125``         hold   923      505      149      394      -125    45%     55%        0%
 ========================  =====  =======  =======  =======  =======  ======  ======  =========  ======
 
-P40 does not give the share of the loss on clock branches at the tops,
-alone or flat, for the same reason (section 10.2).
+These notes do not record the share of the loss on clock branches at the
+tops, alone or flat, for the same reason (section 10.2).
 
 The setup credit is held at factor 1, so its column is 0. The credit that
 the bound would have returned on the same paths is 1,544 ps in the bank.
@@ -905,12 +906,12 @@ Level                  Clock nets, tree level 0 / 1 / 2 / ...              Bin b
 ``tue_norm``           19 / 17 / 20 / 19%                                  n/a                                     n/a
 ``tue_bank_1125``      28 / 37 / 31 / 26 / 29%                             n/a                                     n/a
 ``tue_norm_1125``      12 / 27 / 23 / 19%                                  n/a                                     n/a
-``tue_top``            not given by P40                                    not given by P40                        not given by P40
-``tue_top_1125``       not given by P40                                    not given by P40                        not given by P40
+``tue_top``            not recorded here                                   not recorded here                       not recorded here
+``tue_top_1125``       not recorded here                                   not recorded here                       not recorded here
 =====================  ==================================================  ======================================  ======================================
 
 The partitions' rows are those of P37. Each top has a tree and bus wiring of
-its own, and P40 does not give the tops' rows (section 10.2).
+its own, and these notes do not record the tops' rows (section 10.2).
 
 10.5 What the integrator should expect
 --------------------------------------
@@ -918,16 +919,16 @@ its own, and P40 does not give the tops' rows (section 10.2).
 A chip-level analysis with timing windows will find far less than this
 bound. Where it finds a miss, the bound points to the clock branches first.
 In the partitions they carry 44 to 57% of the hold loss and 42 to 54% of the
-setup loss. P40 does not give their share at the tops (section 10.3). Only a
-few nets near each tree's root carry the tree builder's double-spacing rule
-(the bank's final DEF gives it to 9 of its 82 clock nets), and the leaf nets
-have none. The smallest layout change for that class is a double-spacing
-rule on every clock net of the tree. The data-path loss inside the
-partitions comes from short, weakly driven nets, where driver sizing is the
-smallest change. The top's buses would take spacing or shielding only if a
-chip-level run showed them failing. The released grade and the 1,125 MHz
-grade make none of these changes. Revision 2 puts the spacing rule on every
-clock net (section 10.6).
+setup loss. These notes do not record their share at the tops (section
+10.3). Only a few nets near each tree's root carry the tree builder's
+double-spacing rule (the bank's final DEF gives it to 9 of its 82 clock
+nets), and the leaf nets have none. The smallest layout change for that
+class is a double-spacing rule on every clock net of the tree. The data-path
+loss inside the partitions comes from short, weakly driven nets, where
+driver sizing is the smallest change. The top's buses would take spacing or
+shielding only if a chip-level run showed them failing. The released grade
+and the 1,125 MHz grade make none of these changes. Revision 2 puts the
+spacing rule on every clock net (section 10.6).
 
 10.6 Revision 2
 ---------------
@@ -950,9 +951,9 @@ Level                     Check  Factor 1    Bound       Bound TNS     Failing
 ``tue_norm_1125_r2``      hold   +14.76      +10.67      0.0           0
 ========================  =====  ==========  ==========  ============  =========
 
-P40 does not give the worst slack under the bound of revision 2's top, alone
-or flat, for the reason of section 10.2. ``crosstalk-judge``, which holds
-the flat top's hold rows to zero, had not run either.
+These notes do not record the worst slack under the bound of revision 2's
+top, alone or flat, for the reason of section 10.2, nor the verdict of
+``crosstalk-judge``, which holds the flat top's hold rows to zero.
 
 The split of the partitions' loss over the worst 100 endpoints (section
 10.3):
@@ -976,7 +977,7 @@ Level                  Clock nets, tree level 0 / 1 / 2 / ...
 =====================  ==================================================
 ``tue_bank_1125_r2``   26 / 34 / 31 / 25 / 31%
 ``tue_norm_1125_r2``   13 / 19 / 22 / 20%
-``tue_top_1125_r2``    not given by P40
+``tue_top_1125_r2``    not recorded here
 =====================  ==================================================
 
 The rule halves none of the partitions' shares. Against the grade's
